@@ -1,0 +1,228 @@
+=======================
+Hoiho-CTW Design Review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases through it. The
+following table lists every fault found, with its failing case, the fix and the test or
+run that covers it. Rows R come from the review of the plan, rows S settle further cases at
+the interface, and rows D were found while the documents were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A header installed right after its last W beat can be requested and reach AR in 12
+       cycles while the burst's B is outstanding, so the read returns the recycled
+       segment's old data from another tile.
+     - High
+     - The header is installed only after all B responses of the tile's bursts. The next
+       tile packs meanwhile.
+     - +test=slow_b and the chain-lifetime model
+   * - R2
+     - dec_rst_n with both FIFO pointers at 5 moves the write Gray pointer from 00111 to
+       00000, and the core side sees up to 27 words, replaying stale packets and quads.
+       A core reset does the same from the other side.
+     - High
+     - The pointers are cleared only by a handshake between the domains, with vdec_ready
+       low until the core side confirms.
+     - +test=reset_min and +test=reset_dec
+   * - R3
+     - A core reset 300 quads into a tile makes the writer stage the tile's last 724 quads
+       with the next tile's first 300, which shifts every later tile. The configuration is
+       lost too.
+     - High
+     - A tile-start flag from a decoder-side quad counter travels with each FIFO word.
+       After a core reset the writer discards words up to the first tile start after
+       configuration.
+     - +test=reset_core
+   * - R4
+     - A core reset with an AW and 10 of its W beats sent, three ARs and a B outstanding
+       lets the memory complete the old burst with new data, stale R beats reach context
+       0 and a stale B completes a new write.
+     - High
+     - core_rst_n also resets the far end of the AXI4 port and of the compositor link,
+       as the specification and the integration notes state.
+     - +test=reset_core
+   * - R5
+     - Tile T is read as requests k = 0 to 7 and rewritten between k = 2 and 3. Request 3
+       walks the new chain and returns another encoding's segment with no sign of it.
+     - Medium
+     - Every response carries the walked head segment ID and a last-segment flag, and
+       the interface states the outcome of a rewrite during a read.
+     - +test=rewrite_read
+   * - R6
+     - A packet that sets the tile ID or pool base, or asks for a report, is decoded while
+       two tiles wait in staging, which files them under the new ID and reports ahead of
+       them.
+     - Medium
+     - Tile ID and pool base are bound at a tile's first quad. Such packets wait until
+       every earlier tile is installed.
+     - +test=config
+   * - R7
+     - The A1 stop needs the segment count at the hop engine. A0 does not use it, so
+       synthesis removes it and A1 needs about 44 cells against the limit of 30.
+     - Medium
+     - A0 registers the count with each walk and uses it for disp_rsp_final. A1 then
+       needs about 9 cells.
+     - The count registers in the synthesized netlist (hop engine segment count)
+   * - R8
+     - A report captures the A1 sticky flag at 0, a parity error sets it ten cycles later,
+       and the clear at the report's write wipes it, so the error is never reported.
+     - Medium
+     - Set takes priority, and the clear acts on the capture edge. The flop is on an
+       ungated clock leaf.
+     - The A1 bench run (A1 stepping, not built yet)
+   * - R9
+     - The hop loop's enable path omitted the parity tree and the arbitration select, and
+       its worst route is about 375 um. In LVT about 60 ps remain and in RVT it fails.
+     - Medium
+     - The budget is redone with those rows and a 5% derate, and the loop is built in
+       SLVT. About 145 ps remain, 60 ps of them kept for A1.
+     - The placed hop-loop path report
+   * - R10
+     - The sizing rule could choose fewer than 16 contexts, where read_beats_pct cannot
+       reach 95 (15 give 91%), and the basis of the 52,000 instances was undefined.
+     - Medium
+     - WALK_CONTEXTS is set within 16 to 24, the instance count is defined, and every
+       segment read is a full 1 KB burst.
+     - The cell-count table and FIGURE read_beats_pct
+   * - R11
+     - A point between two back-to-back link banks is over 20 um from any cell site, and
+       80 clusters on a 28 um grid cover less than the L.
+     - Low
+     - The measure is every standard-cell site within 20 um of a cluster centre. Each
+       link-row channel gets clusters at most 38 um apart.
+     - The spare-cover script (not built yet)
+   * - R12
+     - Sign-off reads utilization from the bounding box, where the L at 53% shows 44%.
+     - Low
+     - Utilization over the L is measured by the project's floorplan script, and the
+       area goal is set on the bounding box at RTL freeze.
+     - The floorplan check script in CI
+   * - S1
+     - A second frame under new IDs empties the pool, and the writer waits for a segment
+       for good.
+     - High
+     - With no segment free and no deferred free pending, the tile is dropped with an
+       invalid header and counted as lost.
+     - +test=exhaustion
+   * - S2
+     - No response is defined for a walk that ends before segment k, an invalid header or
+       a parity error, so the context and its credits are never released.
+     - High
+     - One error beat with a status code, normal credit use, and the context is freed.
+     - +test=errors
+   * - S3
+     - Read data for a context without credit blocks the R channel, and with it a header
+       fill that the stalled requests wait for.
+     - High
+     - 32 credits are reserved when a request is accepted, so RREADY never waits. The
+       credit pool is 32 per context.
+     - +test=workload and +test=backpressure (credit reservation)
+   * - S4
+     - Headers fetched before the bases are set are read from the wrong table, and an
+       install over them frees chains into the free list twice.
+     - High
+     - No request or tile is taken before POOL_BASE, HEADER_BASE and NEXT_TILE. Each base
+       is set once per core reset.
+     - +test=config and +test=reset_core
+   * - S5
+     - After a dec_clk reset alone the decoder restarts its tiles while the core side
+       continues the old ID sequence, so tiles are stored under wrong IDs.
+     - High
+     - Words are discarded until a NEXT_TILE packet has been accepted.
+     - +test=reset_dec
+   * - S6
+     - With reordered responses the compositor cannot tell which request a beat belongs
+       to.
+     - High
+     - A request tag returns with every beat, with a last-beat flag. Responses may be
+       reordered and interleaved.
+     - +test=rewrite_read and +test=backpressure (reordered responses)
+   * - D1
+     - The four head-data macros need 336 um of column height, and the area under the
+       notch is 172 um high, so they cannot stand in one column at the right edge.
+     - Medium
+     - Two columns of two (168 um) as a facing pair around a 12 um channel, with the tag
+       macros in a third column facing the walker.
+     - The floorplan check script in CI (macro orientation)
+   * - D2
+     - The compositor returns each credit 20 cycles after its beat. The 32 reserved
+       credits then free 22 cycles after the context, and 16 contexts give 512 / 548 =
+       93.4% against the limit of 95.
+     - Medium
+     - The integration notes ask for each credit within 8 cycles of its beat (95.5%), and
+       the workload run's compositor meets that.
+     - +test=workload (FIGURE read_beats_pct) and +test=backpressure
+   * - D3
+     - Every link entry is written with correct parity, so no run that only drives the
+       ports can produce status PARITY or set the A1 sticky flag, and the run that
+       covers R8 could not cause its error.
+     - Medium
+     - The testbench's own model of the link macro flips chosen bits of a chosen read
+       when a variable of the bench's package asks for it. The bench still never
+       reaches inside the block.
+     - +test=errors (parity error and a corrupt end flag with matching parity)
+   * - D4
+     - An R error on a header fill leaves the line's headers undefined. An install over
+       such a header could free a chain that was never allocated.
+     - Medium
+     - The line is taken as two invalid headers and the error is counted. A waiting
+       request gets NO_TILE, and a chain that the lost headers held is leaked until the
+       next core reset.
+     - +test=errors
+   * - D5
+     - With the plan's figures the routed count is about 42,000 cells at 16 contexts and
+       44,000 at 24. Five hold buffers on each of the about 1,520 macro inputs in use add
+       7,600 alone, more than the 20% allowed for all repair, and the total still stays
+       under 52,000 at any accepted context count.
+     - Low
+     - The count is measured at first synthesis and placement. If 24 contexts fall
+       short, the specification's instance estimate is corrected, and nothing is padded.
+     - The cell-count table at first synthesis
+   * - D6
+     - A 380 x 286 um box with 7,500 um2 of cells gives 52.5% over the L, not 53%.
+     - Low
+     - The outline is derived again from the measured cell area at RTL freeze.
+     - The floorplan check script in CI
+   * - D7
+     - After a core reset in mid-tile the core side has seen no tile start, so it cannot
+       tell whether a packet falls inside the interrupted tile.
+     - Low
+     - While the block discards quads every packet counts as outside a tile. The decoder
+       sends configuration after the interrupted tile.
+     - +test=reset_core
+   * - D8
+     - dec_clk is gated while the decoder idles and core_rst_n is pulsed. The FIFO
+       handshake cannot complete, and the write path stays blocked until dec_clk runs.
+     - Low
+     - The resets' minimum lengths count cycles of both clocks, and the integration notes
+       require both clocks to run during any reset.
+     - +test=reset_min
+   * - D9
+     - A REPORT sent before any REPORT_ADDR since a core reset writes the status word at
+       address 0.
+     - Low
+     - The interface states it, and the integration notes ask for REPORT_ADDR first.
+     - +test=config
+   * - D10
+     - A NEXT_TILE or REPORT waiting at the FIFO output is lost when a reset clears the
+       FIFO, and it is not counted.
+     - Low
+     - The loss is stated, and the decoder sends such packets again after a reset.
+     - +test=reset_dec
+   * - D11
+     - The plan gives at most 246 write beats per tile in one place and 256 in another.
+     - Low
+     - A tile has at most 246 data beats and writes at most 256 beats with padding. Both
+       fit in the 1,366 cycles of one tile.
+     - +test=workload

@@ -1,0 +1,652 @@
+===================
+Hoiho-CTW Interface
+===================
+
+1 Ports
+=======
+
+The block has the ports in the following table. Every output is driven from a register and
+every input is registered at the edge before use. Core-side ports are timed on core_clk
+and decoder ports on dec_clk. W stands for the parameter WALK_CONTEXTS (16 planned, 8 to
+24 accepted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 937 ps
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - dec_clk
+     - in
+     - 1
+     -
+     - Decoder clock, 1,250 ps, asynchronous to core_clk
+   * - dec_rst_n
+     - in
+     - 1
+     - async
+     - Decoder-side reset, active low
+   * - test_mode
+     - in
+     - 1
+     -
+     - 1 in scan modes, bypasses the reset synchronizers
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable and clock-gate test enable
+   * - scan_in
+     - in
+     - 16
+     -
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     -
+     - Scan chain outputs, 0 in the RTL
+   * - vdec_valid
+     - in
+     - 1
+     - dec_clk
+     - Word offered
+   * - vdec_ready
+     - out
+     - 1
+     - dec_clk
+     - Word taken when vdec_valid is also 1
+   * - vdec_config
+     - in
+     - 1
+     - dec_clk
+     - 1 for a configuration packet, 0 for a quad
+   * - vdec_data
+     - in
+     - 64
+     - dec_clk
+     - Quad or packet
+   * - axi_awvalid
+     - out
+     - 1
+     - core_clk
+     - Write address valid
+   * - axi_awready
+     - in
+     - 1
+     - core_clk
+     - Write address ready
+   * - axi_awid
+     - out
+     - 1
+     - core_clk
+     - 0 for segment bursts, 1 for header write-backs and status reports
+   * - axi_awaddr
+     - out
+     - 32
+     - core_clk
+     - Write byte address
+   * - axi_awlen
+     - out
+     - 8
+     - core_clk
+     - 31 for a segment, 0 otherwise
+   * - axi_wvalid
+     - out
+     - 1
+     - core_clk
+     - Write data valid
+   * - axi_wready
+     - in
+     - 1
+     - core_clk
+     - Write data ready
+   * - axi_wdata
+     - out
+     - 256
+     - core_clk
+     - Write data
+   * - axi_wstrb
+     - out
+     - 32
+     - core_clk
+     - Byte strobes
+   * - axi_wlast
+     - out
+     - 1
+     - core_clk
+     - Last beat of a burst
+   * - axi_bvalid
+     - in
+     - 1
+     - core_clk
+     - Write response valid
+   * - axi_bready
+     - out
+     - 1
+     - core_clk
+     - Write response ready
+   * - axi_bid
+     - in
+     - 1
+     - core_clk
+     - Write response ID
+   * - axi_bresp
+     - in
+     - 2
+     - core_clk
+     - Write response
+   * - axi_arvalid
+     - out
+     - 1
+     - core_clk
+     - Read address valid
+   * - axi_arready
+     - in
+     - 1
+     - core_clk
+     - Read address ready
+   * - axi_arid
+     - out
+     - 5
+     - core_clk
+     - Context number for a segment read, 31 for a header fill
+   * - axi_araddr
+     - out
+     - 32
+     - core_clk
+     - Read byte address
+   * - axi_arlen
+     - out
+     - 8
+     - core_clk
+     - 31 for a segment read, 0 for a header fill
+   * - axi_rvalid
+     - in
+     - 1
+     - core_clk
+     - Read data valid
+   * - axi_rready
+     - out
+     - 1
+     - core_clk
+     - Read data ready, 1 whenever the block is out of reset and initialized
+   * - axi_rid
+     - in
+     - 5
+     - core_clk
+     - Read data ID
+   * - axi_rdata
+     - in
+     - 256
+     - core_clk
+     - Read data
+   * - axi_rresp
+     - in
+     - 2
+     - core_clk
+     - Read response
+   * - axi_rlast
+     - in
+     - 1
+     - core_clk
+     - Last beat of a burst
+   * - disp_req_valid
+     - in
+     - 1
+     - core_clk
+     - Request valid
+   * - disp_req_ready
+     - out
+     - 1
+     - core_clk
+     - Request taken when disp_req_valid is also 1
+   * - disp_req_tile
+     - in
+     - 16
+     - core_clk
+     - Tile ID
+   * - disp_req_segment
+     - in
+     - 3
+     - core_clk
+     - Segment k, 0 to 7
+   * - disp_req_tag
+     - in
+     - 8
+     - core_clk
+     - Request tag, returned with every beat
+   * - disp_rsp_valid
+     - out
+     - 1
+     - core_clk
+     - One response beat (no ready, credit link)
+   * - disp_rsp_data
+     - out
+     - 256
+     - core_clk
+     - Response data
+   * - disp_rsp_tag
+     - out
+     - 8
+     - core_clk
+     - Tag of the request
+   * - disp_rsp_last
+     - out
+     - 1
+     - core_clk
+     - Last beat of this response
+   * - disp_rsp_final
+     - out
+     - 1
+     - core_clk
+     - The segment is the tile's last (k = count - 1 of the walked header)
+   * - disp_rsp_head
+     - out
+     - 14
+     - core_clk
+     - Head segment ID of the walked header, 0 when no valid header
+   * - disp_rsp_status
+     - out
+     - 3
+     - core_clk
+     - Response status (section 4.3)
+   * - disp_rsp_credit
+     - in
+     - 1
+     - core_clk
+     - Returns one beat of credit in each cycle in which it is 1
+
+2 Decoder port
+==============
+
+2.1 Words
+---------
+
+The block takes a word at each dec_clk edge at which vdec_valid and vdec_ready are both 1.
+A word with vdec_config at 0 is a quad of 2x2 pixels, laid out as the following table
+shows. A word with vdec_config at 1 is a configuration packet (section 2.3).
+
+==========  ===============================
+Bits        Field
+==========  ===============================
+[9:0]       Y, top left
+[19:10]     Y, top right
+[29:20]     Y, bottom left
+[39:30]     Y, bottom right
+[49:40]     Cb
+[59:50]     Cr
+[63:60]     Ignored
+==========  ===============================
+
+2.2 Tile order
+--------------
+
+A tile is 1,024 quads. Four consecutive quads form one 4x4 block in the order top left,
+top right, bottom left, bottom right, and the 256 blocks of a tile follow in raster order,
+16 across and 16 down. The pixel at (x, y) of a tile is therefore in block
+16 (y div 4) + (x div 4), in quad 2 ((y mod 4) div 2) + ((x mod 4) div 2) of that block.
+
+A quad counter on the decoder side, cleared by dec_rst_n, marks every 1,024th quad as the
+first of a tile, starting with the first quad after the reset. Packets do not advance it.
+A packet is inside a tile when it comes after the first quad of a tile and before its
+1,024th. The block judges this from the tile starts of the quads that it stores, so while
+it discards quads (before configuration and after a reset) every packet counts as outside
+a tile.
+
+2.3 Configuration packets
+-------------------------
+
+A packet carries its opcode in bits [63:60] and its operand in the low bits. The opcodes
+are given in the following table. A packet inside a tile, an unknown opcode and a second
+POOL_BASE or HEADER_BASE after a core reset are dropped and counted in the status word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 28 46
+
+   * - Opcode
+     - Name
+     - Operand
+     - Effect
+   * - 1
+     - POOL_BASE
+     - [7:0], address bits [31:24]
+     - Sets the pool base. Accepted once after a core reset.
+   * - 2
+     - HEADER_BASE
+     - [12:0], address bits [31:19]
+     - Sets the header table base. Accepted once after a core reset.
+   * - 3
+     - NEXT_TILE
+     - [15:0]
+     - Sets the ID of the next tile to start. Waits until every earlier tile is installed.
+   * - 4
+     - REPORT_ADDR
+     - [26:0], address bits [31:5]
+     - Sets the status report address, which is 0 after a core reset. Waits until every
+       earlier tile is installed.
+   * - 5
+     - REPORT
+     - None
+     - Writes the status report. Waits until every earlier tile is installed and the B
+       response of any earlier report has returned.
+   * - other
+     -
+     -
+     - Dropped and counted
+
+A packet that waits holds the FIFO output, so the words behind it wait too.
+
+2.4 Configuration and tile IDs
+------------------------------
+
+The block is configured once POOL_BASE, HEADER_BASE and NEXT_TILE have each been accepted
+since the last core reset. Before that it stores no quad and accepts no request. Storing
+starts at the first tile start after the block is configured, and that tile takes the ID
+that NEXT_TILE set. Each further tile takes the next ID, modulo 65,536. The ID is bound to
+a tile at its first quad, and a tile that is abandoned before its last quad does not use
+up its ID.
+
+3 Status report
+===============
+
+A REPORT packet writes one 32-byte beat at the report address with wstrb 0x000000FF. The
+status word is in bytes 0 to 7, with the fields of the following table. Counts start at 0
+after a core reset.
+
+==========  ====================================================================
+Bits        Field
+==========  ====================================================================
+[15:0]      Tiles installed, wrapping
+[31:16]     Free segments, 0 to 16,384
+[47:32]     Tiles lost to pool exhaustion, saturating at 65,535
+[55:48]     Configuration packets dropped, saturating at 255
+[62:56]     AXI4 error responses seen (B or R not OKAY, per beat), saturating at 127
+[63]        Reserved, 0 in A0 (in A1 the sticky link parity error, cleared by the report)
+==========  ====================================================================
+
+The word is captured when the report is sent, after every earlier tile is installed.
+
+4 Compositor port
+=================
+
+4.1 Requests
+------------
+
+A request for segment k of a tile, with a tag, is taken at a core_clk edge at which
+disp_req_valid and disp_req_ready are both 1. disp_req_ready is 1 only when the block is
+initialized and configured, a walker context is free and 32 beats of credit are free. The
+request reserves those 32 beats.
+
+The request walks the header that the head cache holds for the tile when it is looked up.
+If the header is valid and k is less than the segment count, the response carries the
+segment. Otherwise it is one error beat.
+
+4.2 Responses and credits
+-------------------------
+
+A response is either 32 beats of the segment that was read, or one beat with a nonzero
+status and zero data for an error. Every beat carries the request's tag, the head segment
+ID of the walked header and disp_rsp_final. disp_rsp_last is 1 on the last beat of a
+response. The beats of one response come in order. Responses to different requests can be
+reordered and interleaved beat by beat, and the compositor matches them by tag. The block
+returns the tag unchanged and does not check it, so a compositor that needs to tell
+responses apart keeps its outstanding tags distinct.
+
+The credit counter is set to 32 W at a core reset. Each beat sent uses one credit, and each
+cycle with disp_rsp_credit at 1 returns one. Credits reserved by a request and not used
+(31 for an error beat) are released when its response ends. The compositor must buffer
+32 W beats and return each credit as the beat leaves its buffer. The block never sends a
+beat without a credit, and read data never waits for credit because it was reserved at the
+request.
+
+4.3 Status codes
+----------------
+
+disp_rsp_status takes the values in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 40 10 14 14
+
+   * - Code
+     - Name
+     - Condition
+     - Beats
+     - disp_rsp_head
+     - disp_rsp_final
+   * - 0
+     - OK
+     - Segment read with RRESP OKAY
+     - 32
+     - Head ID
+     - k = count - 1
+   * - 1
+     - NO_TILE
+     - The header is not valid
+     - 1
+     - 0
+     - 0
+   * - 2
+     - CHAIN_END
+     - The walk met the end flag before segment k, so k is at least the segment count.
+       In A1 also when the hop count reaches the segment count.
+     - 1
+     - Head ID
+     - 0
+   * - 3
+     - PARITY
+     - A link entry on the walk failed parity
+     - 1
+     - Head ID
+     - k = count - 1
+   * - 4
+     - MEMORY
+     - The beat came with RRESP not OKAY. The response keeps its 32 beats, and only the
+       beats that came with an error carry this code.
+     - 32
+     - Head ID
+     - k = count - 1
+
+An error beat frees the context and uses one credit like any other beat.
+
+5 AXI4 master
+=============
+
+5.1 Transfers
+-------------
+
+The block sends the five kinds of transfer in the following table. Every beat is 32 bytes
+(AxSIZE = 5) and every burst is INCR. These fields are not ports and are tied by the
+integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 34 22
+
+   * - Transfer
+     - ID
+     - Length
+     - Address
+     - wstrb
+   * - Segment write
+     - AWID 0
+     - 31
+     - Pool base + s x 1024
+     - All ones
+   * - Header write-back
+     - AWID 1
+     - 0
+     - Line address with bit 4 cleared
+     - 0x0000FFFF (line at bit 4 = 0) or 0xFFFF0000
+   * - Status report
+     - AWID 1
+     - 0
+     - Report address
+     - 0x000000FF
+   * - Segment read
+     - ARID = context, 0 to W - 1
+     - 31
+     - Pool base + s x 1024
+     -
+   * - Header fill
+     - ARID 31
+     - 0
+     - Line address with bit 4 cleared
+     -
+
+A segment burst is 1 KB aligned, so no burst crosses a 4 KB boundary.
+
+5.2 Ordering
+------------
+
+W beats follow the order of their AW, and the beats of one burst are never interleaved
+with those of another. An AW can be sent before its data. B responses with the same ID
+return in order, and B responses of IDs 0 and 1 may return in any order. R beats of
+different IDs may be reordered and interleaved. At most one segment read per context and
+one header fill are outstanding. axi_rready and axi_bready are 1 whenever the block is out
+of reset and initialized.
+
+A segment is read only for a tile whose header was installed after the B responses of all
+its bursts had returned. A header fill waits for the B response of any write-back of the
+same line. Responses other than OKAY are counted in the status word. An R error on a
+segment read sets status MEMORY on that beat. An R error on a header fill leaves both
+headers of the line invalid in the head cache.
+
+6 DRAM layout
+=============
+
+The block uses the three DRAM areas in the following table. Addresses are byte addresses,
+and data is little-endian. The areas must not overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - Area
+     - Size
+     - Alignment
+     - Content
+   * - Pool
+     - 16 MB
+     - 16 MB
+     - Segment s at pool base + s x 1024, 32 beats of packed tile data
+   * - Header table
+     - 512 KB
+     - 512 KB
+     - Header of tile t as the 64-bit word at header base + t x 8
+   * - Status report
+     - 32 bytes
+     - 32 bytes
+     - Status word in bytes 0 to 7
+
+The header format is given in the Hoiho-CTW Specification, section 2.4, and the segment
+data format in section 2.1. A head-cache line holds tiles 2m and 2m+1 at header base +
+m x 16, and the header table in DRAM is current only for lines that are not held dirty in
+the head cache.
+
+7 Resets at the ports
+=====================
+
+No port takes a transfer while the logic behind it is in reset. The following table gives
+each port group's behaviour during and after each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - core_rst_n
+     - dec_rst_n alone
+   * - vdec\_
+     - vdec_ready is 0 until the FIFO handshake completes after the reset. Words in the
+       FIFO are lost. Up to 16 words are then taken before initialization ends.
+     - vdec_ready is 0 until the FIFO handshake completes after the reset. Words in the
+       FIFO are lost.
+   * - axi_aw, axi_w, axi_ar
+     - Valid signals are 0 from the reset until initialization ends. Outstanding bursts are
+       abandoned, so the far end must be reset too.
+     - Not affected
+   * - axi_b, axi_r
+     - axi_bready and axi_rready are 0 from the reset until initialization ends.
+     - Not affected
+   * - disp_req\_
+     - disp_req_ready is 0 from the reset until the block is initialized and configured.
+     - Not affected
+   * - disp_rsp\_
+     - disp_rsp_valid is 0, and the credit counter returns to 32 W. Responses in progress
+       are abandoned, so the compositor must be reset too.
+     - Not affected
+
+The resets' minimum lengths and the initialization are given in the Hoiho-CTW
+Specification, sections 4.2 and 4.3.
+
+8 Requests that meet
+====================
+
+The following table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A tile is rewritten while it is read
+     - Each request walks the header present at its lookup, and its head ID names that
+       version. A replaced chain stays intact until every context that was busy at the
+       replacement has ended, so a walk in progress returns the old data.
+   * - A header fill meets a write-back of the same line
+     - The fill waits for the write-back's B response and reads the written data.
+   * - The writer and the walker use one link bank
+     - Both accesses complete, one after the other. The order is free and changes only
+       latency, because the writer never writes a link entry of a chain that a walk can
+       reach.
+   * - Two contexts walk one tile
+     - They are independent and their order is free.
+   * - Two outstanding requests carry one tag
+     - Both are served. Their beats cannot be told apart at the port.
+   * - A configuration packet arrives inside a tile
+     - It is dropped and counted, and the tile is stored.
+   * - NEXT_TILE, REPORT_ADDR or REPORT follows tiles still in the writer
+     - The packet waits until those tiles are installed, so they keep their IDs and the
+       report includes them.
+   * - Two REPORT packets
+     - The second waits for the B response of the first.
+   * - The pool runs out while a deferred free is pending
+     - The writer waits for the deferred free and no tile is lost.
+   * - The pool runs out with no deferred free pending
+     - The tile is dropped. A burst already started is completed with zero beats, the rest
+       of the tile is discarded, its partial chain is freed, an invalid header is installed
+       (which releases the tile's old chain) and the lost-tile count rises.
+   * - A walk ends before segment k, or meets an invalid header or a parity error
+     - One error beat with the status of section 4.3. The context is freed.
+   * - Responses of different requests
+     - They may be reordered and interleaved. The compositor matches beats by tag.
+   * - An error beat and a read beat are due in one cycle
+     - The read beat goes first. The error beat takes a later cycle with no read beat.
+   * - Quads and requests before configuration
+     - Quads are discarded and disp_req_ready stays 0.
+   * - A REPORT before any REPORT_ADDR since a core reset
+     - The report is written at address 0.
+   * - After a dec_clk reset alone
+     - Words are discarded until a NEXT_TILE packet has been accepted, and storing starts
+       at the next tile start. Tiles already on the core side are installed as usual.
+   * - After a core reset alone
+     - Words are discarded until the block is configured, and storing starts at the next
+       tile start. A tile cut by the reset is lost.
