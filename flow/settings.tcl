@@ -1,0 +1,109 @@
+# ============================================================================
+# settings.tcl  Layout settings of hoiho_ctw by stage
+# ============================================================================
+
+set design_top   hoiho_ctw
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir    $::env(BUILD_DIR)
+set num_cores    $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x34}
+
+set slow_libs {}
+foreach vt {R L SL} vt_name {RVT LVT SLVT} {
+    lappend slow_libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_SS_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt_name}_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt_name}_SS_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt_name}_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt_name}_SS_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+    lappend cell_lefs $platform_dir/lef/$master.lef
+    lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+set func_sdc  constraints/hoiho_ctw_func.sdc
+set shift_sdc constraints/hoiho_ctw_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Checkpoints
+# ----------------------------------------------------------------------------
+set synth_netlist    $build_dir/synth/$design_top.v
+set floorplan_db     $build_dir/floorplan/$design_top.odb
+set scan_db          $build_dir/scan/$design_top.odb
+set pdn_db           $build_dir/pdn/$design_top.odb
+set place_db         $build_dir/place/$design_top.odb
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die and core coincide. Sizes are whole sites (0.054 um) and rows (0.27 um).
+set site_name        asap7sc7p5t
+set site_width       0.054
+set row_height       0.27
+set core_width       380.160
+set core_height      286.200
+
+# Top-right corner taken by the compositor's line buffers
+set notch_width      152.064
+set notch_height     113.940
+
+set macro_halo       2.0
+set link_channel     12.0
+set stage_channel    12.0
+set head_channel     10.0
+set band_gap         6.0
+
+# Pin spans along each edge, in um from the lower or left end
+set pin_span(axi_write)  {4.0 200.0}
+set pin_span(clock)      {206.0 222.0}
+set pin_span(axi_read)   {232.0 314.0}
+set pin_span(decoder)    {4.0 115.0}
+set pin_span(request)    {176.0 284.0}
+set pin_span(response)   {231.0 377.0}
+set pin_layer(vertical)   M5
+set pin_layer(horizontal) M4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_count 16
+set scan_dec_chains  {14 15}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.018
+set mesh(M5)         {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set mesh(M6)         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set strap(M7)        {width 0.544 spacing 0.5   pitch 28.8 offset 5.0}
+set strap(M8)        {width 1.6   spacing 1.0   pitch 28.8 offset 4.0}
+set strap(M9)        {width 1.6   spacing 1.0   pitch 28.8 offset 4.0}
+set upper_layer_res  {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Plain flops, latches and the weakest drives stay out of every repair.
+set dont_use_cells {
+    DFF*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set tie_high         TIEHIx1_ASAP7_75t_R/H
+set tie_low          TIELOx1_ASAP7_75t_R/L
+set tie_separation   1.0
+set place_density    0.60
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_seed       1

@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py  Floorplan and scan checks on a placed DEF
+# ============================================================================
+"""Holds a placed DEF of hoiho_ctw and the flow settings to the floorplan.
+
+Usage: check_floorplan.py DEF SETTINGS [--platform DIR]
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+UTILIZATION_TARGET = 53.0
+UTILIZATION_RANGE = (50.0, 56.0)
+SCAN_CHAINS = 16
+EDGE_TOLERANCE = 1.0
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SIGNAL_TOP = "M7"
+NOT_COUNTED = ("FILLER", "DECAP")
+
+# Orientations that keep the fakeram pins, drawn on the left edge, on the left
+FACING_LEFT = {"N", "FS"}
+FACING_RIGHT = {"FN", "S"}
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    """Plain 'set name value' lines of the Tcl settings file."""
+    values = {}
+    pattern = re.compile(r"^\s*set\s+(\w+)\s+([^\s$\[{]\S*)\s*$")
+    with open(path) as settings:
+        for line in settings:
+            found = pattern.match(line.split("#")[0].rstrip())
+            if found:
+                values[found.group(1)] = found.group(2)
+    return values
+
+
+def read_lef_sizes(platform):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                    macro = None
+    return sizes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Def:
+    def __init__(self, path):
+        self.units = 1000.0
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.layer_blockages = []
+        self.placement_blockages = []
+        self.nets = {}
+        self.rows = []
+        with open(path) as text:
+            self._parse(text.read())
+
+    def _parse(self, text):
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        numbers = [int(value) for value in re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", text).group(1)
+                   .replace("(", " ").replace(")", " ").split()]
+        self.die = [value / self.units for value in numbers[:4]]
+
+        for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)",
+                               text, re.M):
+            x, y, count, _, step = (int(value) for value in row.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+
+        section = self._section(text, "COMPONENTS")
+        for entry in section.split(";"):
+            found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             entry, re.S)
+            if found:
+                name, master, status, x, y, orient = found.groups()
+                self.components[unescape(name)] = (master, int(x) / self.units, int(y) / self.units, orient, status)
+
+        section = self._section(text, "PINS")
+        for entry in section.split(";"):
+            name = re.match(r"\s*-\s+(\S+)", entry)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            supply = re.search(r"\+\s+USE\s+(POWER|GROUND)", entry)
+            if name and place and not supply:
+                self.pins[unescape(name.group(1))] = (int(place.group(1)) / self.units,
+                                                      int(place.group(2)) / self.units,
+                                                      layer.group(1) if layer else None)
+
+        section = self._section(text, "BLOCKAGES")
+        for entry in section.split(";"):
+            box = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if not box:
+                continue
+            rect = [int(value) / self.units for value in box.groups()]
+            layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+            if layer:
+                self.layer_blockages.append((layer.group(1), rect))
+            elif re.search(r"-\s+PLACEMENT", entry):
+                self.placement_blockages.append(rect)
+
+        section = self._section(text, "NETS")
+        for entry in section.split(";"):
+            name = re.match(r"\s*-\s+(\S+)", entry)
+            if not name:
+                continue
+            connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+            self.nets[unescape(name.group(1))] = connections
+
+    @staticmethod
+    def _section(text, keyword):
+        found = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (keyword, keyword), text, re.M | re.S)
+        return found.group(1) if found else ""
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Checker:
+    def __init__(self, design, settings, sizes):
+        self.design = design
+        self.settings = settings
+        self.sizes = sizes
+        self.faults = []
+        self.width = float(settings["core_width"])
+        self.height = float(settings["core_height"])
+        self.notch_x = self.width - float(settings["notch_width"])
+        self.notch_y = self.height - float(settings["notch_height"])
+
+    def fault(self, message):
+        self.faults.append(message)
+        print("FAIL  " + message)
+
+    def passed(self, message):
+        print("ok    " + message)
+
+    def in_notch(self, x, y):
+        return x > self.notch_x + 1e-6 and y > self.notch_y + 1e-6
+
+    def utilization(self):
+        cell_area = 0.0
+        macro_area = 0.0
+        for name, (master, x, y, orient, status) in self.design.components.items():
+            if master.startswith(NOT_COUNTED):
+                continue
+            if master not in self.sizes:
+                self.fault("no LEF size for %s (%s)" % (master, name))
+                continue
+            width, height = self.sizes[master]
+            if master.startswith("fakeram"):
+                macro_area += width * height
+            else:
+                cell_area += width * height
+        l_area = self.width * self.height - (self.width - self.notch_x) * (self.height - self.notch_y)
+        percent = 100.0 * (cell_area + macro_area) / l_area
+        low, high = UTILIZATION_RANGE
+        summary = ("utilization over the L %.1f%% (target %.0f%%): cells %.0f um2, macros %.0f um2, L %.0f um2"
+                   % (percent, UTILIZATION_TARGET, cell_area, macro_area, l_area))
+        if low <= percent <= high:
+            self.passed(summary)
+        else:
+            self.fault(summary + ", outside %.0f to %.0f%%" % (low, high))
+
+    def notch(self):
+        covered = set()
+        for layer, (x0, y0, x1, y1) in self.design.layer_blockages:
+            if x0 <= self.notch_x + 1e-6 and y0 <= self.notch_y + 1e-6 and x1 >= self.width - 1e-6 \
+                    and y1 >= self.height - 1e-6:
+                covered.add(layer)
+        missing = [layer for layer in LAYER_ORDER if layer not in covered]
+        if missing:
+            self.fault("notch not blocked on " + " ".join(missing))
+        else:
+            self.passed("notch blocked on M1 to M9")
+
+        placement = any(x0 <= self.notch_x + 1e-6 and y0 <= self.notch_y + 1e-6 and x1 >= self.width - 1e-6
+                        and y1 >= self.height - 1e-6 for x0, y0, x1, y1 in self.design.placement_blockages)
+        if placement:
+            self.passed("notch blocked for placement")
+        else:
+            self.fault("notch has no placement blockage")
+
+        inside = [name for name, (master, x, y, orient, status) in self.design.components.items()
+                  if self.in_notch(x + 0.01, y + 0.01)]
+        if inside:
+            self.fault("%d instances inside the notch, such as %s" % (len(inside), inside[0]))
+        rows = [row for row in self.design.rows if row[1] >= self.notch_y - 1e-6 and row[2] > self.notch_x + 1e-6]
+        if rows:
+            self.fault("%d rows reach into the notch" % len(rows))
+
+    def pins(self):
+        height = self.height
+        sides = [
+            ("AXI4 write", r"axi_(aw|w|b)", lambda x, y: y < EDGE_TOLERANCE and x < self.notch_x),
+            ("AXI4 read", r"axi_(ar|r)", lambda x, y: y < EDGE_TOLERANCE and x > self.notch_x),
+            ("core clock and reset", r"core_(clk|rst_n)$", lambda x, y: y < EDGE_TOLERANCE),
+            ("decoder", r"(vdec_|dec_clk$|dec_rst_n$)",
+             lambda x, y: x < EDGE_TOLERANCE and y < self.notch_y),
+            ("compositor requests", r"disp_req_",
+             lambda x, y: abs(x - self.notch_x) < EDGE_TOLERANCE and y > self.notch_y),
+            ("compositor responses", r"disp_rsp_",
+             lambda x, y: abs(y - self.notch_y) < EDGE_TOLERANCE and x > self.notch_x),
+            ("test", r"(scan_|test_mode$)", lambda x, y: y > height - EDGE_TOLERANCE and x < self.notch_x),
+        ]
+        placed = dict(self.design.pins)
+        for label, pattern, on_side in sides:
+            names = [name for name in placed if re.match(pattern, name)]
+            wrong = [name for name in names if not on_side(placed[name][0], placed[name][1])]
+            for name in names:
+                del placed[name]
+            if not names:
+                self.fault("%s: no pins" % label)
+            elif wrong:
+                x, y, layer = self.design.pins[wrong[0]]
+                self.fault("%s: %d of %d pins off their edge, such as %s at (%.2f, %.2f)"
+                           % (label, len(wrong), len(names), wrong[0], x, y))
+            else:
+                self.passed("%s: %d pins on their edge" % (label, len(names)))
+        if placed:
+            self.fault("pins of no interface: " + " ".join(sorted(placed)[:5]))
+
+    def macros(self):
+        components = self.design.components
+
+        def of_master(master):
+            return sorted(((x, y, orient, name) for name, (m, x, y, orient, status) in components.items()
+                           if m == master))
+
+        link_width, link_height = self.sizes["fakeram7_2048x39"]
+        banks = of_master("fakeram7_2048x39")
+        if len(banks) != 8:
+            self.fault("%d link banks, not 8" % len(banks))
+        else:
+            faults = 0
+            for pair in range(4):
+                left, right = banks[2 * pair], banks[2 * pair + 1]
+                channel = right[0] - (left[0] + link_width)
+                if left[2] not in FACING_RIGHT or right[2] not in FACING_LEFT:
+                    self.fault("link pair %d not facing: %s %s, %s %s" % (pair, left[3], left[2], right[3], right[2]))
+                    faults += 1
+                if abs(channel - float(self.settings["link_channel"])) > 0.5:
+                    self.fault("link pair %d channel %.2f um" % (pair, channel))
+                    faults += 1
+                if pair < 3 and abs(banks[2 * pair + 2][0] - (right[0] + link_width)) > 0.1:
+                    self.fault("link pairs %d and %d not back to back" % (pair, pair + 1))
+                    faults += 1
+            for x, y, orient, name in banks:
+                if self.height - (y + link_height) > 0.3:
+                    self.fault("%s not flush with the top edge" % name)
+                    faults += 1
+            if not faults:
+                self.passed("link banks: four facing pairs, back to back, flush with the top edge")
+
+        head = of_master("fakeram_256x128") + of_master("fakeram7_256x34")
+        wrong = [name for x, y, orient, name in head if orient not in FACING_LEFT]
+        outside = [name for x, y, orient, name in head if x < self.notch_x or y > self.notch_y]
+        edge = max((x + self.sizes["fakeram_256x128"][0] for x, y, orient, name in of_master("fakeram_256x128")),
+                   default=0.0)
+        if len(head) != 6:
+            self.fault("%d head-cache SRAMs, not 6" % len(head))
+        elif wrong:
+            self.fault("head-cache SRAMs not facing left: " + " ".join(wrong))
+        elif outside:
+            self.fault("head-cache SRAMs outside the area under the notch: " + " ".join(outside))
+        elif self.width - edge > 0.5:
+            self.fault("head-cache data SRAMs %.2f um from the right edge" % (self.width - edge))
+        else:
+            self.passed("head cache: six SRAMs under the notch, at the right edge, facing left")
+
+    def scan(self):
+        pins_of = {}
+        for net, connections in self.design.nets.items():
+            for inst, pin in connections:
+                pins_of[(inst, pin)] = net
+        flops = [name for name, item in self.design.components.items() if re.match(r"SDF[HL]x", item[0])]
+        passing = re.compile(r"^(BUF|INV|HB|CKINV)")
+
+        def next_flops(net, depth=0):
+            found = []
+            for inst, pin in self.design.nets.get(net, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(("OUT", pin))
+                    continue
+                master = self.design.components.get(inst, ("",))[0]
+                if pin == "SI":
+                    found.append((inst, None))
+                if passing.match(master) and pin == "A" and depth < 32:
+                    found.extend(next_flops(pins_of.get((inst, "Y")), depth + 1))
+            return found
+
+        chains = 0
+        on_chains = set()
+        for index in range(SCAN_CHAINS):
+            net = pins_of.get(("PIN", "scan_in[%d]" % index))
+            length = 0
+            ended = False
+            while net is not None and length <= len(flops):
+                steps = [step for step in next_flops(net) if step[0] == "OUT" or step[1] is None]
+                outs = [step for step in steps if step[0] == "OUT"]
+                cells = [step[0] for step in steps if step[0] != "OUT"]
+                if outs and not cells:
+                    ended = outs[0][1] == "scan_out[%d]" % index
+                    break
+                if len(cells) != 1:
+                    break
+                on_chains.add(cells[0])
+                length += 1
+                net = pins_of.get((cells[0], "QN"))
+            if ended and length:
+                chains += 1
+        if chains == SCAN_CHAINS and len(on_chains) == len(flops):
+            self.passed("scan: %d chains hold all %d scan flops" % (chains, len(flops)))
+        else:
+            self.fault("scan: %d complete chains of %d, holding %d of %d scan flops"
+                       % (chains, SCAN_CHAINS, len(on_chains), len(flops)))
+
+    def layers(self):
+        for key in ("signal_layers", "clock_layers"):
+            value = self.settings.get(key, "")
+            found = re.match(r"^(M\d)-(M\d)$", value)
+            if not found:
+                self.fault("%s '%s' is not a layer range" % (key, value))
+                continue
+            low, high = found.groups()
+            if LAYER_ORDER.index(high) > LAYER_ORDER.index(SIGNAL_TOP) or LAYER_ORDER.index(low) > LAYER_ORDER.index(high):
+                self.fault("%s %s reaches above %s" % (key, value, SIGNAL_TOP))
+            else:
+                self.passed("%s %s within M1 to %s" % (key, value, SIGNAL_TOP))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("def_file")
+    parser.add_argument("settings")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    arguments = parser.parse_args()
+    if not arguments.platform:
+        parser.error("give --platform or set PLATFORM_DIR")
+
+    checker = Checker(Def(arguments.def_file), read_settings(arguments.settings), read_lef_sizes(arguments.platform))
+    checker.utilization()
+    checker.notch()
+    checker.pins()
+    checker.macros()
+    checker.scan()
+    checker.layers()
+    print("floorplan check: %d faults" % len(checker.faults))
+    return 1 if checker.faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
