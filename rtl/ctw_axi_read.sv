@@ -71,7 +71,11 @@ module ctw_axi_read #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (walk_ar_valid && walk_ar_ready) begin
+    if (core_reset) begin
+      axi_arid   <= 5'd0;
+      axi_araddr <= 32'd0;
+      axi_arlen  <= 8'd0;
+    end else if (walk_ar_valid && walk_ar_ready) begin
       axi_arid   <= 5'(walk_ar_context);
       axi_araddr <= walk_ar_addr;
       axi_arlen  <= 8'd31;

@@ -206,7 +206,9 @@ module ctw_axi_write (
   end
 
   always_ff @(posedge core_clk) begin
-    if (aw_out_load && aw_skid_valid) begin
+    if (core_reset) begin
+      axi_awaddr <= 32'd0;
+    end else if (aw_out_load && aw_skid_valid) begin
       axi_awaddr <= aw_skid_addr;
     end else if (aw_out_load && aw_push) begin
       axi_awaddr <= aw_addr;

@@ -147,16 +147,29 @@ module ctw_response #(
     end
   end
 
+  // Data needs no reset, every other field is known from reset on
   always_ff @(posedge core_clk) begin
     if (data_valid) begin
-      disp_rsp_data   <= data_bits;
+      disp_rsp_data <= data_bits;
+    end else if (error_sent) begin
+      disp_rsp_data <= '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      disp_rsp_tag    <= 8'd0;
+      disp_rsp_last   <= 1'b0;
+      disp_rsp_final  <= 1'b0;
+      disp_rsp_head   <= 14'd0;
+      disp_rsp_status <= 3'd0;
+    end else if (data_valid) begin
       disp_rsp_tag    <= context_tag[data_context];
       disp_rsp_last   <= data_last;
       disp_rsp_final  <= context_final[data_context];
       disp_rsp_head   <= context_head[data_context];
       disp_rsp_status <= data_error ? STATUS_MEMORY : STATUS_OK;
     end else if (error_sent) begin
-      disp_rsp_data   <= '0;
       disp_rsp_tag    <= held_tag;
       disp_rsp_last   <= 1'b1;
       disp_rsp_final  <= held_final;
