@@ -61,7 +61,8 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -effort medium
+# Stages beside the netlist for the equivalence check
+synthesize -effort medium -stages [file join [file dirname $netlist] stages]
 
 report_results
 report_checks -path_count 20 > $report_dir/paths.rpt

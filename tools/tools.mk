@@ -33,3 +33,40 @@ EQUIV_TOOL := eqcheck
 
 # Everything that changes what these tools build, hashed into the stamps
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | tail -1)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV_JOB := tools/equiv.yaml
+
+# Slow-corner cells in every threshold, then the SRAM views
+EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+EQUIV_LIBERTY = $(realpath $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+	$(patsubst %,$(EQUIV_LIB_DIR)/%.lib,$(EQUIV_MACROS)))
+
+equiv_comma := ,
+equiv_space := $(subst x, ,x)
+EQUIV_LIBERTY_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(patsubst %,'%',$(EQUIV_LIBERTY))))
+
+# $(call run_equiv_ref,TOP,REFERENCE,REMOVED_PORTS,SOURCES)
+run_equiv_ref = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(3)) \
+	--findings $(2).findings -o $(2) $(4)
+
+# $(call write_equiv_job,JOB)
+write_equiv_job = sed -e "/^liberty_files:/s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "/^threads:/s|@THREADS@|$(NUM_CORES)|" $(EQUIV_JOB) > $(1)
+
+# $(call run_equiv,RUN_DIR,JOB,LOG)
+# The checker refuses a path through a symbolic link, and build/ is one, so
+# it runs in the resolved folder. Only exit 0 is a proof.
+run_equiv = cd $$(realpath $(1)) && ( $(EQUIV_TOOL) --config $(2) > $(3) 2>&1 && status=0 || status=$$?; \
+	grep -o 'Verdict: .*' $(3) || tail -5 $(3); exit $$status )
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift and four-state runs
+# ----------------------------------------------------------------------------
+CHECK_THREADS    := 4
+SIM_GATE_OPTIONS := -nospecify
+
+# $(call run_sim,FILE_LIST,TOP,LOG[,OPTIONS])
+run_sim = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --seed 1 $(4) --top $(2) -f $(1) > $(3) 2>&1
