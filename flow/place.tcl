@@ -24,6 +24,7 @@ repair_tie_fanout -separation $tie_separation $tie_low
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+source [file join [file dirname [info script]] spares.tcl]
 
 # The chains are stitched by location once the flops have found their place,
 # and the placement is then refined around the new scan nets.

@@ -26,9 +26,26 @@ foreach vt {R L SL} vt_name {RVT LVT SLVT} {
         $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt_name}_SS_nldm_211120.lib.gz \
         $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt_name}_SS_nldm_211120.lib.gz
 }
+set fast_libs {}
+foreach vt_name {RVT LVT SLVT} {
+    lappend fast_libs \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_FF_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt_name}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt_name}_FF_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt_name}_FF_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt_name}_FF_nldm_211120.lib.gz
+}
+
+set cell_gds {}
+foreach vt {R L SL} {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# The SRAM views are typical only and serve both corners.
 foreach master $macro_masters {
     lappend cell_lefs $platform_dir/lef/$master.lef
     lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+    lappend fast_libs $platform_dir/lib/NLDM/$master.lib
 }
 
 set func_sdc  constraints/hoiho_ctw_func.sdc
@@ -42,6 +59,10 @@ set floorplan_db     $build_dir/floorplan/$design_top.odb
 set scan_db          $build_dir/scan/$design_top.odb
 set pdn_db           $build_dir/pdn/$design_top.odb
 set place_db         $build_dir/place/$design_top.odb
+set cts_db           $build_dir/cts/$design_top.odb
+set global_route_db  $build_dir/route/${design_top}_global.odb
+set route_db         $build_dir/route/$design_top.odb
+set final_dir        $build_dir/final
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -80,6 +101,16 @@ set scan_chain_count 16
 set scan_dec_chains  {14 15}
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# The share is planned above the 2% target, because repair adds buffers
+# after the spares are placed.
+set spare_reach         20.0
+set spare_grid_pitch    28.0
+set spare_channel_pitch 38.0
+set spare_share         0.022
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width       0.018
@@ -107,3 +138,45 @@ set place_density    0.60
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_seed       1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's mean over all layers, which is nearly three times as resistive.
+set clock_wire_layer     M5
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_tree_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew       25.0
+set clock_max_sink_slew  60.0
+
+# Each SRAM is tried on this many of the register tree's nearest leaves. The
+# eight link banks must end within the hop loop's skew allowance.
+set sram_leaf_trials     12
+set sram_clock_buffer    BUFx4f_ASAP7_75t_L
+set link_bank_skew       15.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin         0.0
+set hold_margin          10.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment     0.25
+set filler_cells         {}
+foreach vt {R L SL} { lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+set extraction_rules     $platform_dir/rcx_patterns.rules
+
+# Detailed routing starts only from a global route within 2% of the period
+# in setup and with hold met.
+set route_setup_floor    -18.0
+set route_hold_floor     0.0
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+set layer_technology     $platform_dir/KLayout/asap7.lyt
