@@ -26,14 +26,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "dec_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "dec_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "dec_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dec_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hoiho_ctw_tb",
-    "files": [],
+    "files": [
+      "model/ctw_ref_pkg.sv",
+      "tb/ctw_tb_pkg.sv",
+      "tb/ctw_scoreboard_pkg.sv",
+      "tb/ctw_axi_memory.sv",
+      "tb/ctw_decoder_driver.sv",
+      "tb/ctw_compositor.sv",
+      "tb/hoiho_ctw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,14 +74,33 @@
       "+test=rewrite_read",
       "+test=config",
       "+test=cache",
-      "+test=errors"
+      "+test=errors",
+      "+test=backpressure +seed=2",
+      "+test=reset_min +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ctw_ref_pkg.sv",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x256", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/hoiho_ctw_func.sdc"]},
-  "goal": {"figure": "bench_read_beats_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/hoiho_ctw_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_beats_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
