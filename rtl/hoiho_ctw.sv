@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hoiho_ctw #(
-  parameter int WALK_CONTEXTS = 16
+  parameter int WALK_CONTEXTS = 24
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,
