@@ -67,7 +67,7 @@ write is visible to reads must not be used for this port.
 =================
 
 Responses have no ready signal. The compositor must hold a buffer of 32 x WALK_CONTEXTS
-beats of 256 bits (512 beats, 16 KB, at the planned 16 contexts) and return one credit on
+beats of 256 bits (768 beats, 24 KB, at the delivered 24 contexts) and return one credit on
 disp_rsp_credit for each beat that leaves the buffer. Each credit should come back within
 8 core_clk cycles of its beat when the buffer drains at full rate. A later return costs
 read throughput but never data. Responses are matched by disp_rsp_tag, and outstanding

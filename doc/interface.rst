@@ -7,7 +7,7 @@ Hoiho-CTW Interface
 
 The block has the ports in the following table. Every output is driven from a register and
 every input is registered at the edge before use. Core-side ports are timed on core_clk
-and decoder ports on dec_clk. W stands for the parameter WALK_CONTEXTS (16 planned, 8 to
+and decoder ports on dec_clk. W stands for the parameter WALK_CONTEXTS (24 as delivered, 8 to
 24 accepted).
 
 .. list-table::

@@ -186,8 +186,10 @@ The chain lifetime follows these rules.
   no burst while the count is at it. A drop can leave most of a chain's bursts
   outstanding when the next tile starts, so the limit cannot be set from one
   tile alone (case C9).
-* The tile writer holds one tile at a time. The next tile's beats wait at the
-  packer until the current header is installed or the tile is dropped.
+* The tile writer in the model holds one tile at a time, and the next tile's
+  beats wait at the packer until the current header is installed or the tile
+  is dropped. The RTL keeps up to two closed tiles waiting for their Bs in
+  order behind one running count, which section 7 lists as not modeled.
 * A segment's link is written with the end flag when the segment is
   allocated, and the previous link is pointed at it. A partial chain is
   therefore a well-formed list when a drop frees it.
@@ -307,6 +309,15 @@ C10, bypass without the set compare
 
 7 Not modeled
 =============
+
+The RTL differs from the models in two places, and neither difference is
+model-checked. The tile writer queues up to two closed tiles, each installed
+in order once the running B count covers its bursts, so the packer can start
+the next tile while Bs are outstanding. The head cache performs one operation
+at a time (tag read, compare, write, and only then the next read), so no
+bypass exists and a read never meets a write in flight. That is a stricter
+order than the pipelined model, whose hazards C5, C7 and C10 then cannot
+arise. The directed tests of section 6 are run against the RTL as it is.
 
 The chain lifetime model leaves out the head cache (a header is one atomic
 register, and the second model covers the cache). A header lookup is
