@@ -30,7 +30,7 @@ module ctw_stage (
   logic [15:0]  buffer_tile [2];
 
   logic         take_quad;
-  logic [59:0]  block_word [4];
+  logic [3:0][59:0] block_word;
   logic [3:0]   slot_clk;
 
   logic         write_enable;
@@ -127,7 +127,7 @@ module ctw_stage (
   // Staging SRAMs
   // ==========================================================================
 
-  assign write_word = {16'd0, block_word[3], block_word[2], block_word[1], block_word[0]};
+  assign write_word = {16'd0, block_word};
 
   // Port select per macro
   always_comb begin
