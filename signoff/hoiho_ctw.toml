@@ -88,12 +88,6 @@ output_ns = [0.0, 0.560]
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n", "dec_rst_n"]
-reason = "test_mode bypasses both reset synchronizers in shift, and the tester holds the resets steady around the clocks"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n", "dec_rst_n"]
