@@ -129,12 +129,16 @@ module ctw_allocator #(
 
   assign assembly_full = (assembly_count == 3'd4);
 
+  // A partial word goes straight to the output once the list and the ring are
+  // empty, or its last one to three IDs would never be allocated.
+  logic         assembly_flush;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       assembly_count <= 3'd0;
     end else if (refill_push) begin
       assembly_count <= assembly_count + 3'd1;
-    end else if (word_write) begin
+    end else if (word_write || assembly_flush) begin
       assembly_count <= 3'd0;
     end
   end
@@ -187,6 +191,8 @@ module ctw_allocator #(
 
       if (read_pending) begin
         hold_count <= 3'd4;
+      end else if (assembly_flush) begin
+        hold_count <= assembly_count;
       end else if (slot_pop) begin
         hold_count <= hold_count - 3'd1;
       end
@@ -200,6 +206,8 @@ module ctw_allocator #(
 
     if (read_pending) begin
       hold <= ram_rdata[read_bank];
+    end else if (assembly_flush) begin
+      hold <= assembly >> (7'd16 * (7'd4 - 7'(assembly_count)));
     end else if (slot_pop) begin
       hold <= {16'd0, hold[63:16]};
     end
@@ -294,6 +302,10 @@ module ctw_allocator #(
   logic [3:0]   release_count;
   logic [14:0]  release_list_count;
   logic         refill_wanted;
+
+  assign assembly_flush = ~filling & (assembly_count != 3'd0) & ~assembly_full & (list_count == 15'd0)
+                        & (list_state == LIST_IDLE) & (hold_count == 3'd0) & ~read_pending
+                        & (cache_words == 10'd0);
 
   assign refill_wanted = ~filling & (list_count != 15'd0) & ~assembly_full & (cache_words < 10'd511);
   assign queue_pop     = (list_state == LIST_IDLE) & queue_valid[0] & (queue_snapshot[0] == '0);
