@@ -76,7 +76,7 @@
       "+test=cache",
       "+test=errors",
       "+test=backpressure +seed=2",
-      "+test=reset_min +seed=2"
+      "+test=packing"
     ]
   },
   "spec": "doc/specification.rst",

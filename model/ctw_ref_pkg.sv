@@ -100,6 +100,67 @@ package ctw_ref_pkg;
     end
   endfunction
 
+  // The 4x4 subblocks of the planes take ranges (max - min) in turn from count
+  // entries of the list below, starting at first, so that each width code and
+  // its boundaries occur.
+  localparam int RANGE_COUNT = 22;
+  localparam int RANGES [RANGE_COUNT] = '{0, 1, 2, 3, 4, 5, 7, 8, 15, 16, 31, 32, 63, 64, 127, 128, 255, 256, 511,
+                                         512, 1022, 1023};
+
+  function automatic void make_range_tile(tile_data tile, int unsigned seed, int first, int count);
+    /*verilator no_inline_task*/
+    int          luma_plane [64 * 64];
+    int          cb_plane   [32 * 32];
+    int          cr_plane   [32 * 32];
+    int          samples    [16];
+    int unsigned state;
+    int          range;
+    int          minimum;
+    int          low_index;
+    int          high_index;
+    int          block_x;
+    int          block_y;
+    int          x0;
+    int          y0;
+
+    state = seed | 32'h1;
+    for (int block = 0; block < 384; block++) begin
+
+      // Samples of one subblock
+      range      = RANGES[(first + block % count) % RANGE_COUNT];
+      minimum    = int'(next_random(state) % (1024 - range));
+      low_index  = int'(next_random(state) % 16);
+      high_index = (low_index + 1 + int'(next_random(state) % 15)) % 16;
+      for (int j = 0; j < 16; j++) samples[j] = minimum + int'(next_random(state) % (range + 1));
+      samples[low_index]  = minimum;
+      samples[high_index] = minimum + range;
+
+      // Placed as a 4x4 block of its plane
+      for (int j = 0; j < 16; j++) begin
+        if (block < 256) begin
+          block_x = (block % 16) * 4 + j % 4;
+          block_y = (block / 16) * 4 + j / 4;
+          luma_plane[block_y * 64 + block_x] = samples[j];
+        end else begin
+          block_x = ((block % 64) % 8) * 4 + j % 4;
+          block_y = ((block % 64) / 8) * 4 + j / 4;
+          if (block < 320) cb_plane[block_y * 32 + block_x] = samples[j];
+          else cr_plane[block_y * 32 + block_x] = samples[j];
+        end
+      end
+    end
+
+    // Quads from the planes
+    for (int n = 0; n < TILE_QUADS; n++) begin
+      x0 = ((n / 4) % 16) * 4 + (n % 2) * 2;
+      y0 = ((n / 4) / 16) * 4 + ((n % 4) / 2) * 2;
+      tile.quads[n] = make_quad(luma_plane[y0 * 64 + x0], luma_plane[y0 * 64 + x0 + 1],
+                                luma_plane[(y0 + 1) * 64 + x0], luma_plane[(y0 + 1) * 64 + x0 + 1],
+                                cb_plane[(y0 / 2) * 32 + x0 / 2], cr_plane[(y0 / 2) * 32 + x0 / 2],
+                                int'(next_random(state)));
+    end
+  endfunction
+
   // ==========================================================================
   // Packer
   // ==========================================================================
