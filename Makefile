@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETTINGS  := flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place ci-flow floorplan-check floorplan-check-bad early model FORCE
+.PHONY: all synth floorplan scan pdn place cts route final views signoff ci-flow floorplan-check floorplan-check-bad early model FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -79,14 +79,77 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 # ----------------------------------------------------------------------------
 place: $(BUILD)/place/$(TOP).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FILES) \
-                           tools/tools.mk FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) \
+                           $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call run_layout,flow/place.tcl,$(@D)/place.log) || { tail -20 $(@D)/place.log; exit 1; }
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb ;
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts: $(BUILD)/cts/$(TOP).odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	$(call run_layout,flow/cts.tcl,$(@D)/cts.log) || { tail -20 $(@D)/cts.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+route: $(BUILD)/route/$(TOP).odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	$(call run_layout,flow/route.tcl,$(@D)/route.log) || { tail -20 $(@D)/route.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+FINAL := $(BUILD)/final
+
+final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+
+$(FINAL)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) tools/tools.mk FORCE
+	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
+
+$(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha
+	$(call run_layout,flow/finish.tcl,$(@D)/finish.log) || { tail -20 $(@D)/finish.log; exit 1; }
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).gds ;
+
+# The picture is drawn by OpenROAD from the final DEF.
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing model is written in a session of its own, so that no
+# other corner's delays leak into it. The slow session also writes the LEF,
+# netlist, SPEF and SDC.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow fast
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/route/$(TOP).odb flow/views.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_layout,flow/views.tcl,$(@D)/views_$*.log,VIEW_CORNER=$*) || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff: final
+	signoff run signoff/$(TOP).toml
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -120,7 +183,166 @@ early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $<
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The last placed netlist, with scan flops, chains and repair buffers, is
+# proved against the RTL in functional mode. scan_out is left out of both,
+# because the RTL ties it to zero. The stages of synthesis guide the proof.
+.PHONY: equiv
+EQUIV := $(BUILD)/equiv
+
+equiv: $(EQUIV)/equiv.ok
+
+$(EQUIV)/inputs/$(TOP)_func.v: $(BUILD)/place/$(TOP).odb flow/netlist.tcl $(SETTINGS)
+	@mkdir -p $(EQUIV)
+	$(call run_layout,flow/netlist.tcl,$(EQUIV)/netlist.log) || { tail -20 $(EQUIV)/netlist.log; exit 1; }
+
+$(EQUIV)/inputs/$(TOP)_ref.v: $(RTL_FILES) design.json tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_equiv_ref,$(TOP),$@,scan_out,$(RTL_FILES)) > $(EQUIV)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIV)/reference.log; exit 1; }
+
+$(EQUIV)/inputs/stages/ladder.txt: $(BUILD)/synth/$(TOP).v
+	@rm -rf $(@D)
+	@mkdir -p $(EQUIV)/inputs
+	cp -r $(BUILD)/synth/stages $(@D)
+
+$(EQUIV)/equiv.ok: $(EQUIV)/inputs/$(TOP)_ref.v $(EQUIV)/inputs/$(TOP)_func.v $(EQUIV)/inputs/stages/ladder.txt \
+                   $(EQUIV_JOB) tools/tools.mk
+	@rm -f $@
+	$(call write_equiv_job,$(EQUIV)/job.yaml)
+	$(call run_equiv,$(EQUIV),job.yaml,equiv.log) || { echo "placed netlist not proved equal to the RTL"; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Function checks of sign-off, the flow through placement with its checks,
+# equivalence and the early sign-off run. The script prints a closing count.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------
 model:
 	bash scripts/run_models.sh
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+.PHONY: own-checks spare-check spare-check-bad vt-check vt-check-bad scan-shift scan-shift-bad xcheck xcheck-bad
+
+CHECKS       := $(BUILD)/checks
+MACROS       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+MACRO_MODELS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/verilog/$(macro).v)
+CELL_MODELS  := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+# The routed database can be given instead; the chains keep their stitch report.
+SCAN_DB     ?= $(BUILD)/place/$(TOP).odb
+SCAN_REPORT ?= $(BUILD)/place/place.log
+
+own-checks: floorplan-check spare-check spare-check-bad vt-check vt-check-bad scan-shift scan-shift-bad \
+            xcheck xcheck-bad
+
+# Spare count and cover
+spare-check: $(BUILD)/place/$(TOP).def
+	python3 scripts/check_spares.py $< $(SETTINGS)
+
+spare-check-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_spares.py tests/cases/spares_bad.def $(SETTINGS) > $(CHECKS)/spares_bad.log; then \
+	    echo "the bad spares passed"; exit 1; fi
+	@for fault in 'spare count short' 'cluster 0 lacks xor2, ao22, scan flop' 'sites farther than 20.0 um'; do \
+	    grep -q "$$fault" $(CHECKS)/spares_bad.log || { echo "missed: $$fault"; cat $(CHECKS)/spares_bad.log; exit 1; }; \
+	done
+	@echo "bad spares rejected as expected"
+
+# SLVT share
+vt-check: $(BUILD)/place/$(TOP).def
+	python3 scripts/check_vt_share.py $<
+
+vt-check-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_vt_share.py tests/cases/vt_bad.v > $(CHECKS)/vt_bad.log; then \
+	    echo "the bad SLVT share passed"; exit 1; fi
+	@grep -q 'SLVT share 66.67% above' $(CHECKS)/vt_bad.log || { cat $(CHECKS)/vt_bad.log; exit 1; }
+	@echo "bad SLVT share rejected as expected"
+
+# Scan shift through every chain
+$(CHECKS)/scan_shift/$(TOP).v: $(SCAN_DB) flow/scan_netlist.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,flow/scan_netlist.tcl,$(@D)/netlist.log,NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$@) \
+	    || { tail -20 $(@D)/netlist.log; exit 1; }
+
+scan-shift: $(CHECKS)/scan_shift/$(TOP).v
+	python3 scripts/scan_shift.py $< $(<D) --report $(SCAN_REPORT)
+	$(call run_sim,$(<D)/files.f,scan_shift_tb,$(<D)/sim.log,$(SIM_GATE_OPTIONS)) \
+	    || { grep -E '^chain|SCAN SHIFT|rror' $(<D)/sim.log | tail -40; exit 1; }
+	@grep -E '^chain|SCAN SHIFT' $(<D)/sim.log
+	@grep -q 'SCAN SHIFT PASS' $(<D)/sim.log
+
+# Chain 5 is cut at its scan input in a copy of the netlist.
+scan-shift-bad: $(CHECKS)/scan_shift/$(TOP).v
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	@sed -e "s/(scan_in\[5\])/(1'b0)/" $< > $(CHECKS)/scan_shift_bad/$(TOP).v
+	@if cmp -s $< $(CHECKS)/scan_shift_bad/$(TOP).v; then echo "chain 5 could not be cut"; exit 1; fi
+	@if python3 scripts/scan_shift.py $(CHECKS)/scan_shift_bad/$(TOP).v $(CHECKS)/scan_shift_bad \
+	    --report $(SCAN_REPORT) > $(CHECKS)/scan_shift_bad/trace.log; then echo "the cut chain was traced"; exit 1; fi
+	@if $(call run_sim,$(CHECKS)/scan_shift_bad/files.f,scan_shift_tb,$(CHECKS)/scan_shift_bad/sim.log,$(SIM_GATE_OPTIONS)); \
+	    then echo "the cut chain shifted"; exit 1; fi
+	@grep -q 'chain 5 is cut' $(CHECKS)/scan_shift_bad/trace.log || { cat $(CHECKS)/scan_shift_bad/trace.log; exit 1; }
+	@grep -Eq '^chain  5 .* [1-9][0-9]* mismatches' $(CHECKS)/scan_shift_bad/sim.log \
+	    || { grep -E '^chain|SCAN SHIFT|rror' $(CHECKS)/scan_shift_bad/sim.log; exit 1; }
+	@grep -E '^chain  5 ' $(CHECKS)/scan_shift_bad/sim.log
+	@echo "cut chain rejected as expected"
+
+# Control outputs known after reset, in four states
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(addprefix -v ,$(CELL_MODELS)) tests/xcheck_tb.sv \
+	    > $(CHECKS)/xcheck/files.f
+	$(call run_sim,$(CHECKS)/xcheck/files.f,xcheck_tb,$(CHECKS)/xcheck/sim.log) \
+	    || { grep -E 'unknown|XCHECK|rror' $(CHECKS)/xcheck/sim.log | tail -40; exit 1; }
+	@grep 'XCHECK' $(CHECKS)/xcheck/sim.log
+
+# scan_out is left undriven in a patched copy of the RTL.
+xcheck-bad:
+	@rm -rf $(CHECKS)/xcheck_bad
+	@mkdir -p $(CHECKS)/xcheck_bad
+	@cp -r rtl $(CHECKS)/xcheck_bad/rtl
+	@patch -s -d $(CHECKS)/xcheck_bad -p1 < tests/cases/xcheck_bad.patch
+	@printf '%s\n' $(addprefix $(CHECKS)/xcheck_bad/,$(RTL_FILES)) $(MACRO_MODELS) $(addprefix -v ,$(CELL_MODELS)) \
+	    tests/xcheck_tb.sv > $(CHECKS)/xcheck_bad/files.f
+	@if $(call run_sim,$(CHECKS)/xcheck_bad/files.f,xcheck_tb,$(CHECKS)/xcheck_bad/sim.log); then \
+	    echo "the undriven output passed"; exit 1; fi
+	@grep -q 'scan_out unknown' $(CHECKS)/xcheck_bad/sim.log \
+	    || { grep -E 'unknown|XCHECK|rror' $(CHECKS)/xcheck_bad/sim.log; exit 1; }
+	@echo "undriven output rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Long testbench run
+# ----------------------------------------------------------------------------
+# Pool exhaustion fills all 16,384 segments, which takes far longer than the
+# runs of the sign-off list, so it runs here on its own.
+.PHONY: bench-long
+
+BENCH_LONG   := $(BUILD)/bench_long
+BENCH_TOP    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+bench-long:
+	@mkdir -p $(BENCH_LONG)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -j 4 --top-module $(BENCH_TOP) --Mdir $(BENCH_LONG)/obj -o bench \
+	    $(BENCH_FILES) $(BENCH_MODELS) $(RTL_FILES) > $(BENCH_LONG)/build.log 2>&1 \
+	    || { tail -20 $(BENCH_LONG)/build.log; exit 1; }
+	$(BENCH_LONG)/obj/bench +test=exhaustion +period_ns=$(BENCH_PERIOD) > $(BENCH_LONG)/exhaustion.log 2>&1 || true
+	@grep -E 'ERROR|status report' $(BENCH_LONG)/exhaustion.log | tail -20 || true
+	@test "$$(grep -v '^- ' $(BENCH_LONG)/exhaustion.log | tail -1)" = "BENCH PASS" \
+	    || { echo "exhaustion run failed, see $(BENCH_LONG)/exhaustion.log"; exit 1; }
+	@echo "exhaustion run passed"

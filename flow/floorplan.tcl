@@ -104,9 +104,11 @@ lassign [macro_size fakeram7_256x34] tag_width tag_height
 set head_top [expr {$notch_y - $macro_halo}]
 set column_x [expr {$core_width - $data_width}]
 set data_rams [macros_of fakeram_256x128]
+# The lower SRAM of each column stands one halo below the upper one. Abutted,
+# the upper SRAM's lowest pin could only be reached over the lower one's edge.
 foreach {upper lower} $data_rams {
     place_macro -macro_name $upper -location [list $column_x [expr {$head_top - $data_height}]] -orientation R0
-    place_macro -macro_name $lower -location [list $column_x [expr {$head_top - 2 * $data_height}]] -orientation R0
+    place_macro -macro_name $lower -location [list $column_x [expr {$head_top - 2 * $data_height - $macro_halo}]] -orientation R0
     set column_x [expr {$column_x - $head_channel - $data_width}]
 }
 set tag_x [expr {$column_x + $data_width - $tag_width}]

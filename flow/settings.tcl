@@ -114,7 +114,9 @@ set spare_share         0.022
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width       0.018
-set mesh(M5)         {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+# The first M5 line stands clear of the left edge's M4 pins, whose end-of-line
+# keep-out its via stack broke at an offset of 0.300.
+set mesh(M5)         {width 0.12  spacing 0.072 pitch 5.4  offset 1.380}
 set mesh(M6)         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set strap(M7)        {width 0.544 spacing 0.5   pitch 28.8 offset 5.0}
 set strap(M8)        {width 1.6   spacing 1.0   pitch 28.8 offset 4.0}
@@ -161,7 +163,7 @@ set link_bank_skew       15.0
 # Timing repair
 # ----------------------------------------------------------------------------
 set setup_margin         0.0
-set hold_margin          10.0
+set hold_margin          15.0
 
 # ----------------------------------------------------------------------------
 # Routing
