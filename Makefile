@@ -148,7 +148,11 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/route/$(TOP).odb flow/views.tcl $(SETTINGS) $(SD
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The whole sign-off: the layout to GDS, the own checks with the scan shift on
+# the routed netlist, the long bench run, then the sign-off command.
 signoff: final
+	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb
+	$(MAKE) bench-long
 	signoff run signoff/$(TOP).toml
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, count it
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name}.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-16s %4ds\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-16s %4ds  (%s)\n' "$name" $((SECONDS - start)) "$log"
+        tail -25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A verdict line must be present and not FAIL or ERROR
+signoff_step() {
+    local log="$1"
+    shift
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    tail -1 "$log"
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" || return 1
+    return $status
+}
+
+# ----------------------------------------------------------------------------
+# Function: lock, design, bench and mutants
+# ----------------------------------------------------------------------------
+step function signoff_step build/ci/function.out signoff/hoiho_ctw.toml --only lock,design,bench,mutants \
+    -j 4 --out build/ci/signoff_function
+
+# ----------------------------------------------------------------------------
+# Flow through global placement, with its own checks
+# ----------------------------------------------------------------------------
+step flow make ci-flow
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+step equivalence make equiv
+
+# ----------------------------------------------------------------------------
+# Own checks on the placed design
+# ----------------------------------------------------------------------------
+step spares make spare-check spare-check-bad
+step vt-share make vt-check vt-check-bad
+step four-state make xcheck xcheck-bad
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed DEF
+# ----------------------------------------------------------------------------
+step early signoff_step build/ci/early.out signoff/hoiho_ctw.toml --early build/place/hoiho_ctw.def \
+    -j 4 --out build/ci/signoff_early
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
