@@ -103,12 +103,13 @@ set scan_dec_chains  {14 15}
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
-# The share is planned above the 2% target, because repair adds buffers
-# after the spares are placed.
+# The share is planned above the 2% target, because the clock tree and
+# repair add about 13% more cells after the spares are placed. At 2.2% the
+# routed design held 1.93%.
 set spare_reach         20.0
 set spare_grid_pitch    28.0
 set spare_channel_pitch 38.0
-set spare_share         0.022
+set spare_share         0.025
 
 # ----------------------------------------------------------------------------
 # Power grid
