@@ -39,9 +39,9 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, mutants and coverage
 # ----------------------------------------------------------------------------
-step function signoff_step build/ci/function.out signoff/hoiho_ctw.toml --only lock,design,bench,mutants \
+step function signoff_step build/ci/function.out signoff/hoiho_ctw.toml --only lock,design,bench,mutants,coverage \
     -j 4 --out build/ci/signoff_function
 
 # ----------------------------------------------------------------------------
