@@ -119,9 +119,11 @@ set rail_width       0.018
 # keep-out its via stack broke at an offset of 0.300.
 set mesh(M5)         {width 0.12  spacing 0.072 pitch 5.4  offset 1.380}
 set mesh(M6)         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set strap(M7)        {width 0.544 spacing 0.5   pitch 28.8 offset 5.0}
-set strap(M8)        {width 1.6   spacing 1.0   pitch 28.8 offset 4.0}
-set strap(M9)        {width 1.6   spacing 1.0   pitch 28.8 offset 4.0}
+# Straps at 14.4 um: at 28.8 um the head-cache SRAMs under the notch saw
+# 2.59% of static drop against the 2.5% limit.
+set strap(M7)        {width 0.544 spacing 0.5   pitch 14.4 offset 5.0}
+set strap(M8)        {width 1.6   spacing 1.0   pitch 14.4 offset 4.0}
+set strap(M9)        {width 1.6   spacing 1.0   pitch 14.4 offset 4.0}
 set upper_layer_res  {M8 8.4e-3 M9 8.9e-3}
 
 # ----------------------------------------------------------------------------
