@@ -1,0 +1,86 @@
+# Hoiho-CTW
+
+Hoiho-CTW is the compressed tile writer and chain-walking read engine of a 4K
+display-path decoder SoC. It sits between the video decoder and the display
+compositor, stores each 64x64 tile of 4:2:0 10-bit video losslessly compressed
+as a chain of 1 KB segments in a 16 MB DRAM pool, and returns any segment of a
+stored tile to the compositor. It is one flat block, `hoiho_ctw`, on ASAP7 at
+1.067 GHz with 18 SRAM macros.
+
+![Routed layout of hoiho_ctw](doc/hoiho_ctw_layout.png)
+
+The block is **not signed off**. The open items are listed in
+`signoff/pending` with their figures, and the status below names the run that
+gave each figure.
+
+## Targets and results
+
+The table compares the specification's targets with the latest measured
+figures. Timing figures come from the sign-off command's whole run on the
+routed layout (extracted parasitics, 5% OCV, 10% on the SRAMs, which have
+typical views only, so every figure that rests on them is an estimate).
+
+The figures below come from the whole sign-off run of the layout of commit
+8ada54f (run L4 of `runs/runs.rst`, RTL frozen at 36bbd5e) unless the row
+names another source.
+
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| core_clk setup at SS, func | 937 ps, 3% uncertainty, 5% OCV | +23.0 ps slack | met |
+| Setup at SS, shift (both clocks 10 ns) | 10 ns | +113.8 ps slack | met |
+| Hold at FF, both modes | 8 ps uncertainty | +3.6 ps slack | met |
+| dec_clk | 800 MHz, asynchronous | timed in both modes, crossings bounded to 937 ps | met |
+| Port budgets | AXI4 515 ps, compositor 330 ps, decoder 560 ps | sign-off sdc and clocks checks pass, port skew 13.5 ps | met |
+| SLVT share | at most 25% of cells | 3.7% (1,460 of 39,193) | met |
+| Utilization over the L | 53% | 50.7% (floorplan check) | open |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations | met |
+| Static IR drop | 2.5% per rail | VDD 2.59%, VSS 1.48% | open, straps halved since |
+| Spares | 2% of instances, 20 um cover | 1.93% on this layout; 2.20% on the layout of 3a644be and 2.23% on that of 09fafbe (spare check); worst site 18.9 um from a cluster | met from 3a644be |
+| Full scan | 16 chains | 16 chains, shift through each on the routed netlist passes | met |
+| tile_cycles | at most 1,024 | 1,024 | met |
+| read_beats_pct | at least 95 | 100 | met |
+| eighth_segment_cycles | at most 13 | 12 | met |
+| Instances | about 52,000 (estimate) | 39,193 routed at WALK_CONTEXTS = 24 | estimate corrected |
+| DRC, LVS | no error beyond a stock block | pass | met |
+| Mutants, coverage | 85% and 70%, 90% lines and branches | 96.7%, 95%, 98.3% lines, 95.7% branches | met |
+| Power (workload, TT) | none | 123.4 mW, 110 mW of it in the SRAMs' own figure | recorded |
+
+The RTL is frozen at commit 36bbd5e. Later RTL changes name their reason.
+The design is flat, so flat timing across a hierarchy does not apply. The SRAM
+views are typical only, so every timing and power figure above that involves
+them is an estimate. The sign-off command is the project's sign-off; the
+project's own scripts (`make own-checks`, `make bench-long`) cover scan shift,
+the four-state run, SLVT share, utilization over the L and the spares.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/`, `model/` | Self-checking testbench, reference model, Murphi protocol models |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | Floorplan, scan, power grid, placement, spares, clock tree, routing and finishing scripts, and `settings.tcl` |
+| `tools/` | Everything tied to the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
+| `scripts/` | Own checks (floorplan, spares, Vt share, scan shift) and the CI driver |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface, integration notes, protocol models and review table |
+| `runs/` | Table of runs and a record of each run that decided something |
+| `tests/` | Own check benches and bad inputs (`tests/cases/`) |
+
+## Use
+
+Tools needed: the four flow tools of `tools/README.rst`, OpenROAD, Yosys,
+Verilator, KLayout, Python 3, rumur (for `make model` only) and the sign-off
+command `signoff`, which is the project's sign-off. `build/` may be a link to a
+cache folder.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The CI run: sign-off's lock, design, bench and mutant checks, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run. It ends with a line `N passed, N failed`. |
+| `make place` | Synthesis to placement, each stage redone when its inputs' content changes |
+| `make final` | Clock tree, routing, fill and the GDS |
+| `make signoff` | The whole flow from a clean checkout to GDS, the sign-off command and the own checks |
+| `make own-checks` | Floorplan, spare, Vt-share, scan-shift and four-state checks, each also run on a bad input |
+| `make bench-long` | The long exhaustion run of the testbench (all 16,384 segments) |
+| `make model` | The Murphi protocol models (outside CI) |
+| `make views` | Hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
