@@ -73,7 +73,8 @@ the interface, and rows D were found while the documents were written.
      - Medium
      - A0 registers the count with each walk and uses it for disp_rsp_final. A1 then
        needs about 9 cells.
-     - The count registers in the synthesized netlist (hop engine segment count)
+     - The count registers in the synthesized netlist: u_hop.segment_count[3:0] is
+       present in the synthesized and the routed netlist
    * - R8
      - A report captures the A1 sticky flag at 0, a parity error sets it ten cycles later,
        and the clear at the report's write wipes it, so the error is never reported.
@@ -87,21 +88,23 @@ the interface, and rows D were found while the documents were written.
      - Medium
      - The budget is redone with those rows and a 5% derate, and the loop is built in
        SLVT. About 145 ps remain, 60 ps of them kept for A1.
-     - The placed hop-loop path report
+     - The placed hop-loop path report (worst path +76 ps at SS, placement record in
+       runs/)
    * - R10
      - The sizing rule could choose fewer than 16 contexts, where read_beats_pct cannot
        reach 95 (15 give 91%), and the basis of the 52,000 instances was undefined.
      - Medium
      - WALK_CONTEXTS is set within 16 to 24, the instance count is defined, and every
        segment read is a full 1 KB burst.
-     - The cell-count table and FIGURE read_beats_pct
+     - The cell-count table (specification section 10.5) and FIGURE read_beats_pct
+       (100 at 24 contexts)
    * - R11
      - A point between two back-to-back link banks is over 20 um from any cell site, and
        80 clusters on a 28 um grid cover less than the L.
      - Low
      - The measure is every standard-cell site within 20 um of a cluster centre. Each
        link-row channel gets clusters at most 38 um apart.
-     - The spare-cover script (not built yet)
+     - The spare-cover script (make spare-check, with a bad input in make spare-check-bad)
    * - R12
      - Sign-off reads utilization from the bounding box, where the L at 53% shows 44%.
      - Low
