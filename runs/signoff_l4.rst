@@ -1,6 +1,6 @@
-==================================
-Whole sign-off of the L4 layout
-==================================
+=========================================
+Whole sign-off of the L4 and L5 layouts
+=========================================
 
 1 Run
 =====
@@ -37,8 +37,24 @@ spares are placed. The flow now plans 2.5% at placement (commit 3a644be).
 ===========================  ==========  ==========
 Figure                       L4          L5
 ===========================  ==========  ==========
-IR drop VDD                  2.59%       see table
-IR drop VSS                  1.48%       see table
+IR drop VDD                  2.59%       0.81%
+IR drop VSS                  1.48%       0.75%
+Setup, func SS               +23.0 ps    +92.8 ps
+Hold, worst (FF)             +3.6 ps     +2.5 ps
 Spare share, routed          1.93%       2.23%
 Router violations            0           0
 ===========================  ==========  ==========
+
+The whole run of the L5 layout (commit 09fafbe, 55.8 minutes, in a clean
+checkout with its own build folder) ended in SIGNOFF PASS with 28 checks
+passed. The own checks (floorplan, spares, Vt share, scan shift on the routed
+netlist, four-state run) and the long exhaustion run passed on the same
+layout, except utilization over the L at 50.7%.
+
+::
+
+  PASS  ir           2 of 2 items passed, 2893 s
+        pass drop/VDD: 0.81443 % (at most 2.5), 5.7 mV at input6778 (295.353, 0.27)
+        pass drop/VSS: 0.75243 % (at most 2.5), 5.27 mV at clkbuf_leaf_90_core_clk (333.99, 95.58)
+  PASS  routing      5 of 5 items passed, 3329 s
+  SIGNOFF PASS hoiho_ctw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -9,9 +9,11 @@ stored tile to the compositor. It is one flat block, `hoiho_ctw`, on ASAP7 at
 
 ![Routed layout of hoiho_ctw](doc/hoiho_ctw_layout.png)
 
-The block is **not signed off**. The open items are listed in
-`signoff/pending` with their figures, and the status below names the run that
-gave each figure.
+The whole sign-off run of the layout of commit 09fafbe ends in SIGNOFF PASS
+(28 checks passed, none open). One target that the sign-off command does not
+measure stays open: utilization over the L is 50.7% against 53%, because the
+outline waits for the die area that the limits will carry (`signoff/pending`).
+The A1 stepping is not started.
 
 ## Targets and results
 
@@ -21,29 +23,30 @@ routed layout (extracted parasitics, 5% OCV, 10% on the SRAMs, which have
 typical views only, so every figure that rests on them is an estimate).
 
 The figures below come from the whole sign-off run of the layout of commit
-8ada54f (run L4 of `runs/runs.rst`, RTL frozen at 36bbd5e) unless the row
-names another source.
+09fafbe (run L5 of `runs/runs.rst`, RTL frozen at 36bbd5e, 38,741 routed
+standard cells) unless the row names another source.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS, func | 937 ps, 3% uncertainty, 5% OCV | +23.0 ps slack | met |
-| Setup at SS, shift (both clocks 10 ns) | 10 ns | +113.8 ps slack | met |
-| Hold at FF, both modes | 8 ps uncertainty | +3.6 ps slack | met |
+| core_clk setup at SS, func | 937 ps, 3% uncertainty, 5% OCV | +92.8 ps slack | met |
+| Setup at SS, shift (both clocks 10 ns) | 10 ns | +131.9 ps slack | met |
+| Hold at FF, both modes | 8 ps uncertainty | +2.5 ps slack | met |
 | dec_clk | 800 MHz, asynchronous | timed in both modes, crossings bounded to 937 ps | met |
-| Port budgets | AXI4 515 ps, compositor 330 ps, decoder 560 ps | sign-off sdc and clocks checks pass, port skew 13.5 ps | met |
-| SLVT share | at most 25% of cells | 3.7% (1,460 of 39,193) | met |
-| Utilization over the L | 53% | 50.7% (floorplan check) | open |
+| Port budgets | AXI4 515 ps, compositor 330 ps, decoder 560 ps | sign-off sdc and clocks checks pass, port skew 11.6 ps | met |
+| Clock tree | none beyond sign-off's | core_clk latency 246 ps, skew 21.1 ps, slew 25.5 ps | met |
+| SLVT share | at most 25% of cells | 4.5% of the routed cells (1,755 of 38,741) | met |
+| Utilization over the L | 53% | 50.7% (floorplan check, placed layout) | open |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations | met |
-| Static IR drop | 2.5% per rail | VDD 2.59%, VSS 1.48% | open, straps halved since |
-| Spares | 2% of instances, 20 um cover | 1.93% on this layout; 2.20% on the layout of 3a644be and 2.23% on that of 09fafbe (spare check); worst site 18.9 um from a cluster | met from 3a644be |
-| Full scan | 16 chains | 16 chains, shift through each on the routed netlist passes | met |
+| Static IR drop | 2.5% per rail | VDD 0.81%, VSS 0.75% | met |
+| Spares | 2% of instances, 20 um cover | 2.23% (863 in 107 clusters), worst site 18.9 um from a cluster (spare check) | met |
+| Full scan | 16 chains | 16 chains of 8,416 flops, shift through each on the routed netlist passes | met |
 | tile_cycles | at most 1,024 | 1,024 | met |
 | read_beats_pct | at least 95 | 100 | met |
 | eighth_segment_cycles | at most 13 | 12 | met |
-| Instances | about 52,000 (estimate) | 39,193 routed at WALK_CONTEXTS = 24 | estimate corrected |
+| Instances | about 52,000 (estimate) | 38,741 routed at WALK_CONTEXTS = 24 | estimate corrected |
 | DRC, LVS | no error beyond a stock block | pass | met |
 | Mutants, coverage | 85% and 70%, 90% lines and branches | 96.7%, 95%, 98.3% lines, 95.7% branches | met |
-| Power (workload, TT) | none | 123.4 mW, 110 mW of it in the SRAMs' own figure | recorded |
+| Power (workload, TT) | none | 123.6 mW, 110 mW of it in the SRAMs | recorded |
 
 The RTL is frozen at commit 36bbd5e. Later RTL changes name their reason.
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM
