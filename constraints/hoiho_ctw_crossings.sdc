@@ -11,17 +11,19 @@ set crossing_bound 937.0
 # ----------------------------------------------------------------------------
 # Raw resets
 # ----------------------------------------------------------------------------
-# A zero delay on the clock of each reset's synchronizer gives its paths a
-# start point for the crossing bound below.
+# In function a zero delay on the clock of each reset's synchronizer gives
+# its paths a start point for the crossing bound below. In shift the mode
+# file holds both resets inactive, so they start no path and need no bound.
 set raw_resets [get_ports {core_rst_n dec_rst_n}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$dec_outside  0.0 [get_ports dec_rst_n]
 
-# The resets are asserted at any time and are synchronized inside. In shift
-# the tester holds them steady around the clocks.
-set_max_delay $crossing_bound -ignore_clock_latency -from $raw_resets
-# The synchronizer resolves a reset edge that arrives near the clock.
-set_false_path -hold -from $raw_resets
+if {!$resets_held} {
+    # The resets are asserted at any time and are synchronized inside.
+    set_max_delay $crossing_bound -ignore_clock_latency -from $raw_resets
+    # The synchronizer resolves a reset edge that arrives near the clock.
+    set_false_path -hold -from $raw_resets
+}
 
 # ----------------------------------------------------------------------------
 # Input FIFO

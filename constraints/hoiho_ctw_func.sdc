@@ -18,6 +18,7 @@ source [file join $constraints_dir hoiho_ctw_common.sdc]
 set_case_analysis 0 [get_ports scan_en]
 # The reset synchronizers are in use, so the raw resets reach only them.
 set_case_analysis 0 [get_ports test_mode]
+set resets_held 0
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

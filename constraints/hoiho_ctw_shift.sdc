@@ -15,8 +15,11 @@ source [file join $constraints_dir hoiho_ctw_common.sdc]
 # ----------------------------------------------------------------------------
 # Every scan flop takes SI and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
-# The reset synchronizers are bypassed, so the tester drives the resets.
+# The reset synchronizers are bypassed, so the tester drives the resets. It
+# holds both inactive through shift, and the chains do not depend on them.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {core_rst_n dec_rst_n}]
+set resets_held 1
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
