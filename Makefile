@@ -18,6 +18,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETTINGS  := flow/settings.tcl
+FLOW_SDC  := flow/hoiho_ctw_func_flow.sdc
 
 .PHONY: all synth floorplan scan pdn place cts route final views signoff ci-flow floorplan-check floorplan-check-bad early model FORCE
 all: place
@@ -56,7 +57,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/hoiho_ctw_pins.csv $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
@@ -80,7 +81,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 place: $(BUILD)/place/$(TOP).odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) \
-                           $(SDC_FILES) tools/tools.mk FORCE
+                           $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
@@ -93,7 +94,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb ;
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -104,7 +105,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
@@ -115,7 +116,17 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 # ----------------------------------------------------------------------------
 FINAL := $(BUILD)/final
 
-final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png paths
+
+# Worst path of each class, setup at the slow corner and hold at the fast
+# one, each corner in its own session
+.PHONY: paths
+paths: $(BUILD)/route/reports/paths_slow.rpt $(BUILD)/route/reports/paths_fast.rpt
+
+$(BUILD)/route/reports/paths_%.rpt: $(BUILD)/route/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_layout,flow/report_paths.tcl,$(@D)/paths_$*.log,PATH_CORNER=$* PATH_DB=$< PATH_REPORT=$@) \
+	    || { tail -20 $(@D)/paths_$*.log; exit 1; }
+	@cat $@
 
 $(FINAL)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
@@ -170,15 +181,23 @@ $(BUILD)/place/check_%.ok: $(BUILD)/place/$(TOP).odb flow/check.tcl $(SDC_FILES)
 	@if grep -E '$(LAYOUT_UNMATCHED)' $(@D)/check_$*.log; then echo "$* constraints match nothing"; exit 1; fi
 	@touch $@
 
-floorplan-check: $(BUILD)/place/$(TOP).def
+floorplan-check: $(BUILD)/place/$(TOP).def flow/hoiho_ctw_pins.csv
 	python3 scripts/check_floorplan.py $< $(SETTINGS)
+
+# The committed pin order is rewritten from the top RTL's ports with
+# 'make pin-order'.
+.PHONY: pin-order
+pin-order:
+	python3 scripts/pin_order.py rtl/$(TOP).sv flow/hoiho_ctw_pins.csv
 
 # The bad floorplan must fail, and for its own faults.
 floorplan-check-bad:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def $(SETTINGS) > $(BUILD)/floorplan_bad.log; then \
 	    echo "the bad floorplan passed"; exit 1; fi
-	@for fault in 'link pair 1 not facing' 'notch not blocked on M7' 'compositor responses: 1 of' 'scan: 0 complete'; do \
+	@for fault in 'off 4:3 by -4.6%' 'notch height 100.000 um, 34.94%' 'utilization over the L 37.35%' \
+	             'link pair 1 not facing' 'head data SRAMs not in one row' 'notch not blocked on M7' \
+	             'compositor responses: 2 of' 'pin order: bottom edge out of order' 'scan: 0 complete'; do \
 	    grep -q "$$fault" $(BUILD)/floorplan_bad.log || { echo "missed: $$fault"; cat $(BUILD)/floorplan_bad.log; exit 1; }; \
 	done
 	@echo "bad floorplan rejected as expected"

@@ -9,7 +9,7 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $place_db
-read_sdc $func_sdc
+read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -190,10 +190,10 @@ if {$link_spread > $link_bank_skew} { puts "WARNING: link bank clocks spread ove
 # Port budgets count from the mean arrival at the registers, which the mode
 # file reads only once the tree is built.
 set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
+read_sdc -mode func $flow_sdc
 
-# Shift mode is repaired beside function. With the synchronizers bypassed,
-# the raw resets reach every register within the crossing bound there.
+# Shift mode is repaired beside function, so that the chains get their hold
+# buffers.
 read_sdc -mode shift $shift_sdc
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs

@@ -98,20 +98,22 @@ foreach name [macros_of fakeram_256x64] pair {2 3} {
     place_macro -macro_name $name -location [list [expr {$channel_middle - $free_width / 2.0}] $free_y] -orientation R0
 }
 
-# Head cache: data in two columns at the right edge, tags beside them, pins facing left
+# Head cache: the four data SRAMs as two facing pairs in one row, flush with
+# the right edge and one halo under the notch, and the two tags stacked
+# beside them with their pins facing the walker. The return path keeps the
+# column between the tags and the notch's vertical edge.
 lassign [macro_size fakeram_256x128] data_width data_height
 lassign [macro_size fakeram7_256x34] tag_width tag_height
 set head_top [expr {$notch_y - $macro_halo}]
-set column_x [expr {$core_width - $data_width}]
-set data_rams [macros_of fakeram_256x128]
-# The lower SRAM of each column stands one halo below the upper one. Abutted,
-# the upper SRAM's lowest pin could only be reached over the lower one's edge.
-foreach {upper lower} $data_rams {
-    place_macro -macro_name $upper -location [list $column_x [expr {$head_top - $data_height}]] -orientation R0
-    place_macro -macro_name $lower -location [list $column_x [expr {$head_top - 2 * $data_height - $macro_halo}]] -orientation R0
-    set column_x [expr {$column_x - $head_channel - $data_width}]
+set data_y   [expr {$head_top - $data_height}]
+set head_pair_width [expr {2 * $data_width + $head_channel}]
+set pair_x   [expr {$core_width - 2 * $head_pair_width}]
+set tag_x    [expr {$pair_x - $tag_width}]
+foreach {left right} [macros_of fakeram_256x128] {
+    place_macro -macro_name $left  -location [list $pair_x $data_y] -orientation MY
+    place_macro -macro_name $right -location [list [expr {$pair_x + $data_width + $head_channel}] $data_y] -orientation R0
+    set pair_x [expr {$pair_x + $head_pair_width}]
 }
-set tag_x [expr {$column_x + $data_width - $tag_width}]
 set tag_y [expr {$head_top - $tag_height}]
 foreach name [macros_of fakeram7_256x34] {
     place_macro -macro_name $name -location [list $tag_x $tag_y] -orientation R0
@@ -126,48 +128,66 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Pins are spread evenly over a span of one edge, on the tracks of M4 and
-# M5 (pitch 0.048, offset 0.012). Those on the notch stand inside the L,
-# two tracks from its edge, because the notch itself is blocked.
-proc spread_pins {ports edge span edge_position} {
-    global pin_layer
-    lassign $span low high
-    set step  [expr {($high - $low) / max([llength $ports], 1)}]
-    set layer [expr {$edge in {bottom top} ? $pin_layer(vertical) : $pin_layer(horizontal)}]
+# The pin-order file gives each port its edge, group, place along the edge
+# and layer. A group is spread evenly over its span, on the tracks of M4 and
+# M5 (pitch 0.048, offset 0.012). Pins on the notch stand inside the L, one
+# track pair from its edge, because the notch itself is blocked.
+set pin_file [file join [file dirname [info script]] hoiho_ctw_pins.csv]
+set pin_rows {}
+set channel [open $pin_file]
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string match "port,*" $line] || $line eq ""} continue
+    lappend pin_rows [split $line ,]
+}
+close $channel
+
+# Every port of the netlist must have its row, and every row its port.
+set listed {}
+foreach row $pin_rows { lappend listed [lindex $row 0] }
+foreach port [get_ports *] {
+    if {[get_full_name $port] ni $listed} { error "port [get_full_name $port] is not in $pin_file" }
+}
+if {[llength $listed] != [llength [get_ports *]]} { error "$pin_file lists ports the netlist lacks" }
+
+set notch_spacing 0.096
+set edge_position(bottom)       0.0
+set edge_position(left)         0.0
+set edge_position(top)          $core_height
+set edge_position(notch_right)  [expr {$notch_x - $notch_spacing}]
+set edge_position(notch_bottom) [expr {$notch_y - $notch_spacing}]
+
+proc place_edge_pin {port edge layer along} {
+    global edge_position
     set depth 0.4
+    set along [expr {0.012 + round(($along - 0.012) / 0.048) * 0.048}]
+    set position $edge_position($edge)
+    switch $edge {
+        bottom       { set location [list $along [expr {$position + $depth / 2}]] }
+        top          { set location [list $along [expr {$position - $depth / 2}]] }
+        notch_bottom { set location [list $along [expr {$position - $depth / 2}]] }
+        left         { set location [list [expr {$position + $depth / 2}] $along] }
+        notch_right  { set location [list [expr {$position - $depth / 2}] $along] }
+    }
+    set size [expr {$edge in {bottom top notch_bottom} ? [list 0.024 $depth] : [list $depth 0.024]}]
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+}
+
+# Groups in their order along each edge
+foreach row [lsort -integer -index 3 $pin_rows] {
+    lassign $row port edge group order layer
+    lappend group_ports($group) [list $port $edge $layer]
+}
+
+foreach group {axi_write clock axi_read decoder request response} {
+    lassign $pin_span($group) low high
+    set step [expr {($high - $low) / [llength $group_ports($group)]}]
     set index 0
-    foreach port $ports {
-        set along [expr {$low + ($index + 0.5) * $step}]
-        set along [expr {0.012 + round(($along - 0.012) / 0.048) * 0.048}]
-        switch $edge {
-            bottom { set location [list $along [expr {$edge_position + $depth / 2}]] }
-            top    { set location [list $along [expr {$edge_position - $depth / 2}]] }
-            left   { set location [list [expr {$edge_position + $depth / 2}] $along] }
-            right  { set location [list [expr {$edge_position - $depth / 2}] $along] }
-        }
-        set size [expr {$edge in {bottom top} ? [list 0.024 $depth] : [list $depth 0.024]}]
-        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    foreach entry $group_ports($group) {
+        lassign $entry port edge layer
+        place_edge_pin $port $edge $layer [expr {$low + ($index + 0.5) * $step}]
         incr index
     }
 }
-
-proc ports_named {args} {
-    set names {}
-    foreach pattern $args {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-    }
-    return [lsort -dictionary $names]
-}
-
-set axi_write [ports_named axi_aw* axi_w* axi_b*]
-set axi_read  [ports_named axi_ar* axi_r*]
-spread_pins $axi_write bottom $pin_span(axi_write) 0.0
-spread_pins [ports_named core_clk core_rst_n] bottom $pin_span(clock) 0.0
-spread_pins $axi_read bottom $pin_span(axi_read) 0.0
-spread_pins [ports_named vdec_* dec_clk dec_rst_n] left $pin_span(decoder) 0.0
-set notch_spacing 0.096
-spread_pins [ports_named disp_req_*] right $pin_span(request) [expr {$notch_x - $notch_spacing}]
-spread_pins [ports_named disp_rsp_*] top $pin_span(response) [expr {$notch_y - $notch_spacing}]
 
 # Test pins share the gaps of the link row on the top edge: the four
 # channels and the strip between the row and the notch.
@@ -177,16 +197,19 @@ for {set pair 0} {$pair < 4} {incr pair} {
     lappend windows [list $low [expr {$low + $link_channel - 2 * $macro_halo}]]
 }
 lappend windows [list [expr {$link_row_width + $macro_halo}] [expr {$notch_x - $macro_halo}]]
-set test_ports {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    lappend test_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-lappend test_ports scan_en test_mode
+set test_ports $group_ports(test)
 set per_window [expr {int(ceil([llength $test_ports] / double([llength $windows])))}]
 foreach window $windows {
     set group [lrange $test_ports 0 [expr {$per_window - 1}]]
     set test_ports [lrange $test_ports $per_window end]
-    if {[llength $group]} { spread_pins $group top $window $core_height }
+    lassign $window low high
+    set step [expr {($high - $low) / max([llength $group], 1)}]
+    set index 0
+    foreach entry $group {
+        lassign $entry port edge layer
+        place_edge_pin $port $edge $layer [expr {$low + ($index + 0.5) * $step}]
+        incr index
+    }
 }
 
 # ----------------------------------------------------------------------------

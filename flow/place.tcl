@@ -7,7 +7,7 @@ set_thread_count $num_cores
 
 foreach lib $slow_libs { read_liberty $lib }
 read_db $pdn_db
-read_sdc $func_sdc
+read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -10,7 +10,7 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $cts_db
 set ::clock_tree_built 1
-read_sdc -mode func $func_sdc
+read_sdc -mode func $flow_sdc
 read_sdc -mode shift $shift_sdc
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs

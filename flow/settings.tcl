@@ -50,6 +50,8 @@ foreach master $macro_masters {
 
 set func_sdc  constraints/hoiho_ctw_func.sdc
 set shift_sdc constraints/hoiho_ctw_shift.sdc
+# Placement and repair add the A1 reserve of the hop loop to the function mode.
+set flow_sdc  flow/hoiho_ctw_func_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Checkpoints
@@ -68,15 +70,18 @@ set final_dir        $build_dir/final
 # Floorplan
 # ----------------------------------------------------------------------------
 # Die and core coincide. Sizes are whole sites (0.054 um) and rows (0.27 um).
+# The bounding box is 4:3 and the notch takes 40% of each side. The L holds
+# 53.4% at the cell area of RTL freeze, which leaves room for the routed
+# cell area to vary by a few percent from run to run.
 set site_name        asap7sc7p5t
 set site_width       0.054
 set row_height       0.27
-set core_width       380.160
-set core_height      286.200
+set core_width       371.142
+set core_height      278.370
 
 # Top-right corner taken by the compositor's line buffers
-set notch_width      152.064
-set notch_height     113.940
+set notch_width      148.446
+set notch_height     111.510
 
 set macro_halo       2.0
 set link_channel     12.0
@@ -86,13 +91,11 @@ set band_gap         6.0
 
 # Pin spans along each edge, in um from the lower or left end
 set pin_span(axi_write)  {4.0 200.0}
-set pin_span(clock)      {206.0 222.0}
-set pin_span(axi_read)   {232.0 314.0}
-set pin_span(decoder)    {4.0 115.0}
-set pin_span(request)    {176.0 284.0}
-set pin_span(response)   {231.0 377.0}
-set pin_layer(vertical)   M5
-set pin_layer(horizontal) M4
+set pin_span(clock)      {204.0 218.0}
+set pin_span(axi_read)   {228.0 366.0}
+set pin_span(decoder)    {4.0 106.0}
+set pin_span(request)    {171.0 276.0}
+set pin_span(response)   {226.0 368.0}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -165,8 +168,10 @@ set link_bank_skew       15.0
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-set setup_margin         0.0
-set hold_margin          15.0
+# Repair aims past zero: detailed routing and extraction took up to 10 ps of
+# setup from the global route, and sign-off read hold 4 ps below the flow.
+set setup_margin         20.0
+set hold_margin          20.0
 
 # ----------------------------------------------------------------------------
 # Routing

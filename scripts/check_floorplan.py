@@ -13,8 +13,11 @@ import os
 import re
 import sys
 
-UTILIZATION_TARGET = 53.0
-UTILIZATION_RANGE = (50.0, 56.0)
+UTILIZATION_MIN = 53.0
+ASPECT = 4.0 / 3.0
+ASPECT_TOLERANCE = 0.015
+NOTCH_FRACTION = 0.40
+NOTCH_TOLERANCE = 0.01
 SCAN_CHAINS = 16
 EDGE_TOLERANCE = 1.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -138,10 +141,18 @@ class Checker:
         self.settings = settings
         self.sizes = sizes
         self.faults = []
-        self.width = float(settings["core_width"])
-        self.height = float(settings["core_height"])
-        self.notch_x = self.width - float(settings["notch_width"])
-        self.notch_y = self.height - float(settings["notch_height"])
+        # The bounding box is the die; the notch is the placement blockage
+        # that holds its top-right corner.
+        x0, y0, x1, y1 = design.die
+        self.width = x1 - x0
+        self.height = y1 - y0
+        corner = [rect for rect in design.placement_blockages
+                  if abs(rect[2] - x1) < 1e-6 and abs(rect[3] - y1) < 1e-6]
+        if corner:
+            self.notch_x, self.notch_y = corner[0][0], corner[0][1]
+        else:
+            self.notch_x, self.notch_y = self.width, self.height
+            self.fault("no placement blockage at the top-right corner")
 
     def fault(self, message):
         self.faults.append(message)
@@ -169,13 +180,34 @@ class Checker:
                 cell_area += width * height
         l_area = self.width * self.height - (self.width - self.notch_x) * (self.height - self.notch_y)
         percent = 100.0 * (cell_area + macro_area) / l_area
-        low, high = UTILIZATION_RANGE
-        summary = ("utilization over the L %.1f%% (target %.0f%%): cells %.0f um2, macros %.0f um2, L %.0f um2"
-                   % (percent, UTILIZATION_TARGET, cell_area, macro_area, l_area))
-        if low <= percent <= high:
+        summary = ("utilization over the L %.2f%% (at least %.0f%%): cells %.0f um2, macros %.0f um2, L %.0f um2"
+                   % (percent, UTILIZATION_MIN, cell_area, macro_area, l_area))
+        if percent >= UTILIZATION_MIN:
             self.passed(summary)
         else:
-            self.fault(summary + ", outside %.0f to %.0f%%" % (low, high))
+            self.fault(summary)
+
+    def outline(self):
+        aspect = self.width / self.height
+        summary = "bounding box %.3f x %.3f um, aspect %.4f" % (self.width, self.height, aspect)
+        if abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE:
+            self.passed(summary + " (4:3 within %.1f%%)" % (100 * ASPECT_TOLERANCE))
+        else:
+            self.fault(summary + ", off 4:3 by %.1f%%" % (100 * (aspect / ASPECT - 1.0)))
+
+        for side, notch, whole in (("width", self.width - self.notch_x, self.width),
+                                   ("height", self.height - self.notch_y, self.height)):
+            fraction = notch / whole
+            summary = "notch %s %.3f um, %.2f%% of the box" % (side, notch, 100 * fraction)
+            if abs(fraction / NOTCH_FRACTION - 1.0) <= NOTCH_TOLERANCE:
+                self.passed(summary)
+            else:
+                self.fault(summary + ", not 40%% within %.0f%%" % (100 * NOTCH_TOLERANCE))
+
+        for key, value in (("core_width", self.width), ("core_height", self.height),
+                           ("notch_width", self.width - self.notch_x), ("notch_height", self.height - self.notch_y)):
+            if abs(float(self.settings[key]) - value) > 0.001:
+                self.fault("%s %.3f in the settings, %.3f in the layout" % (key, float(self.settings[key]), value))
 
     def notch(self):
         covered = set()
@@ -235,6 +267,39 @@ class Checker:
         if placed:
             self.fault("pins of no interface: " + " ".join(sorted(placed)[:5]))
 
+    def pin_order(self, path):
+        """Pins stand along each edge in the order of the pin-order file."""
+        rows = []
+        with open(path) as listing:
+            for line in listing:
+                if line.startswith("#") or line.startswith("port,") or not line.strip():
+                    continue
+                fields = line.strip().split(",")
+                if len(fields) != 5:
+                    self.fault("pin order: unparsed line '%s'" % line.strip())
+                    return
+                rows.append((fields[0], fields[1], int(fields[3]), fields[4]))
+        edges = {}
+        for port, edge, order, layer in rows:
+            if port not in self.design.pins:
+                continue
+            x, y, placed_layer = self.design.pins[port]
+            along = x if edge in ("bottom", "top", "notch_bottom") else y
+            edges.setdefault(edge, []).append((order, along, port))
+            if placed_layer != layer:
+                self.fault("pin order: %s on %s, listed on %s" % (port, placed_layer, layer))
+        for edge, pins in sorted(edges.items()):
+            by_order = [port for order, along, port in sorted(pins)]
+            by_place = [port for order, along, port in sorted(pins, key=lambda item: (item[1], item[0]))]
+            if by_order != by_place:
+                first = next(index for index in range(len(by_order)) if by_order[index] != by_place[index])
+                self.fault("pin order: %s edge out of order at %s" % (edge, by_order[first]))
+            else:
+                self.passed("pin order: %d pins on the %s edge in order" % (len(pins), edge))
+        unlisted = sorted(set(self.design.pins) - set(row[0] for row in rows))
+        if unlisted:
+            self.fault("pin order: %d pins not listed, such as %s" % (len(unlisted), unlisted[0]))
+
     def macros(self):
         components = self.design.components
 
@@ -267,21 +332,42 @@ class Checker:
             if not faults:
                 self.passed("link banks: four facing pairs, back to back, flush with the top edge")
 
-        head = of_master("fakeram_256x128") + of_master("fakeram7_256x34")
-        wrong = [name for x, y, orient, name in head if orient not in FACING_LEFT]
-        outside = [name for x, y, orient, name in head if x < self.notch_x or y > self.notch_y]
-        edge = max((x + self.sizes["fakeram_256x128"][0] for x, y, orient, name in of_master("fakeram_256x128")),
-                   default=0.0)
-        if len(head) != 6:
-            self.fault("%d head-cache SRAMs, not 6" % len(head))
-        elif wrong:
-            self.fault("head-cache SRAMs not facing left: " + " ".join(wrong))
-        elif outside:
+        # Head cache: two facing pairs of data SRAMs in one row flush with the
+        # right edge, and the tags beside them facing the walker
+        data = of_master("fakeram_256x128")
+        tags = of_master("fakeram7_256x34")
+        data_width, data_height = self.sizes["fakeram_256x128"]
+        tag_width = self.sizes["fakeram7_256x34"][0]
+        faults = 0
+        if len(data) != 4 or len(tags) != 2:
+            self.fault("%d head data and %d tag SRAMs, not 4 and 2" % (len(data), len(tags)))
+            return
+        outside = [name for x, y, orient, name in data + tags if x < self.notch_x or y > self.notch_y]
+        if outside:
             self.fault("head-cache SRAMs outside the area under the notch: " + " ".join(outside))
-        elif self.width - edge > 0.5:
-            self.fault("head-cache data SRAMs %.2f um from the right edge" % (self.width - edge))
-        else:
-            self.passed("head cache: six SRAMs under the notch, at the right edge, facing left")
+            faults += 1
+        if max(y for x, y, orient, name in data) - min(y for x, y, orient, name in data) > 0.01:
+            self.fault("head data SRAMs not in one row")
+            faults += 1
+        for pair in range(2):
+            left, right = data[2 * pair], data[2 * pair + 1]
+            channel = right[0] - (left[0] + data_width)
+            if left[2] not in FACING_RIGHT or right[2] not in FACING_LEFT:
+                self.fault("head pair %d not facing: %s %s, %s %s" % (pair, left[3], left[2], right[3], right[2]))
+                faults += 1
+            if abs(channel - float(self.settings["head_channel"])) > 0.5:
+                self.fault("head pair %d channel %.2f um" % (pair, channel))
+                faults += 1
+        if self.width - (data[-1][0] + data_width) > 0.5:
+            self.fault("head data row %.2f um from the right edge" % (self.width - (data[-1][0] + data_width)))
+            faults += 1
+        wrong = [name for x, y, orient, name in tags if orient not in FACING_LEFT]
+        apart = [name for x, y, orient, name in tags if abs(x + tag_width - data[0][0]) > 0.5]
+        if wrong or apart:
+            self.fault("head tags not beside the data row facing left: " + " ".join(sorted(set(wrong + apart))))
+            faults += 1
+        if not faults:
+            self.passed("head cache: two facing data pairs in one row at the right edge, tags beside them")
 
     def scan(self):
         pins_of = {}
@@ -358,9 +444,11 @@ def main():
         parser.error("give --platform or set PLATFORM_DIR")
 
     checker = Checker(Def(arguments.def_file), read_settings(arguments.settings), read_lef_sizes(arguments.platform))
+    checker.outline()
     checker.utilization()
     checker.notch()
     checker.pins()
+    checker.pin_order(os.path.join(os.path.dirname(arguments.settings), "hoiho_ctw_pins.csv"))
     checker.macros()
     checker.scan()
     checker.layers()

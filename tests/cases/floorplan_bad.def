@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN hoiho_ctw ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 380160 286200 ) ;
+DIEAREA ( 0 0 ) ( 363900 286200 ) ;
 COMPONENTS 14 ;
     - u_link_banks.u_link_bank0.u_macro fakeram7_2048x39 + FIXED ( 0 119568 ) FN ;
     - u_link_banks.u_link_bank1.u_macro fakeram7_2048x39 + FIXED ( 32330 119568 ) N ;
@@ -20,9 +20,11 @@ COMPONENTS 14 ;
     - u_head_cache.u_head_tag0.u_macro fakeram7_256x34 + FIXED ( 317790 128260 ) N ;
     - u_head_cache.u_head_tag1.u_macro fakeram7_256x34 + FIXED ( 317790 84260 ) N ;
 END COMPONENTS
-PINS 9 ;
+PINS 10 ;
     - axi_awvalid + NET axi_awvalid + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -200 ) ( 12 200 ) + FIXED ( 20028 200 ) N ;
+    - axi_awready + NET axi_awready + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -200 ) ( 12 200 ) + FIXED ( 10044 200 ) N ;
     - axi_arvalid + NET axi_arvalid + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -200 ) ( 12 200 ) + FIXED ( 250044 200 ) N ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
@@ -41,15 +43,15 @@ PINS 9 ;
       + PORT + LAYER M5 ( -12 -200 ) ( 12 200 ) + FIXED ( 23004 286000 ) N ;
 END PINS
 BLOCKAGES 9 ;
-    - LAYER M1 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - LAYER M2 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - LAYER M3 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - LAYER M4 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - LAYER M5 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - LAYER M6 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - LAYER M8 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - LAYER M9 RECT ( 228096 172260 ) ( 380160 286200 ) ;
-    - PLACEMENT RECT ( 228096 172260 ) ( 380160 286200 ) ;
+    - LAYER M1 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - LAYER M2 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - LAYER M3 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - LAYER M4 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - LAYER M5 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - LAYER M6 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - LAYER M8 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - LAYER M9 RECT ( 218300 186200 ) ( 363900 286200 ) ;
+    - PLACEMENT RECT ( 218300 186200 ) ( 363900 286200 ) ;
 END BLOCKAGES
 NETS 2 ;
     - scan_in[0] ( PIN scan_in[0] ) + USE SIGNAL ;

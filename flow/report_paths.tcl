@@ -1,0 +1,85 @@
+# ============================================================================
+# report_paths.tcl  Worst path of each path class on the routed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $num_cores
+
+# One corner a session, as sign-off reads it: setup at the slow corner and
+# hold at the fast one.
+set corner $::env(PATH_CORNER)
+set routed $::env(PATH_DB)
+set report [file normalize $::env(PATH_REPORT)]
+set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+
+foreach lib $libs { read_liberty $lib }
+read_db $routed
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $upper_layer_res { set_layer_rc -layer $layer -resistance $resistance }
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+proc macro_pins {master pattern} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        lappend pins {*}[get_pins -quiet "$name/$pattern"]
+    }
+    return $pins
+}
+
+set link_data     [macro_pins fakeram7_2048x39 rd_out*]
+set link_enables  [macro_pins fakeram7_2048x39 ce_in]
+set link_address  [macro_pins fakeram7_2048x39 addr_in*]
+set macro_inputs  {}
+foreach master $macro_masters {
+    foreach pattern {addr_in* ce_in we_in wd_in*} { lappend macro_inputs {*}[macro_pins $master $pattern] }
+}
+set sync_inputs   [get_pins -quiet -hierarchical *sync_stage1*/D]
+set fifo_outputs  [get_pins -quiet {u_in_fifo.fifo_*/D}]
+
+set classes [list \
+    "hop loop, link enables"  [list -from $link_data -to $link_enables] \
+    "hop loop, link address"  [list -from $link_data -to $link_address] \
+    "AXI4 inputs"             [list -from [get_ports axi_* -filter "direction == input"]] \
+    "AXI4 outputs"            [list -to [get_ports axi_* -filter "direction == output"]] \
+    "compositor inputs"       [list -from [get_ports disp_* -filter "direction == input"]] \
+    "compositor outputs"      [list -to [get_ports disp_* -filter "direction == output"]] \
+    "decoder inputs"          [list -from [get_ports vdec_* -filter "direction == input"]] \
+    "crossings"               [list -to [concat $sync_inputs $fifo_outputs]] \
+    "macro inputs"            [list -to $macro_inputs] \
+    "registers"               [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+    "all"                     {} \
+]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set channel [open $report w]
+puts $channel [format "%-24s %10s  %s" "class ($corner, $delay)" "slack ps" "endpoint"]
+foreach {label arguments} $classes {
+    set paths [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+        puts $channel [format "%-24s %10s  %s" $label none -]
+        continue
+    }
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    puts $channel [format "%-24s %10.1f  %s" $label [get_property $worst slack] \
+        [get_full_name [get_property $worst endpoint]]]
+}
+close $channel
+
+# Full paths of the hop loop, which the A1 change lengthens
+report_checks -from $link_data -to $link_enables -path_delay $delay -format full_clock_expanded \
+    > [file rootname $report]_hop_enables.rpt
+report_checks -from $link_data -to $link_address -path_delay $delay -format full_clock_expanded \
+    > [file rootname $report]_hop_address.rpt
