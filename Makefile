@@ -133,17 +133,40 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing model is written in a session of its own, so that no
-# other corner's delays leak into it. The slow session also writes the LEF,
-# netlist, SPEF and SDC.
+# A0 is written from the routed database of the flow and A1 from that of its
+# ECO. Each corner's timing model comes from a session of its own, because
+# with several corners loaded the fast model took the slow clock-to-output.
+# The slow session also writes the LEF, the netlist and the SDC of each mode.
+.PHONY: views-a0 views-a1
+
 VIEWS        := $(BUILD)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := ss tt ff
+VIEW_DB_a0   := $(BUILD)/route/$(TOP).odb
+VIEW_DB_a1   := $(BUILD)/a1/route/$(TOP).odb
+VIEW_GDS_a0  := $(BUILD)/final/$(TOP).gds
+VIEW_GDS_a1  := $(BUILD)/a1/final/$(TOP).gds
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: views-a0 views-a1
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/route/$(TOP).odb flow/views.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
-	@mkdir -p $(@D)
-	$(call run_layout,flow/views.tcl,$(@D)/views_$*.log,VIEW_CORNER=$*) || { tail -20 $(@D)/views_$*.log; exit 1; }
+# $(call view_rules,STEPPING)
+define view_rules
+views-$(1): $(addprefix $(VIEWS)/$(1)/$(TOP),.gds .lef .v _func.sdc _shift.sdc) \
+            $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib $(VIEWS)/$(1)/$(TOP)_$(corner).spef)
+
+$(VIEWS)/$(1)/$(TOP).gds: $(VIEW_GDS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
+	@mkdir -p $$(@D)/logs
+	@TIMEFORMAT='views $(1) $$* %0R s'; time $$(call run_layout,flow/views.tcl,$$(@D)/logs/views_$$*.log,\
+	    VIEW_CORNER=$$* VIEW_DB=$$< VIEW_DIR=$$(@D)) || { tail -20 $$(@D)/logs/views_$$*.log; exit 1; }
+
+$(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEWS)/$(1)/$(TOP)_%.lib ;
+$(addprefix $(VIEWS)/$(1)/$(TOP),.lef .v _func.sdc _shift.sdc): $(VIEWS)/$(1)/$(TOP)_ss.lib ;
+endef
+
+$(foreach stepping,a0 a1,$(eval $(call view_rules,$(stepping))))
 
 # ----------------------------------------------------------------------------
 # Sign-off

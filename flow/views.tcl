@@ -1,29 +1,38 @@
 # ============================================================================
-# views.tcl  Hand-off views of hoiho_ctw for one corner
+# views.tcl  Hand-off views of hoiho_ctw at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $num_cores
 
 set corner   $::env(VIEW_CORNER)
-set view_dir $build_dir/views
-file mkdir $view_dir
-
-foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_db $route_db
+set view_db  $::env(VIEW_DB)
+set view_dir $::env(VIEW_DIR)
+set work_dir $view_dir/work/$corner
+file mkdir $work_dir
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Libraries
 # ----------------------------------------------------------------------------
-# The timing model is written from a copy of the constraints without
+# The typical cell views carry the slow ones' names with _TT_ for _SS_. The
+# SRAMs have typical views only, which every corner uses.
+set corner_libs(ss) $slow_libs
+set corner_libs(ff) $fast_libs
+set corner_libs(tt) [string map {_SS_ _TT_} $slow_libs]
+
+foreach lib $corner_libs($corner) { read_liberty $lib }
+read_db $view_db
+
+# ----------------------------------------------------------------------------
+# Constraints of the model
+# ----------------------------------------------------------------------------
+# The model is written from copies of the constraints without
 # set_driving_cell. The port drive names a slow-corner cell and would be
-# counted into every arc of the model, so the top would read its own driver
-# twice.
-set sdc_dir $view_dir/constraints_$corner
-file mkdir $sdc_dir
+# counted into every arc of the model, so the top would count its own
+# driver twice and read hold about 25 ps too good.
 foreach sdc [glob constraints/*.sdc] {
     set source [open $sdc]
-    set copy   [open $sdc_dir/[file tail $sdc] w]
+    set copy   [open $work_dir/[file tail $sdc] w]
     foreach line [split [read $source] \n] {
         if {![regexp {^\s*set_driving_cell\s} $line]} { puts $copy $line }
     }
@@ -31,7 +40,7 @@ foreach sdc [glob constraints/*.sdc] {
     close $copy
 }
 set ::clock_tree_built 1
-read_sdc $sdc_dir/[file tail $func_sdc]
+read_sdc $work_dir/[file tail $func_sdc]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -42,19 +51,35 @@ write_spef $spef_file
 read_spef $spef_file
 
 # ----------------------------------------------------------------------------
-# Views
+# Timing model
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${design_top}_$corner $view_dir/${design_top}_$corner.lib
 
-# The corner-free views are written once, in the slow session.
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
-    set physical_only {}
-    foreach library [[ord::get_db] getLibs] {
-        foreach master [$library getMasters] {
-            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_only [$master getName] }
-        }
+# ----------------------------------------------------------------------------
+# Corner-free views
+# ----------------------------------------------------------------------------
+# The abstract, the netlist and the constraints of both modes are written
+# once, in the slow session.
+if {$corner ne "ss"} { exit }
+
+write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
+
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_only [$master getName] }
     }
-    write_verilog -remove_cells $physical_only $view_dir/$design_top.v
-    write_sdc $view_dir/$design_top.sdc
+}
+write_verilog -remove_cells $physical_only $view_dir/$design_top.v
+
+# The delivered constraints are the signed-off ones, port drive included,
+# written out flat so that they need none of the sourced files. Each mode
+# is read into a timed scene, because the port delays count from the mean
+# clock arrival at the registers, which picks a register pin by its timing.
+read_spef -name $corner $spef_file
+foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_$corner -mode $mode -liberty $corner_libs($corner) -spef $corner
+    read_sdc -mode $mode [set ${mode}_sdc]
+    write_sdc -mode $mode $view_dir/${design_top}_$mode.sdc
 }
