@@ -137,7 +137,7 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 # ECO. Each corner's timing model comes from a session of its own, because
 # with several corners loaded the fast model took the slow clock-to-output.
 # The slow session also writes the LEF, the netlist and the SDC of each mode.
-.PHONY: views-a0 views-a1
+.PHONY: views-a0 views-a1 liberty-check liberty-check-a0 liberty-check-a1 liberty-check-bad
 
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
@@ -147,6 +147,7 @@ VIEW_GDS_a0  := $(BUILD)/final/$(TOP).gds
 VIEW_GDS_a1  := $(BUILD)/a1/final/$(TOP).gds
 
 views: views-a0 views-a1
+liberty-check: liberty-check-a0 liberty-check-a1
 
 # $(call view_rules,STEPPING)
 define view_rules
@@ -164,9 +165,42 @@ $(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(SDC_FIL
 
 $(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEWS)/$(1)/$(TOP)_%.lib ;
 $(addprefix $(VIEWS)/$(1)/$(TOP),.lef .v _func.sdc _shift.sdc): $(VIEWS)/$(1)/$(TOP)_ss.lib ;
+
+# Port timing of the routed block at each corner, in a session of its own
+$(VIEWS)/$(1)/check/ports_%.rpt: $(VIEWS)/$(1)/$(TOP)_%.lib flow/port_timing.tcl $(SETTINGS)
+	@mkdir -p $$(@D)
+	@TIMEFORMAT='port timing $(1) $$* %0R s'; time $$(call run_layout,flow/port_timing.tcl,$$(@D)/ports_$$*.log,\
+	    VIEW_CORNER=$$* VIEW_DB=$(VIEW_DB_$(1)) VIEW_DIR=$(VIEWS)/$(1) PORT_REPORT=$$@) \
+	    || { tail -20 $$(@D)/ports_$$*.log; exit 1; }
+
+liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$(corner).rpt) scripts/check_liberty.py
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    echo "$(1) $$$$corner"; \
+	    python3 scripts/check_liberty.py $(VIEWS)/$(1)/$(TOP)_$$$$corner.lib $(VIEWS)/$(1)/check/ports_$$$$corner.rpt \
+	        > $(VIEWS)/$(1)/check/liberty_$$$$corner.log || status=1; \
+	    grep -v '^FAIL  arc moved' $(VIEWS)/$(1)/check/liberty_$$$$corner.log; \
+	    grep -m 10 '^FAIL  arc moved' $(VIEWS)/$(1)/check/liberty_$$$$corner.log || true; \
+	done; exit $$$$status
 endef
 
 $(foreach stepping,a0 a1,$(eval $(call view_rules,$(stepping))))
+
+# The case holds a setup arc moved by 15 ps, a missing clock-to-output arc
+# and an unparsed line. The slow A0 model read against the typical report
+# stands for a view written with the wrong corner loaded.
+liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_liberty.py tests/cases/liberty_bad.lib tests/cases/liberty_bad.rpt \
+	    > $(CHECKS)/liberty_bad.log; then echo "the bad Liberty passed"; exit 1; fi
+	@for fault in 'arc moved: setup rise axi_awready core_clk at point A' 'missing arc: late fall axi_arvalid core_clk' \
+	    'line 27: unparsed line' 'LIBERTY CHECK FAIL: 3 faults'; do \
+	    grep -q "$$fault" $(CHECKS)/liberty_bad.log || { echo "missed: $$fault"; cat $(CHECKS)/liberty_bad.log; exit 1; }; \
+	done
+	@if python3 scripts/check_liberty.py $(VIEWS)/a0/$(TOP)_ss.lib $< > $(CHECKS)/liberty_corner.log; then \
+	    echo "the slow model passed against the typical timing"; exit 1; fi
+	@grep -q 'FAIL  arc moved' $(CHECKS)/liberty_corner.log || { tail -5 $(CHECKS)/liberty_corner.log; exit 1; }
+	@grep -c 'FAIL  arc moved' $(CHECKS)/liberty_corner.log | sed 's/$$/ readings of the slow model moved against the typical timing/'
+	@echo "bad Liberty views rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off
