@@ -5,7 +5,7 @@
 """Compares the port arcs of a block's Liberty view with a port timing report
 of the routed block at the same corner, written by flow/port_timing.tcl.
 
-Usage: check_liberty.py LIBERTY REPORT [--tolerance PS] [--share PCT]
+Usage: check_liberty.py LIBERTY REPORT [--tolerance PS]
 """
 
 import argparse
@@ -13,17 +13,15 @@ import bisect
 import re
 import sys
 
-# An arc may differ from the routed timing by 4 ps or 2% of its value,
-# whichever is larger. Both come from the same timer, parasitics and cell
-# views. On the A0 views the checks agree within 0.01 ps where one slew is
-# zero, but the model adds the effects of clock and data slew separately,
-# which missed their interplay by 3.4 ps at 40 ps on both. Its
-# clock-to-output delays on the long disp_rsp_data nets come out up to 1.5%
-# short (7.7 ps at SS). A view written at another corner, with the OCV
-# derate on its delays or with the port driver counted moves by 5% or by
-# 20 ps and more.
-TOLERANCE_PS = 4.0
-TOLERANCE_SHARE = 2.0
+# An arc may differ from the routed timing by 5 ps. Both come from the same
+# timer, parasitics and cell views. On the A0 views of the L5 layout the
+# clock-to-output delays agreed within 1.0 ps and the checks within 0.02 ps
+# where one slew is zero. The model adds the effects of clock and data slew
+# separately, which missed their interplay by up to 3.7 ps at 40 ps on
+# both. Faults to catch are larger: the 8 ps hold uncertainty counted in,
+# the 5% derate on the delays (15 ps and more), the port driver counted
+# (about 25 ps) or another corner loaded.
+TOLERANCE_PS = 5.0
 
 INPUT_KINDS = {"setup": "setup_rising", "hold": "hold_rising"}
 OUTPUT_KINDS = ("late", "early")
@@ -113,6 +111,7 @@ class Table:
 
     def __init__(self, group, templates, faults):
         self.where = "line %d" % group.line
+        self.own_load = 0.0
         template = templates.get(group.name, {})
         self.variables = [template.get("variable_%d" % axis) for axis in (1, 2)]
         self.indices = []
@@ -131,6 +130,8 @@ class Table:
                                                              "x".join(str(len(i)) for i in self.indices) or "1"))
 
     def read(self, point):
+        if self.own_load:
+            point = dict(point, total_output_net_capacitance=point["total_output_net_capacitance"] + self.own_load)
         if len(self.indices) == 0:
             return self.values[0]
         coordinates = []
@@ -200,13 +201,18 @@ def model_arcs(root, faults):
                 clock_arcs += 1
             else:
                 faults.append("line %d: %s arc of %s %s is of no known kind" % (timing.line, kind, direction, pin.name))
+        # The load of an output table is the whole net, so it holds the
+        # pin's own capacitance, which stands for the wire inside the block.
         for clock, sides in rising_edge.items():
             for side in OUTPUT_KINDS:
                 tables = sides.get(side) or sides.get("late") or sides.get("early")
                 for edge in ("rise", "fall"):
                     group = tables.get(TABLES[(side, edge)])
                     if group is not None:
-                        arcs[(pin.name, clock, side, edge)] = Table(group, templates, faults)
+                        table = Table(group, templates, faults)
+                        table.own_load = float(pin.attributes.get("%s_capacitance" % edge,
+                                                                  pin.attributes.get("capacitance", 0.0)))
+                        arcs[(pin.name, clock, side, edge)] = table
     return arcs, clock_arcs
 
 
@@ -260,7 +266,6 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("report")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps, default %(default)s")
-    parser.add_argument("--share", type=float, default=TOLERANCE_SHARE, help="percent, default %(default)s")
     arguments = parser.parse_args()
 
     faults = []
@@ -275,7 +280,7 @@ def main():
     model, clock_arcs = model_arcs(root, faults)
 
     compared = 0
-    worst = (0.0, None)
+    worst = {"checks": (0.0, ""), "delays": (0.0, "")}
     seen = set()
     for key, value in sorted(measured.items()):
         point, port, clock, kind, edge = key
@@ -292,12 +297,12 @@ def main():
             continue
         compared += 1
         difference = expected - value
-        allowed = max(arguments.tolerance, abs(value) * arguments.share / 100.0)
-        if abs(difference) > worst[0]:
-            worst = (abs(difference), "%s %s %s at point %s" % (kind, edge, port, point))
-        if abs(difference) > allowed:
-            faults.append("arc moved: %s %s %s %s at point %s: model %.2f ps, routed %.2f ps, %+.2f ps beyond %.2f"
-                          % (kind, edge, port, clock, point, expected, value, difference, allowed))
+        group = "delays" if kind in OUTPUT_KINDS else "checks"
+        if abs(difference) > worst[group][0]:
+            worst[group] = (abs(difference), "%s %s %s at point %s" % (kind, edge, port, point))
+        if abs(difference) > arguments.tolerance:
+            faults.append("arc moved: %s %s %s %s at point %s: model %.2f ps, routed %.2f ps, %+.2f ps beyond %.1f"
+                          % (kind, edge, port, clock, point, expected, value, difference, arguments.tolerance))
 
     # The raw resets are bounded by a set_max_delay alone, which no setup
     # arc can hold, so their arcs are named here and not compared.
@@ -310,8 +315,8 @@ def main():
           % (corner, len(model), compared, len(points), "" if len(points) == 1 else "s"))
     print("not compared: %d arcs of the asynchronous inputs %s, %d clock pin arcs"
           % (len(bounded), ", ".join(sorted(asynchronous)) or "(none)", clock_arcs))
-    if worst[1]:
-        print("largest difference %.2f ps (%s)" % worst)
+    for group in ("checks", "delays"):
+        print("largest difference of the %s %.2f ps %s" % (group, worst[group][0], worst[group][1]))
     for fault in faults:
         print("FAIL  %s" % fault)
     if faults:
