@@ -2,16 +2,60 @@
 Hoiho-CTW Integration Notes
 ===========================
 
-1 Clocks and resets
-===================
+Hoiho-CTW is delivered as one hard block, hoiho_ctw, of 380.16 x 286.2 um on ASAP7. Its
+outline is an L, because the top-right 152.064 x 113.94 um is left to the compositor's
+line-buffer SRAMs. The block holds about 39,000 standard cells and 18 SRAM macros, uses
+M1 to M7 for signals and M8 and M9 for its supply, and runs on two asynchronous clocks. It
+is delivered in two steppings, A0 and A1, which share the outline, the pins, the cells and
+every layer up to V0.
 
-The block takes core_clk at 1.067 GHz from the fabric (the LPDDR5X-8533 rate divided by
-eight) and dec_clk at 800 MHz from the decoder. The two clocks are asynchronous. Both must
-run during a reset of either domain, because the FIFO pointers are cleared by a handshake
-between them.
+Unless a figure names another source, the layout figures below come from the whole
+sign-off run of the L5 layout (run L5 of the Run table, recorded in Whole sign-off of the
+L4 and L5 layouts, section 2), and the timing-model figures from the A0 views written
+from that layout. The SRAM timing views are typical only, so every figure that rests on
+them is marked as an estimate.
 
-The resets are asynchronous and active low, and each must stay low for the lengths in the
-following table.
+1 Clocks
+========
+
+The block takes the clocks in the following table. Both are ideal at the block's pins,
+and each is buffered inside by its own tree. In shift mode both clock pins run at 10 ns.
+
+==========  ================================  ==========  =========  ==============================
+Clock       Source                            Period      Shift      Relation
+==========  ================================  ==========  =========  ==============================
+core_clk    Fabric, LPDDR5X-8533 rate / 8     937 ps      10 ns      Asynchronous to dec_clk
+dec_clk     Video decoder                     1,250 ps    10 ns      Asynchronous to core_clk
+==========  ================================  ==========  =========  ==============================
+
+The clock trees have the insertion delays in the following table, given as the mean
+arrival at the registers of the port paths from an ideal edge at the pin. The SoC should
+clock the far end of each interface at about this delay, because the port budgets of
+section 3 count from it. The skew over the port registers was 11.6 ps on core_clk and
+2.8 ps on dec_clk at SS, and the worst clock slew at a register was 25.5 ps at TT.
+
+==========  ==========  ==========  ==========  ===========================
+Clock       SS          TT          FF          Pin capacitance, SS to FF
+==========  ==========  ==========  ==========  ===========================
+core_clk    246 ps      189 ps      157 ps      2.32 to 2.78 fF
+dec_clk     146 ps      110 ps      90 ps       3.09 to 3.55 fF
+==========  ==========  ==========  ==========  ===========================
+
+The pin capacitances come from the timing models. The models also give a minimum
+core_clk period of 840 ps at SS, which is an estimate, because it rests on the SRAM
+views.
+
+2 Resets and configuration
+==========================
+
+2.1 Resets
+----------
+
+core_rst_n and dec_rst_n are asynchronous and active low. Each is synchronized in its own
+domain, so it may rise or fall at any time relative to either clock, and its path to the
+synchronizer is bounded to 937 ps with no hold check. Each must stay low for the lengths
+in the following table, and both clocks must run during a reset of either domain,
+because the FIFO pointers are cleared by a handshake between them.
 
 ==========  ==========================================  ======================
 Reset       Minimum time low                            At the nominal clocks
@@ -20,12 +64,13 @@ core_rst_n  16 core_clk cycles and 16 dec_clk cycles    20 ns
 dec_rst_n   16 dec_clk cycles and 16 core_clk cycles    20 ns
 ==========  ==========================================  ======================
 
-core_rst_n must also reset the far end of the AXI4 port and of the compositor link. Bursts,
-B responses and credits that are outstanding at a core reset are abandoned by the block
-and cannot be drained while it is in reset.
+core_rst_n must also reset the far end of the AXI4 port and of the compositor link.
+Bursts, B responses and credits that are outstanding at a core reset are abandoned by the
+block and cannot be drained while it is in reset. In the scan modes test_mode bypasses
+the synchronizers, and the tester drives the resets directly.
 
-2 Configuration after a core reset
-==================================
+2.2 Configuration after a core reset
+------------------------------------
 
 Every segment is free after a core reset and the head cache is empty. Before HEADER_BASE is
 sent, the SoC must write the whole 512 KB header table with zeros, so that no header in
@@ -41,8 +86,83 @@ The pool (16 MB, 16 MB aligned), the header table (512 KB, 512 KB aligned) and t
 report (32 bytes) must lie in DRAM without overlap. The header table in DRAM is the
 block's own working area and is not current while lines are held in the head cache.
 
-3 AXI4 port
-===========
+3 Port budgets
+==============
+
+Every input is registered at the block's edge and every output comes from a register.
+The block was closed against the external delays in the following table, each counted
+from the mean clock arrival at the block's registers (section 1), with a BUFx2_ASAP7_75t_R
+driving each input and 10 fF on each output. The minimum external delay is 0 on every
+port.
+
+======================  ==========  ================  ================  =================
+Interface               Clock       External, func    External, shift   Left inside, func
+======================  ==========  ================  ================  =================
+AXI4 (axi\_)            core_clk    515 ps            515 ps            394 ps
+Compositor (disp\_)     core_clk    330 ps            330 ps            579 ps
+Decoder (vdec\_)        dec_clk     560 ps            560 ps            652 ps
+Scan chains 0 to 13     core_clk    374.8 ps          4,000 ps
+Scan chains 14 and 15   dec_clk     500 ps            4,000 ps
+======================  ==========  ================  ================  =================
+
+The budgets were met in both modes at SS, TT and FF in the L5 run, whose worst setup
+slack was +92.8 ps and worst hold slack +2.5 ps over the whole block. The timing models give each port its own figures, counted from an
+ideal edge at the clock pin. The following table gives the worst of each interface, read
+from the routed timing with no input slew, 10 fF of load and no clock uncertainty. Setup
+and hold are the times before and after the edge at which an input must be stable, and
+the delays are the latest and earliest output change after it.
+
+===========================  ========  ==========  ==========  ==========  ==========
+Interface                    Clock     Setup, SS   Hold, FF    Late, SS    Early, FF
+===========================  ========  ==========  ==========  ==========  ==========
+AXI4 write (AW, W, B)        core_clk  34 ps       116 ps      495 ps      220 ps
+AXI4 read (AR, R)            core_clk  41 ps       126 ps      471 ps      213 ps
+Compositor                   core_clk  128 ps      114 ps      604 ps      231 ps
+Decoder                      dec_clk   31 ps       60 ps       375 ps      185 ps
+Scan chains 0 to 13          core_clk  68 ps       102 ps      535 ps      247 ps
+Scan chains 14 and 15        dec_clk   129 ps      -8 ps       421 ps      220 ps
+===========================  ========  ==========  ==========  ==========  ==========
+
+The hold times are long because the registers are clocked after the tree's insertion
+delay. A far end clocked at the same delay meets them with the 0 ps minimum external
+delay.
+
+4 Pins
+======
+
+The pins are ordered by the pin-order file flow/hoiho_ctw_pins.csv, which the floorplan
+reads. It has one row for each port bit, with the columns port, edge, group, order and
+layer. The order counts along the edge from its left end on the bottom, top and
+notch_bottom edges, and from its lower end on the left and notch_right edges. notch_right
+is the block's edge that faces the notch (x = 228.1 um), and notch_bottom is its edge
+under the notch (y = 172.26 um). Every pin is 0.024 um wide and reaches 0.4 um into the
+block.
+
+The following table gives the groups of the file, with the span that the pins take along
+each edge in the L5 layout.
+
+===============  ============  ======  =====================  ======
+Edge             Group         Pins    Span (um)              Layer
+===============  ============  ======  =====================  ======
+bottom           axi_write     339     4.3 to 199.7           M5
+bottom           clock         2       210.0 to 218.0         M5
+bottom           axi_read      313     232.1 to 313.9         M5
+left             decoder       69      4.8 to 114.2           M4
+notch_right      request       29      177.9 to 282.2         M4
+notch_bottom     response      285     231.3 to 376.8         M5
+top              test          34      22.9 to 225.0          M5
+===============  ============  ======  =====================  ======
+
+The clock group holds core_clk and core_rst_n. The decoder group holds dec_clk and
+dec_rst_n with the vdec\_ ports, and the test group holds scan_in, scan_out, scan_en and
+test_mode. The notch is blocked on every layer, and no SoC signal may be routed over the
+block, which uses every layer from M1 to M9.
+
+5 Interfaces
+============
+
+5.1 AXI4 port
+-------------
 
 The port is an AXI4 master with 256-bit data. Write IDs are 1 bit wide and read IDs 5 bits
 wide. The signals in the following table are not ports and must be tied as shown.
@@ -63,8 +183,8 @@ The block relies on a read that is sent after a write's B response returning the
 written data. A bufferable write meets this in AXI4, and a fabric that gives B before the
 write is visible to reads must not be used for this port.
 
-4 Compositor link
-=================
+5.2 Compositor link
+-------------------
 
 Responses have no ready signal. The compositor must hold a buffer of 32 x WALK_CONTEXTS
 beats of 256 bits (768 beats, 24 KB, at the delivered 24 contexts) and return one credit on
@@ -73,38 +193,139 @@ disp_rsp_credit for each beat that leaves the buffer. Each credit should come ba
 read throughput but never data. Responses are matched by disp_rsp_tag, and outstanding
 requests should carry distinct tags.
 
-5 Scan
-======
+5.3 Scan
+--------
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], shifted at 100 MHz with
-both clock ports at 10 ns. scan_en and test_mode are 1 in shift mode. test_mode bypasses
-the reset synchronizers, so the resets are then taken straight from the ports. Two chains
-hold the dec_clk flops and fourteen the core_clk flops, and the chain order is delivered
-with the netlist.
+both clock pins at 10 ns. scan_en and test_mode are 1 in shift mode. Chains 14 and 15 hold
+the dec_clk flops and chains 0 to 13 the core_clk flops, 8,416 flops in all, and the chain
+order is given by the netlist.
 
 6 Power
 =======
 
-The supply pins are VDD and VSS on the block's M9 straps, where the SoC grid lands. The
-block uses M1 to M7 for signals and M8 and M9 for power, and no SoC signal routes over it.
-The block keeps its static IR drop within 2.5% per rail measured from its M9 straps, so
-the drop of the SoC grid down to those straps must be budgeted above that.
+The supply pins are VDD and VSS, drawn on M8 and M9. The SoC grid lands on the M9 straps,
+which are 1.6 um wide at a pitch of 14.4 um, 26 shapes of VDD and 27 of VSS in the L5
+layout. Every strap must be connected, because the block's grid was analyzed with all of
+them fed.
+
+The block's share of the static IR drop is 2.5% per rail (17.5 mV at 0.7 V), measured from
+its M9 straps with ideal supplies there. The drop of the SoC grid down to the straps adds
+to it and must be budgeted above this share. The following table gives what the L5 run
+measured against the share.
+
+======  ==========  ===============  ============================================
+Rail    Share       Measured         Worst point
+======  ==========  ===============  ============================================
+VDD     2.5%        0.81% (5.7 mV)   input6778, at the bottom edge (295.4, 0.3)
+VSS     2.5%        0.75% (5.3 mV)   clkbuf_leaf_90_core_clk (334.0, 95.6)
+======  ==========  ===============  ============================================
+
+The analysis takes 4 mW for each 2048x39 and 256x256 SRAM and 2 mW for each other SRAM,
+56 mW in all. The whole block drew an estimated 123.6 mW at TT in the testbench's
+sustained workload, 110 mW of it in the SRAM views.
 
 7 Hand-off views
 ================
 
-Both A0 and A1 are delivered, with the views in the following table and the port order of
-the Hoiho-CTW Interface, section 1.
+7.1 Files
+---------
 
-=====================  ============================================================
-View                   Content
-=====================  ============================================================
-GDS                    Routed layout with the kit's cell and macro layouts merged
-LEF                    Abstract with pins, obstructions and the M9 supply straps
-Liberty                Timing models at the slow, typical and fast corners
-Netlist                Verilog netlist with scan chains stitched
-SPEF                   Extracted parasitics at each corner
-SDC                    Constraints for the func and shift modes
-=====================  ============================================================
+make views writes the views of A0 into build/views/a0/ and those of A1 into
+build/views/a1/ (make views-a0 and make views-a1 write one stepping). A0 comes from the
+routed database of the flow and A1 from the routed database of its ECO. Each stepping has
+the files in the following table.
 
-The macro timing views are typical only, so timing that rests on them is an estimate.
+==========================  ==============================================================
+File                        Content
+==========================  ==============================================================
+hoiho_ctw.gds               Routed layout with the kit's cell layouts merged. The SRAMs
+                            are empty cells, because the kit has no layout for them.
+hoiho_ctw.lef               Abstract with the pins, VDD and VSS on M8 and M9, and every
+                            layer from M1 to M9 blocked over the die
+hoiho_ctw_ss.lib            Timing model at SS
+hoiho_ctw_tt.lib            Timing model at TT
+hoiho_ctw_ff.lib            Timing model at FF
+hoiho_ctw.v                 Netlist without taps, fill and decap, with the scan chains
+                            stitched and the 18 SRAMs as instances of their macros
+hoiho_ctw_ss.spef           Parasitics extracted for SS
+hoiho_ctw_tt.spef           Parasitics extracted for TT
+hoiho_ctw_ff.spef           Parasitics extracted for FF
+hoiho_ctw_func.sdc          Constraints of the functional mode, as signed off
+hoiho_ctw_shift.sdc         Constraints of the scan shift mode, as signed off
+==========================  ==============================================================
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics. The SDC files are written out flat, and their port delays name the register
+clock pin whose arrival stands for the mean of section 1.
+
+7.2 Corners
+-----------
+
+The views are written at the corners in the following table, each timing model from a
+session that had only its own corner loaded.
+
+======  ==========  ============  =====================================================
+Corner  Supply      Temperature   Libraries
+======  ==========  ============  =====================================================
+SS      0.63 V      100 C         Kit's SS cell views in RVT, LVT and SLVT
+TT      0.70 V      25 C          Kit's TT cell views in RVT, LVT and SLVT
+FF      0.77 V      0 C           Kit's FF cell views in RVT, LVT and SLVT
+======  ==========  ============  =====================================================
+
+The SRAM views are typical only and serve all three corners, with a 10% derate in the
+constraints.
+
+7.3 Timing models
+-----------------
+
+Each model is written from the functional mode and holds, for every data port, the setup
+and hold times against core_clk or dec_clk, or the latest and earliest clock-to-output
+delays, as tables over the slews at the clock and data pins and the output load. The
+clock pins carry their insertion delays, minimum pulse widths and minimum period. The
+models are read as follows.
+
+* The clock uncertainty is left out, and the SoC sets its own.
+* The setup and hold times hold the block's 5% OCV derate. The delays hold none, so the
+  SoC derates them as it derates any cell.
+* The load of an output table is the whole net, the pin's own capacitance included. That
+  capacitance is the wire from the block's output buffer to the pin, up to 6.8 fF (on
+  axi_wdata[129]). A timer that leaves a driving pin's capacitance out of the net reads
+  these outputs up to 19.5 ps early at SS.
+* The setup arcs of core_rst_n and dec_rst_n stand for the 937 ps bound of section 2.1,
+  which ignores clock latency and has no clock relation. At the top each reset is bounded
+  the same way, and these arcs are not used.
+* No driving cell is counted into the arcs. The models were written from constraints
+  without set_driving_cell, because that cell would otherwise be counted twice.
+
+make liberty-check compares every model with the routed block's own timing at the same
+corner, read from the routed database with that corner's SPEF at two points of the
+tables (no slew and 10 fF, 40 ps of slew and 46.08 fF). It fails where an arc differs by
+more than 5 ps, where an arc is missing or where a line of either file is not understood.
+On the A0 views of the L5 layout the 8,520 readings at each corner passed, and the
+largest differences were 3.7 ps on a setup time (disp_req_tile[12] at 40 ps on both
+slews, where the model adds the two slews' effects separately) and 1.0 ps on a delay.
+The reset arcs (4) and the clock pins' arcs (8) are not compared.
+
+8 Steppings A0 and A1
+=====================
+
+A1 keeps the base masks of A0. Every layer up to V0 is the same in both layouts, and no
+cell is added, moved or resized. The A1 change uses spare cells that were placed in A0 and
+is wired in M1 and above, so the two layouts differ only from M1 upwards. The pins, the
+abstract and the supply straps are the same. The behaviour at the ports differs as the
+following table shows, as the Hoiho-CTW Interface states in sections 3 and 4.3.
+
+=============================  ========================  ====================================
+Behaviour                      A0                        A1
+=============================  ========================  ====================================
+Status word, bit 63            Reserved, 0               Sticky link parity error, set by a
+                                                         parity error on a walk and cleared
+                                                         by the report that captures it
+CHAIN_END (status 2)           The walk met the end      Also when the hop count reaches the
+                               flag before segment k     header's segment count
+=============================  ========================  ====================================
+
+A1 has its own views, written the same way from the ECO's routed database. Those views
+and their Liberty check have not been run yet on an ECO database, so this document gives
+no A1 figures.
