@@ -20,6 +20,9 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETTINGS  := flow/settings.tcl
 FLOW_SDC  := flow/hoiho_ctw_func_flow.sdc
 
+# The own layout checks read the placed DEF, or the final one when given.
+CHECK_DEF ?= $(BUILD)/place/$(TOP).def
+
 .PHONY: all synth floorplan scan pdn place cts route final views signoff ci-flow floorplan-check floorplan-check-bad early model FORCE
 all: place
 
@@ -219,7 +222,7 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # The whole sign-off: the layout to GDS, the own checks with the scan shift on
 # the routed netlist, the long bench run, then the sign-off command.
 signoff: final
-	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb
+	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb CHECK_DEF=$(FINAL)/$(TOP).def
 	$(MAKE) bench-long
 	signoff run signoff/$(TOP).toml
 
@@ -238,7 +241,7 @@ $(BUILD)/place/check_%.ok: $(BUILD)/place/$(TOP).odb flow/check.tcl $(SDC_FILES)
 	@if grep -E '$(LAYOUT_UNMATCHED)' $(@D)/check_$*.log; then echo "$* constraints match nothing"; exit 1; fi
 	@touch $@
 
-floorplan-check: $(BUILD)/place/$(TOP).def flow/hoiho_ctw_pins.csv
+floorplan-check: $(CHECK_DEF) flow/hoiho_ctw_pins.csv
 	python3 scripts/check_floorplan.py $< $(SETTINGS)
 
 # The committed pin order is rewritten from the top RTL's ports with
@@ -320,7 +323,8 @@ MACRO_MODELS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/verilog/$(macro).v)
 CELL_MODELS  := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
                 asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
-# The routed database can be given instead; the chains keep their stitch report.
+# The routed database can be given instead; the chains keep their stitch
+# report.
 SCAN_DB     ?= $(BUILD)/place/$(TOP).odb
 SCAN_REPORT ?= $(BUILD)/place/place.log
 
@@ -328,7 +332,7 @@ own-checks: floorplan-check spare-check spare-check-bad vt-check vt-check-bad sc
             xcheck xcheck-bad
 
 # Spare count and cover
-spare-check: $(BUILD)/place/$(TOP).def
+spare-check: $(CHECK_DEF)
 	python3 scripts/check_spares.py $< $(SETTINGS)
 
 spare-check-bad:
@@ -341,7 +345,7 @@ spare-check-bad:
 	@echo "bad spares rejected as expected"
 
 # SLVT share
-vt-check: $(BUILD)/place/$(TOP).def
+vt-check: $(CHECK_DEF)
 	python3 scripts/check_vt_share.py $<
 
 vt-check-bad:

@@ -8,7 +8,8 @@ Hoiho-CTW Design Review
 The plan was reviewed against the requirements by working concrete cases through it. The
 following table lists every fault found, with its failing case, the fix and the test or
 run that covers it. Rows R come from the review of the plan, rows S settle further cases at
-the interface, and rows D were found while the documents were written.
+the interface, rows D were found while the documents were written, and rows F come from
+the review of the first signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,32 @@ the interface, and rows D were found while the documents were written.
      - A tile has at most 246 data beats and writes at most 256 beats with padding. Both
        fit in the 1,366 cycles of one tile.
      - +test=workload
+   * - F1
+     - The outline proposed at freeze kept the 286.2 um height and narrowed the box to
+       363.9 um, an aspect of 1.27 against the specification's 4:3.
+     - Medium
+     - The outline is 371.142 x 278.370 um (4:3) with a 40% by 40% notch, and the
+       head-data SRAMs stand as two facing pairs in one row under the notch.
+     - Floorplan check (aspect, notch fractions, utilization over the L), its bad
+       floorplan, runs L6 to L8
+   * - F2
+     - Setup at SS moved by 70 ps between L4 and L5 with no change of RTL, and the record
+       explained only the drop fix, so the slack could be lost again on a smaller outline.
+     - Medium
+     - The worst path of each group is compared across the runs. Hold buffers on the R
+       beat registers' D pins set that slack, and every routed layout reports the worst
+       path of each class.
+     - runs/closure_43.rst, sections 3 and 4, and make paths
+   * - F4
+     - Sign-off counted 3,490 excepted endpoints, where the crossings name about 80 in a
+       mode. The reset bound in shift reached every register with a synchronous reset.
+     - Medium
+     - Both resets are held inactive in shift, and the reset bound applies in function
+       only. 326 excepted endpoints are left, 168 in function and 158 in shift.
+     - Sign-off exceptions figures of run L8, specification section 9.4
+   * - F5
+     - The routed design holds about 40,000 cells against the 52,000 estimate.
+     - Low
+     - Counted again on the 4:3 outline (40,106 cells in L8). The specification keeps the
+       corrected size, and nothing is added or cut.
+     - The run table
