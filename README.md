@@ -9,11 +9,11 @@ stored tile to the compositor. It is one flat block, `hoiho_ctw`, on ASAP7 at
 
 ![Routed layout of hoiho_ctw](doc/hoiho_ctw_layout.png)
 
-The whole sign-off run of the layout of commit 09fafbe ends in SIGNOFF PASS
-(28 checks passed, none open). One target that the sign-off command does not
-measure stays open: utilization over the L is 50.7% against 53%, because the
-outline waits for the die area that the limits will carry (`signoff/pending`).
-The A1 stepping is not started.
+The A0 layout of commit 18d4d39 (run L8 of `runs/runs.rst`) is on the
+specification's 4:3 outline, 371.142 x 278.370 um with a 148.446 x 111.510 um
+notch (53.4% over the L). Its whole sign-off run passed every check but the
+record of figures, which moved with the outline on purpose and is taken again
+by a run with `--record`. The A1 stepping is in progress.
 
 ## Targets and results
 
@@ -23,30 +23,33 @@ routed layout (extracted parasitics, 5% OCV, 10% on the SRAMs, which have
 typical views only, so every figure that rests on them is an estimate).
 
 The figures below come from the whole sign-off run of the layout of commit
-09fafbe (run L5 of `runs/runs.rst`, RTL frozen at 36bbd5e, 38,741 routed
-standard cells) unless the row names another source.
+18d4d39 (run L8 of `runs/runs.rst`, recorded in `runs/closure_43.rst`, RTL
+frozen at 36bbd5e, 40,106 routed standard cells) unless the row names another
+source.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS, func | 937 ps, 3% uncertainty, 5% OCV | +92.8 ps slack | met |
-| Setup at SS, shift (both clocks 10 ns) | 10 ns | +131.9 ps slack | met |
-| Hold at FF, both modes | 8 ps uncertainty | +2.5 ps slack | met |
+| core_clk setup at SS, func | 937 ps, 3% uncertainty, 5% OCV | +78.9 ps slack | met |
+| Setup at SS, shift (both clocks 10 ns) | 10 ns | +382.5 ps slack | met |
+| Hold at FF, both modes | 8 ps uncertainty | +7.7 ps slack | met |
+| Hop loop reserve for A1 | 60 ps on the enable paths | +161.9 ps enables, +209.1 ps addresses at SS (`make paths`) | met |
 | dec_clk | 800 MHz, asynchronous | timed in both modes, crossings bounded to 937 ps | met |
-| Port budgets | AXI4 515 ps, compositor 330 ps, decoder 560 ps | sign-off sdc and clocks checks pass, port skew 11.6 ps | met |
-| Clock tree | none beyond sign-off's | core_clk latency 246 ps, skew 21.1 ps, slew 25.5 ps | met |
-| SLVT share | at most 25% of cells | 4.5% of the routed cells (1,755 of 38,741) | met |
-| Utilization over the L | 53% | 50.7% (floorplan check, placed layout) | open |
+| Port budgets | AXI4 515 ps, compositor 330 ps, decoder 560 ps | sign-off sdc and clocks checks pass, port skew 11.8 ps | met |
+| Clock tree | none beyond sign-off's | core_clk latency 270 ps, skew 19.0 ps, slew 24.9 ps | met |
+| SLVT share | at most 25% of cells | 5.4% of the routed cells (2,167 of 40,106, Vt check) | met |
+| Outline | 4:3 with a 40% x 40% notch, die area at most 104,200 um2 | 371.142 x 278.370 um (1.3333), notch 40.0% x 40.1%, 103,315 um2 | met |
+| Utilization over the L | 53% | 53.4% placed, 54.0% routed (floorplan check) | met |
 | Signal layers | M1 to M7 | M2 to M7, 0 router violations | met |
-| Static IR drop | 2.5% per rail | VDD 0.81%, VSS 0.75% | met |
-| Spares | 2% of instances, 20 um cover | 2.23% (863 in 107 clusters), worst site 18.9 um from a cluster (spare check) | met |
-| Full scan | 16 chains | 16 chains of 8,416 flops, shift through each on the routed netlist passes | met |
+| Static IR drop | 2.5% per rail | VDD 0.75%, VSS 0.81% | met |
+| Spares | 2% of instances, 20 um cover | 2.16% (865 in 115 clusters), worst site 19.0 um from a cluster (spare check) | met |
+| Full scan | 16 chains | 16 chains of 8,378 flops (floorplan check) | met |
 | tile_cycles | at most 1,024 | 1,024 | met |
 | read_beats_pct | at least 95 | 100 | met |
 | eighth_segment_cycles | at most 13 | 12 | met |
-| Instances | about 52,000 (estimate) | 38,741 routed at WALK_CONTEXTS = 24 | estimate corrected |
+| Instances | about 52,000 (estimate) | 40,106 routed at WALK_CONTEXTS = 24 | estimate corrected |
 | DRC, LVS | no error beyond a stock block | pass | met |
 | Mutants, coverage | 85% and 70%, 90% lines and branches | 96.7%, 95%, 98.3% lines, 95.7% branches | met |
-| Power (workload, TT) | none | 123.6 mW, 110 mW of it in the SRAMs | recorded |
+| Power (workload, TT) | none | 123.9 mW, 110 mW of it in the SRAMs | recorded |
 
 The RTL is frozen at commit 36bbd5e. Later RTL changes name their reason.
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM
@@ -86,4 +89,6 @@ cache folder.
 | `make own-checks` | Floorplan, spare, Vt-share, scan-shift and four-state checks, each also run on a bad input |
 | `make bench-long` | The long exhaustion run of the testbench (all 16,384 segments) |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make views` | Hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make views` | Hand-off views of A0 and A1: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, and their Liberty check |
+| `make paths` | Worst path of each class at SS and FF on the routed layout |
+| `make pin-order` | Writes the pin-order file from the top RTL's ports |
