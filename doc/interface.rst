@@ -376,10 +376,18 @@ Bits        Field
 [47:32]     Tiles lost to pool exhaustion, saturating at 65,535
 [55:48]     Configuration packets dropped, saturating at 255
 [62:56]     AXI4 error responses seen (B or R not OKAY, per beat), saturating at 127
-[63]        Reserved, 0 in A0 (in A1 the sticky link parity error, cleared by the report)
+[63]        Link parity error, sticky (A1 only). Reserved and 0 in A0.
 ==========  ====================================================================
 
 The word is captured when the report is sent, after every earlier tile is installed.
+
+In A1, bit 63 is set by every walk that stops with status PARITY, no later than the cycle
+in which that walk's PARITY beat appears at the compositor port. It is cleared at the
+clock edge at which a report captures the word, so each report shows the parity errors
+since the previous one. Setting takes priority over the clear: a parity error signalled in
+the capture cycle leaves the bit set for the next report, and the report itself shows the
+bit as it was before that error. A core reset clears the bit. The A0 stepping always
+reports 0 in this bit.
 
 4 Compositor port
 =================
@@ -444,7 +452,8 @@ disp_rsp_status takes the values in the following table.
    * - 2
      - CHAIN_END
      - The walk met the end flag before segment k, so k is at least the segment count.
-       In A1 also when the hop count reaches the segment count.
+       In A1 also when the walk has read the link entries of all the header's segments
+       with k at least the segment count, whatever the last entry's end flag (4.4).
      - 1
      - Head ID
      - 0
@@ -463,6 +472,45 @@ disp_rsp_status takes the values in the following table.
      - k = count - 1
 
 An error beat frees the context and uses one credit like any other beat.
+
+4.4 A0 and A1 steppings
+-----------------------
+
+A1 is a metal-only change of A0. It differs from A0 at the ports in the two ways of the
+following table and in nothing else, latency included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - A0
+     - A1
+   * - Walk limit
+     - A walk follows every link entry that passes parity and has its end flag clear.
+     - A walk also stops when the number of link entries it has read reaches the
+       header's segment count.
+   * - Status word bit 63
+     - 0
+     - Sticky link parity error (section 3)
+
+Let n be the segment count of the walked header and k the requested segment. A walk reads
+the link entries of segments 0, 1, and so on, one per cycle, and stops after the entry of
+segment k - 1 at the latest. In A1 a walk that reaches the entry of segment n - 1 stops on
+it: with PARITY if the entry fails parity, and otherwise with CHAIN_END, whether or not
+the entry has its end flag set. This happens only when k is at least n, so a request for a
+segment that the header holds is served as in A0. The error beat is the one of any other
+CHAIN_END (one beat, the head ID, disp_rsp_final 0), and it leaves at the same time as it
+would if that entry had its end flag set. An A1 walk therefore never reads a link entry
+past segment n - 1.
+
+In A0 the same walk goes on through an entry of segment n - 1 whose end flag is clear and
+whose parity is good (a corrupted entry). It then follows the next pointer into whatever
+segment it names until it meets an end flag, a parity error or segment k, which it returns
+with status OK if it gets there.
+
+A header with a segment count of 0 or more than 8, which the block never writes, sets no
+limit in either stepping.
 
 5 AXI4 master
 =============
