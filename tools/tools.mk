@@ -53,8 +53,9 @@ EQUIV_LIBERTY_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip
 run_equiv_ref = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(3)) \
 	--findings $(2).findings -o $(2) $(4)
 
-# $(call write_equiv_job,JOB)
-write_equiv_job = sed -e "/^liberty_files:/s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "/^threads:/s|@THREADS@|$(NUM_CORES)|" $(EQUIV_JOB) > $(1)
+# $(call write_equiv_job,JOB[,THREADS])
+write_equiv_job = sed -e "/^liberty_files:/s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "/^threads:/s|@THREADS@|$(or $(2),$(NUM_CORES))|" \
+	$(EQUIV_JOB) > $(1)
 
 # $(call run_equiv,RUN_DIR,JOB,LOG)
 # The checker refuses a path through a symbolic link, and build/ is one, so
