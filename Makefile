@@ -350,3 +350,123 @@ bench-long:
 	@test "$$(grep -v '^- ' $(BENCH_LONG)/exhaustion.log | tail -1)" = "BENCH PASS" \
 	    || { echo "exhaustion run failed, see $(BENCH_LONG)/exhaustion.log"; exit 1; }
 	@echo "exhaustion run passed"
+
+# ----------------------------------------------------------------------------
+# A1 stepping
+# ----------------------------------------------------------------------------
+# A1 is a metal-only ECO on the routed A0 database. The patches in eco/ are
+# applied in name order to a copy of rtl/, tb/ and model/, so rtl/ stays the
+# A0 source that rebuilds the A0 layout.
+.PHONY: a1-src a1-synth eco a1-final a1-equiv a0-equiv-final eco-check eco-check-bad xor-check xor-check-bad
+
+A1          := $(BUILD)/a1
+A1_SRC      := $(A1)/src
+A1_THREADS  := 4
+A1_PATCHES  := $(sort $(wildcard eco/*.patch))
+A1_INPUTS   := $(sort $(shell find rtl tb model -type f))
+
+a1-src: $(A1_SRC)/applied
+
+$(A1)/src.sha: $(A1_INPUTS) $(A1_PATCHES) FORCE
+	$(call stamp,$(A1_PATCHES))
+
+# A patch that is missing or needs fuzz to apply fails the copy.
+$(A1_SRC)/applied: $(A1)/src.sha
+	@test -n "$(A1_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+	@rm -rf $(A1_SRC)
+	@mkdir -p $(A1_SRC)
+	@cp -r rtl tb model $(A1_SRC)/
+	@for patch in $(A1_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -s -p1 -F 0 --no-backup-if-mismatch -d $(A1_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# Synthesis of the patched RTL
+A1_SYNTH := $(A1)/synth
+
+a1-synth: $(A1_SYNTH)/$(TOP).v
+
+$(A1_SYNTH)/inputs.sha: $(A1)/src.sha $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk design.json FORCE
+	$(call stamp,$(A1_THREADS) $(SYNTH_LEAK_PRICE) $(TOOL_VERSIONS))
+
+$(A1_SYNTH)/$(TOP).v: NUM_CORES := $(A1_THREADS)
+$(A1_SYNTH)/$(TOP).v: $(A1_SYNTH)/inputs.sha $(A1_SRC)/applied
+	@printf '%s\n' $(addprefix $(A1_SRC)/,$(RTL_FILES)) > $(@D)/sources.f
+	$(call run_synth,$(TOP),$(@D)/sources.f,constraints/$(TOP)_func.sdc,$@,$(@D)/reports) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Metal-only change on the routed A0 database
+A1_ROUTE := $(A1)/route
+
+eco: $(A1_ROUTE)/$(TOP).odb
+
+$(A1_ROUTE)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(SETTINGS) tools/tools.mk FORCE
+	$(call stamp,$(A1_THREADS) $(TOOL_VERSIONS))
+
+$(A1_ROUTE)/$(TOP).odb: $(A1_ROUTE)/inputs.sha
+	$(call run_layout,flow/eco.tcl,$(@D)/eco.log,NUM_CORES=$(A1_THREADS)) || { tail -20 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/reports/spares.rpt
+
+# DEF, netlist and GDS of A1, by the A0 finishing script on the A1 folder
+A1_FINAL := $(A1)/final
+
+a1-final: $(A1_FINAL)/$(TOP).gds
+
+$(A1_FINAL)/inputs.sha: $(A1_ROUTE)/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) tools/tools.mk FORCE
+	$(call stamp,$(A1_THREADS) $(TOOL_VERSIONS))
+
+$(A1_FINAL)/$(TOP).gds: $(A1_FINAL)/inputs.sha
+	$(call run_layout,flow/finish.tcl,$(@D)/finish.log,NUM_CORES=$(A1_THREADS) BUILD_DIR=$(A1)) \
+	    || { tail -20 $(@D)/finish.log; exit 1; }
+
+$(A1_FINAL)/$(TOP).def $(A1_FINAL)/$(TOP).v: $(A1_FINAL)/$(TOP).gds ;
+
+# ----------------------------------------------------------------------------
+# A1 stepping: equivalence of the routed netlists
+# ----------------------------------------------------------------------------
+# A1's routed netlist against the patched RTL, and A0's against the frozen
+# RTL, both in functional mode as the placed netlist is proved. The checker
+# runs in the resolved folder with its inputs one level down.
+A1_EQUIV       := $(A1)/equiv
+A0_EQUIV_FINAL := $(BUILD)/equiv_final
+
+a1-equiv: $(A1_EQUIV)/equiv.ok
+a0-equiv-final: $(A0_EQUIV_FINAL)/equiv.ok
+
+$(A1_EQUIV)/inputs/$(TOP)_func.v: $(A1_ROUTE)/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/eco_netlist.tcl,$(A1_EQUIV)/netlist.log,NETLIST_DB=$< NETLIST_OUT=$@) \
+	    || { tail -20 $(A1_EQUIV)/netlist.log; exit 1; }
+
+$(A0_EQUIV_FINAL)/inputs/$(TOP)_func.v: $(BUILD)/route/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/eco_netlist.tcl,$(A0_EQUIV_FINAL)/netlist.log,NETLIST_DB=$< NETLIST_OUT=$@) \
+	    || { tail -20 $(A0_EQUIV_FINAL)/netlist.log; exit 1; }
+
+$(A1_EQUIV)/inputs/$(TOP)_ref.v: $(A1_SRC)/applied tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_equiv_ref,$(TOP),$@,scan_out,$(addprefix $(A1_SRC)/,$(RTL_FILES))) > $(A1_EQUIV)/reference.log 2>&1 \
+	    || { tail -20 $(A1_EQUIV)/reference.log; exit 1; }
+
+$(A0_EQUIV_FINAL)/inputs/$(TOP)_ref.v: $(RTL_FILES) design.json tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_equiv_ref,$(TOP),$@,scan_out,$(RTL_FILES)) > $(A0_EQUIV_FINAL)/reference.log 2>&1 \
+	    || { tail -20 $(A0_EQUIV_FINAL)/reference.log; exit 1; }
+
+$(A1_EQUIV)/inputs/stages/ladder.txt: $(A1_SYNTH)/$(TOP).v
+	@rm -rf $(@D)
+	@mkdir -p $(A1_EQUIV)/inputs
+	cp -r $(A1_SYNTH)/stages $(@D)
+
+$(A0_EQUIV_FINAL)/inputs/stages/ladder.txt: $(BUILD)/synth/$(TOP).v
+	@rm -rf $(@D)
+	@mkdir -p $(A0_EQUIV_FINAL)/inputs
+	cp -r $(BUILD)/synth/stages $(@D)
+
+$(A1_EQUIV)/equiv.ok $(A0_EQUIV_FINAL)/equiv.ok: %/equiv.ok: %/inputs/$(TOP)_ref.v %/inputs/$(TOP)_func.v \
+                                                     %/inputs/stages/ladder.txt $(EQUIV_JOB) tools/tools.mk
+	@rm -f $@
+	$(call write_equiv_job,$*/job.yaml,$(A1_THREADS))
+	$(call run_equiv,$*,job.yaml,equiv.log) || { echo "routed netlist in $* not proved equal to its RTL"; exit 1; }
+	@touch $@
