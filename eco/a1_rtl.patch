@@ -44,29 +44,40 @@
  
 --- a/rtl/ctw_hop.sv
 +++ b/rtl/ctw_hop.sv
-@@ -57,6 +57,7 @@
-   logic         entry_end;
-   logic         parity_ok;
-   logic         continue_walk;
+@@ -41,6 +41,7 @@
+ 
+   logic         walking;
+   logic         last_hop;
 +  logic         hop_limit;
-   logic         start_walk;
-   logic [7:0]   next_bank;
-   logic [7:0]   start_bank;
-@@ -71,7 +72,12 @@
+   logic [7:0]   bank_select;
+   logic [2:0]   hop_count;
+   logic [2:0]   target_segment;
+@@ -71,7 +72,7 @@
    assign next_id       = entry[13:0];
    assign entry_end     = entry[14];
    assign parity_ok     = ~^entry;
 -  assign continue_walk = parity_ok & ~entry_end & ~last_hop;
 +  assign continue_walk = parity_ok & ~entry_end & ~last_hop & ~hop_limit;
-+
-+  // The walk never follows the link out of the header's last segment, even
-+  // when that entry lost its end flag. Both operands are registers, so the
-+  // compare stays off the read data path.
-+  assign hop_limit = ({1'b0, hop_count} + 4'd1 == segment_count);
  
    always_comb begin
      for (int bank = 0; bank < 8; bank++) begin
-@@ -160,7 +166,7 @@
+@@ -119,9 +120,15 @@
+       target_segment <= start_segment;
+       hop_count      <= 3'd0;
+       last_hop       <= (start_segment == 3'd1);
++      hop_limit      <= (start_count == 4'd1);
+     end else if (walking) begin
+       hop_count <= hop_count + 3'd1;
+       last_hop  <= (hop_count + 3'd2 == target_segment);
++      // The walk never follows the link out of the header's last segment,
++      // even when that entry lost its end flag. The limit is set one hop
++      // ahead, as last_hop is, so that it gates the bank enables from a
++      // register. A walk ends by segment 7, so a count of 8 never stops it.
++      hop_limit <= ~segment_count[3] & (hop_count + 3'd2 == segment_count[2:0]);
+     end
+ 
+     if (start_walk) begin
+@@ -160,7 +167,7 @@
        result_final   <= (segment_count == {1'b0, target_segment} + 4'd1);
        if (!parity_ok) begin
          result_status <= STATUS_PARITY;
