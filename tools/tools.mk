@@ -57,6 +57,17 @@ run_equiv_ref = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)
 write_equiv_job = sed -e "/^liberty_files:/s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "/^threads:/s|@THREADS@|$(or $(2),$(NUM_CORES))|" \
 	$(EQUIV_JOB) > $(1)
 
+# $(call equiv_held_registers,STAGES,HINTS,REGISTER_MAP)
+# Copies the synthesis stages and points the ladder's line of each register
+# in the map (RTL name, instance) at the instance that holds it after a
+# metal-only change, so that the checker pairs spare flops with RTL
+# registers. A register of the map without a ladder line fails.
+equiv_held_registers = rm -rf $(2) && cp -r $(1) $(2) && \
+	awk -v OFS='\t' 'NR == FNR { held[$$1] = $$2; next } \
+	    $$2 == "kept" && ($$1 in held) { $$3 = held[$$1]; found[$$1] = 1 } { print } \
+	    END { for (name in held) if (!(name in found)) { print "no ladder line for " name > "/dev/stderr"; failed = 1 } \
+	          exit failed }' $(3) $(1)/ladder.txt > $(2)/ladder.txt
+
 # $(call run_equiv,RUN_DIR,JOB,LOG)
 # The checker refuses a path through a symbolic link, and build/ is one, so
 # it runs in the resolved folder. Only exit 0 is a proof.
