@@ -357,7 +357,7 @@ bench-long:
 # A1 is a metal-only ECO on the routed A0 database. The patches in eco/ are
 # applied in name order to a copy of rtl/, tb/ and model/, so rtl/ stays the
 # A0 source that rebuilds the A0 layout.
-.PHONY: a1-src a1-synth eco a1-final a1-equiv a0-equiv-final eco-check eco-check-bad xor-check xor-check-bad
+.PHONY: a1-src a1-synth eco a1-final a1-equiv a0-equiv-final eco-check eco-check-bad xor-check xor-check-bad a1-timing
 
 A1          := $(BUILD)/a1
 A1_SRC      := $(A1)/src
@@ -408,6 +408,16 @@ $(A1_ROUTE)/$(TOP).odb: $(A1_ROUTE)/inputs.sha
 	$(call run_layout,flow/eco.tcl,$(@D)/eco.log,NUM_CORES=$(A1_THREADS)) || { tail -20 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/reports/spares.rpt
 
+# Hop loop slack at SS with extracted parasitics, before and after the change
+a1-timing: $(A1_ROUTE)/$(TOP).odb flow/eco_timing.tcl
+	$(call run_layout,flow/eco_timing.tcl,$(A1_ROUTE)/timing_a0.log,NUM_CORES=$(A1_THREADS) \
+	    TIMING_DB=$(BUILD)/route/$(TOP).odb TIMING_REPORT=$(A1_ROUTE)/reports/timing_a0.rpt) \
+	    || { tail -20 $(A1_ROUTE)/timing_a0.log; exit 1; }
+	$(call run_layout,flow/eco_timing.tcl,$(A1_ROUTE)/timing_a1.log,NUM_CORES=$(A1_THREADS) \
+	    TIMING_DB=$< TIMING_REPORT=$(A1_ROUTE)/reports/timing_a1.rpt) || { tail -20 $(A1_ROUTE)/timing_a1.log; exit 1; }
+	@head -4 $(A1_ROUTE)/reports/timing_a0.rpt
+	@head -4 $(A1_ROUTE)/reports/timing_a1.rpt
+
 # DEF, netlist and GDS of A1, by the A0 finishing script on the A1 folder
 A1_FINAL := $(A1)/final
 
@@ -454,10 +464,10 @@ $(A0_EQUIV_FINAL)/inputs/$(TOP)_ref.v: $(RTL_FILES) design.json tools/tools.mk
 	$(call run_equiv_ref,$(TOP),$@,scan_out,$(RTL_FILES)) > $(A0_EQUIV_FINAL)/reference.log 2>&1 \
 	    || { tail -20 $(A0_EQUIV_FINAL)/reference.log; exit 1; }
 
-$(A1_EQUIV)/inputs/stages/ladder.txt: $(A1_SYNTH)/$(TOP).v
-	@rm -rf $(@D)
+# Spare flops hold the RTL registers that A1 adds.
+$(A1_EQUIV)/inputs/stages/ladder.txt: $(A1_SYNTH)/$(TOP).v $(A1_ROUTE)/$(TOP).odb
 	@mkdir -p $(A1_EQUIV)/inputs
-	cp -r $(A1_SYNTH)/stages $(@D)
+	$(call equiv_held_registers,$(A1_SYNTH)/stages,$(@D),$(A1_ROUTE)/reports/registers.txt)
 
 $(A0_EQUIV_FINAL)/inputs/stages/ladder.txt: $(BUILD)/synth/$(TOP).v
 	@rm -rf $(@D)
@@ -470,3 +480,45 @@ $(A1_EQUIV)/equiv.ok $(A0_EQUIV_FINAL)/equiv.ok: %/equiv.ok: %/inputs/$(TOP)_ref
 	$(call write_equiv_job,$*/job.yaml,$(A1_THREADS))
 	$(call run_equiv,$*,job.yaml,equiv.log) || { echo "routed netlist in $* not proved equal to its RTL"; exit 1; }
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# A1 stepping: own checks
+# ----------------------------------------------------------------------------
+ECO_CHECKS    := $(A1)/checks
+KIT_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+
+# Spares of each change, from the A0 and A1 netlists
+eco-check: $(FINAL)/$(TOP).v $(A1_FINAL)/$(TOP).v
+	python3 scripts/check_eco_spares.py $^
+
+eco-check-bad:
+	@mkdir -p $(ECO_CHECKS)
+	@if python3 scripts/check_eco_spares.py tests/cases/eco_spares_bad_a0.v tests/cases/eco_spares_bad_a1.v \
+	    > $(ECO_CHECKS)/spares_bad.log; then echo "the bad spare change passed"; exit 1; fi
+	@for fault in 'cell _9_ (BUFx2_ASAP7_75t_R) added' 'cell _3_ (BUFx2_ASAP7_75t_R) removed' \
+	    'cell _4_ changed from AND2x2_ASAP7_75t_R to AND2x4_ASAP7_75t_R' 'hop limit uses 31 spares, above 30' \
+	    'spares spare_c1_nor2_0 serve both changes'; do \
+	    grep -qF "$$fault" $(ECO_CHECKS)/spares_bad.log || { echo "missed: $$fault"; cat $(ECO_CHECKS)/spares_bad.log; exit 1; }; \
+	done
+	@echo "bad spare change rejected as expected"
+
+# Layers up to V0 of A0 and A1, by XOR
+xor-check: $(FINAL)/$(TOP).gds $(A1_FINAL)/$(TOP).gds
+	$(PYTHON_EXE) scripts/check_eco_xor.py $^ $(KIT_LAYER_MAP) --threads $(A1_THREADS)
+
+# A copy of the A1 layout gets one LISD box, and a copy of the map moves V0
+# to a layer that no layout holds.
+xor-check-bad: $(FINAL)/$(TOP).gds $(A1_FINAL)/$(TOP).gds
+	@mkdir -p $(ECO_CHECKS)
+	@sed -E 's/^(V0[[:space:]]+drawing[[:space:]]+)18([[:space:]])/\1180\2/' $(KIT_LAYER_MAP) > $(ECO_CHECKS)/xor_bad.layermap
+	@if cmp -s $(KIT_LAYER_MAP) $(ECO_CHECKS)/xor_bad.layermap; then echo "the layer map could not be changed"; exit 1; fi
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.top_cell().shapes(layout.layer(17, 0)).insert(db.Box(0, 0, 500, 500)); layout.write(sys.argv[2])' \
+	    $(A1_FINAL)/$(TOP).gds $(ECO_CHECKS)/xor_bad.gds
+	@if $(PYTHON_EXE) scripts/check_eco_xor.py $(FINAL)/$(TOP).gds $(ECO_CHECKS)/xor_bad.gds $(ECO_CHECKS)/xor_bad.layermap \
+	    --threads $(A1_THREADS) > $(ECO_CHECKS)/xor_bad.log; then echo "the damaged layout passed"; exit 1; fi
+	@for fault in 'layer LISD (17/0): 1 differences' 'layer V0 (180/0) missing from both layouts'; do \
+	    grep -qF "$$fault" $(ECO_CHECKS)/xor_bad.log || { echo "missed: $$fault"; cat $(ECO_CHECKS)/xor_bad.log; exit 1; }; \
+	done
+	@rm -f $(ECO_CHECKS)/xor_bad.gds
+	@echo "damaged layout rejected as expected"

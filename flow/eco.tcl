@@ -185,8 +185,9 @@ proc nearest_in_tree {tree sign point} {
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-set used      [dict create]
-set touched   [dict create]
+set used           [dict create]
+set touched        [dict create]
+set held_registers [dict create]
 
 proc touch {net} { dict set ::touched [$net getName] $net }
 
@@ -235,21 +236,23 @@ proc move_pin {iterm net} {
     touch $net
 }
 
-# Takes the spare of the given kind nearest its input drivers and the
-# optional load point, moves its inputs from the tie net and returns the
-# new output net.
-proc spare_gate {change kind pins {toward {}}} {
-    set points [lmap {pin net} $pins { net_point $net }]
-    if {$toward ne ""} { lappend points $toward }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-    set inst [take_spare $change $kind [list $x $y]]
-
+# Moves a spare's inputs from the tie net and gives it a new output net
+proc connect_gate {inst pins} {
     foreach {pin net} $pins { move_pin [$inst findITerm $pin] $net }
     set output [odb::dbNet_create $::block "eco_[$inst getName]_y"]
     [$inst findITerm Y] connect $output
     touch $output
     return $output
+}
+
+# Takes the spare of the given kind nearest its input drivers and the
+# optional load point, and connects it.
+proc spare_gate {change kind pins {toward {}}} {
+    set points [lmap {pin net} $pins { net_point $net }]
+    if {$toward ne ""} { lappend points $toward }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    return [connect_gate [take_spare $change $kind [list $x $y]] $pins]
 }
 
 # ----------------------------------------------------------------------------
@@ -284,20 +287,23 @@ foreach iterm [$last_hop_n getITerms] {
 }
 if {![llength $gated_loads]} { error "last_hop acts on nothing" }
 
-set last_hop {}
-foreach iterm $own_loads {
-    set inst [$iterm getInst]
-    if {[regexp {^INV} [[$inst getMaster] getName]]} { set last_hop [[lindex [outputs $inst] 0] getNet] }
-}
-
 # result_status[1] loads end flag or parity failure on a walk. The limit is
 # ORed in at its first gate, which must pass that value unchanged in sign.
 lassign [data_path [register {u_hop.result_status[1]}]] status_pin status_sign
 if {$status_sign != 1} { error "result_status\[1\] takes the stop flag inverted at [[$status_pin getInst] getName]" }
 set stop_flag [$status_pin getNet]
 
-# Both signs of every count bit, from inverters already on the register
-# outputs where there are some
+foreach bit {0 1 2} { set hop_n($bit) [pin_net [register "u_hop.hop_count\[$bit\]"] QN] }
+foreach bit {0 1 2 3} {
+    set count_n($bit) [pin_net [register "u_hop.segment_count\[$bit\]"] QN]
+    set start_count_n($bit) [pin_net [register "u_head_cache.lookup_count\[$bit\]"] QN]
+}
+
+# The walk starts on the head-cache lookup register, which also holds the
+# header's segment count.
+set start_valid_n [pin_net [register u_head_cache.lookup_done] QN]
+set walking_n     [pin_net [register u_hop.walking] QN]
+
 proc inverter_on {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -306,14 +312,8 @@ proc inverter_on {net} {
     }
     return {}
 }
-foreach bit {0 1 2} {
-    set hop_n($bit) [pin_net [register "u_hop.hop_count\[$bit\]"] QN]
-    set hop($bit)   [inverter_on $hop_n($bit)]
-}
-foreach bit {0 1 2 3} {
-    set count_n($bit) [pin_net [register "u_hop.segment_count\[$bit\]"] QN]
-    set count($bit)   [inverter_on $count_n($bit)]
-}
+set start_valid [inverter_on $start_valid_n]
+set walking     [inverter_on $walking_n]
 
 # ----------------------------------------------------------------------------
 # Parity flag: nets
@@ -351,7 +351,6 @@ proc reset_root {} {
     return $best
 }
 set reset_tree [tree_nets {*}[reset_root]]
-set walking_n  [pin_net [register u_hop.walking] QN]
 
 # The parity check is where the data path into result_status[0] forks.
 # That bit loads the inverse of parity_ok on a walk.
@@ -377,34 +376,44 @@ if {![regexp {^NOR2} [[$hold_gate getMaster] getName]] || [llength [inputs $hold
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 
-foreach bit {0 1 2} {
-    if {$hop($bit) eq ""} { set hop($bit) [spare_gate hop inv [list A $hop_n($bit)]] }
-}
-foreach bit {0 1 2 3} {
-    if {$count($bit) eq ""} { set count($bit) [spare_gate hop inv [list A $count_n($bit)]] }
-}
-if {$last_hop eq ""} { set last_hop [spare_gate hop inv [list A $last_hop_n]] }
+# hop_limit is a spare flop next to the hop registers. The gate that takes
+# it into the walk is placed first, next to last_hop, since it lies on the
+# path to the bank enables.
+set limit_reg  [take_spare hop flop [centre $last_hop_reg]]
+set limit_n    [pin_net $limit_reg QN]
+set walk_cell  [take_spare hop ao22 [centre $last_hop_reg]]
+dict set held_registers u_hop.hop_limit $limit_reg
 
-# limit = ({1'b0, hop_count} + 1 == segment_count), from one mismatch per bit
-set mismatch0 [spare_gate hop xor2  [list A $hop(0) B $count_n(0)]]
-set low_sum   [spare_gate hop aoi22 [list A1 $hop(0) A2 $hop(1) B1 $hop_n(0) B2 $hop_n(1)]]
-set mismatch1 [spare_gate hop xor2  [list A $low_sum B $count(1)]]
-set carry     [spare_gate hop nor2  [list A $hop_n(0) B $hop_n(1)]]
-set carry_n   [spare_gate hop nand2 [list A $hop(0) B $hop(1)]]
-set high_diff [spare_gate hop aoi22 [list A1 $hop(2) A2 $count(2) B1 $hop_n(2) B2 $count_n(2)]]
-set high_same [spare_gate hop ao22  [list A1 $hop(2) A2 $count(2) B1 $hop_n(2) B2 $count_n(2)]]
-set mismatch2 [spare_gate hop aoi22 [list A1 $high_diff A2 $carry B1 $high_same B2 $carry_n]]
-set carry_out [spare_gate hop nor2  [list A $carry_n B $hop_n(2)]]
-set mismatch3 [spare_gate hop xor2  [list A $carry_out B $count(3)]]
-set match_low [spare_gate hop nor2  [list A $mismatch0 B $mismatch1]]
-set match_high [spare_gate hop nor2 [list A $mismatch2 B $mismatch3]]
+if {$start_valid eq ""} { set start_valid [spare_gate hop inv [list A $start_valid_n]] }
+if {$walking eq ""}     { set walking     [spare_gate hop inv [list A $walking_n]] }
 
-# The walk goes on only while last_hop is clear and the limit is not met.
-set walk_on [spare_gate hop aoi22 [list A1 $last_hop A2 $last_hop B1 $match_low B2 $match_high] \
-    [net_point $last_hop_n]]
+# At the start: start_count == 1
+set start_high  [spare_gate hop nand2 [list A $start_count_n(1) B $start_count_n(2)]]
+set start_low   [spare_gate hop nor2  [list A $start_count_n(0) B $start_high]]
+set start_one_n [spare_gate hop nand2 [list A $start_low B $start_count_n(3)]]
+
+# On a hop: ~segment_count[3] & (hop_count + 2 == segment_count[2:0])
+set mismatch0   [spare_gate hop xor2  [list A $hop_n(0) B $count_n(0)]]
+set match1      [spare_gate hop xor2  [list A $hop_n(1) B $count_n(1)]]
+set high_sum    [spare_gate hop xor2  [list A $hop_n(2) B $hop_n(1)]]
+set match2      [spare_gate hop xor2  [list A $high_sum B $count_n(2)]]
+set upper_n     [spare_gate hop nand2 [list A $match1 B $match2]]
+set lower       [spare_gate hop nor2  [list A $mismatch0 B $upper_n]]
+set hop_hit_n   [spare_gate hop nand2 [list A $lower B $count_n(3)]]
+
+# Load at the start, load on a hop, hold otherwise
+set next_n  [spare_gate hop ao22  [list A1 $walking A2 $hop_hit_n B1 $walking_n B2 $limit_n]]
+set limit_d [spare_gate hop aoi22 [list A1 $start_valid A2 $start_one_n B1 $start_valid_n B2 $next_n] \
+    [centre $limit_reg]]
+move_pin [$limit_reg findITerm D] $limit_d
+
+# The walk goes on only while last_hop and hop_limit are both clear.
+set walk_on [connect_gate $walk_cell [list A1 $last_hop_n A2 $limit_n B1 $last_hop_n B2 $limit_n]]
 foreach iterm $gated_loads { move_pin $iterm $walk_on }
 
-set chain_end [spare_gate hop ao22 [list A1 $stop_flag A2 $stop_flag B1 $match_low B2 $match_high] \
+# A walk stopped by the limit reports CHAIN_END.
+set limit     [spare_gate hop inv  [list A $limit_n]]
+set chain_end [spare_gate hop ao22 [list A1 $stop_flag A2 $stop_flag B1 $limit B2 $limit] \
     [centre [$status_pin getInst]]]
 move_pin $status_pin $chain_end
 
@@ -424,6 +433,8 @@ proc core_reset {point} {
 set parity_ok [expr {$parity_ok_sign == 1 ? $parity_net : [spare_gate flag inv [list A $parity_net]]}]
 set pulse_reg [take_spare flag flop [net_point $parity_net]]
 set flag_reg  [take_spare flag flop [centre $status_bit]]
+dict set held_registers u_hop.parity_error $pulse_reg
+dict set held_registers u_config.parity_sticky $flag_reg
 set pulse_n   [pin_net $pulse_reg QN]
 set flag_n    [pin_net $flag_reg QN]
 
@@ -469,6 +480,11 @@ foreach change {hop flag} {
     puts $channel [format "%-6s %3d  %s" $change [llength $names] [join $names]]
 }
 puts $channel [format "%-6s %3d" nets [dict size $touched]]
+close $channel
+
+# RTL registers that spare flops hold, for the equivalence check's hints
+set channel [open $a1_dir/reports/registers.txt w]
+dict for {name inst} $held_registers { puts $channel "$name [$inst getName]" }
 close $channel
 
 set violation_count 0
