@@ -265,7 +265,6 @@ set last_hop_n   [pin_net $last_hop_reg QN]
 # The loads of last_hop that act on the walk move to the gated net. Its own
 # hold logic and the scan chain keep the register's output.
 set gated_loads {}
-set own_loads   {}
 foreach iterm [$last_hop_n getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -277,13 +276,11 @@ foreach iterm [$last_hop_n getITerms] {
     set reach {}
     foreach output [outputs $inst] { lappend reach {*}[reached [$output getNet]] }
     set own "[$last_hop_reg getName]/D"
-    if {[lsort -unique $reach] eq [list $own]} {
-        lappend own_loads $iterm
-    } elseif {[lsearch -exact $reach $own] >= 0} {
+    if {[lsort -unique $reach] eq [list $own]} continue
+    if {[lsearch -exact $reach $own] >= 0} {
         error "[$inst getName] serves both the walk and last_hop's own hold logic"
-    } else {
-        lappend gated_loads $iterm
     }
+    lappend gated_loads $iterm
 }
 if {![llength $gated_loads]} { error "last_hop acts on nothing" }
 
