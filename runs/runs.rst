@@ -18,6 +18,7 @@ L2     early 8ada54f, 24 ctx     routed      +43.6   0         +9.5   0         
 L3     early 8ada54f, 24 ctx     routed      +31.3   0         +7.5   0          31     n/a       sign-off slack run 3, signoff_first
 L4     8ada54f, 24 contexts      routed      +23.0   0         +3.6   0          0      39,193    sign-off whole run 4, signoff_l4
 L5     09fafbe, 24 contexts      routed      +92.8   0         +2.5   0          0      38,741    sign-off whole run 5, signoff_l4
+E1     L4 with the A1 change     routed      +23.8   0         +3.6   n/a        0      39,193    sign-off timing groups, a1_eco
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ===============================
 
 Cell area was 5,798 um2 in L1 and 5,939 um2 in L4, with the 18 macros at 40,454 um2.

@@ -1,0 +1,74 @@
+=====================================
+A1 metal-only change, first layout
+=====================================
+
+1 Run
+=====
+
+The A1 change (``make eco``, flow/eco.tcl) ran on the routed A0 database of
+run L4 (757 spares), at 4 threads. It used 25 spares, routed 57 nets again
+and left no router violation. The own checks, both proofs and a sign-off run
+of the groups frozen, equiv, rtl and timing followed on the same databases.
+
+2 Cause and fix
+===============
+
+The first ECO compared hop count and segment count combinationally and gated
+last_hop's loads with the result. The hop registers stand about 130 um from
+the enable gating in channel 0, and every spare is an x1 RVT cell, so each
+stage with its wire took 70 to 150 ps at SS and the bank enables lost their
+margin. Three mappings of the compare were tried.
+
+::
+
+  enables  setup -96.9 ps  u_hop.hop_count[0] -> spare_c55_nand2_4 ... spare_c67_aoi22_2 -> u_link_bank7/ce_in
+  enables  setup -68.2 ps  five XOR gates on the register outputs, gate next to last_hop
+  enables  setup   +6.0 ps  compare on three bits and segment_count[3]
+
+The RTL patch now sets hop_limit one hop ahead, as last_hop is, from the head
+cache's count at the start of a walk and from hop count and segment count on
+each hop. A spare flop next to the hop registers holds it, and the walk sees
+one AO22 more behind last_hop.
+
+The first proof of the A1 netlist ended undecided at bit 63 of the status
+word, because no name tied the three spare flops to the new RTL registers.
+The ECO now lists them, and make gives that list to the checker as a hint.
+
+3 Results
+=========
+
+Slack at SS is from the flow's own extraction (``make a1-timing``) for the
+hop loop, and from the sign-off command for the design. A0's sign-off figures
+are those of run L4.
+
+=================================  ==========  ==========
+Figure                             A0          A1
+=================================  ==========  ==========
+Hop loop, bank enables, setup      +141.8 ps   +107.0 ps
+Hop loop, bank addresses, setup    +249.2 ps   +221.5 ps
+Hop loop, enables, hold at SS      +171.8 ps   +171.8 ps
+Sign-off setup, func SS            +23.0 ps    +23.8 ps
+Sign-off hold, worst (FF)          +3.6 ps     +3.6 ps
+Spares used (hop limit, flag)      0           17, 8
+Cells added, removed, moved        0           0
+=================================  ==========  ==========
+
+::
+
+  PASS  frozen       5 of 5 items passed, 428 s
+  PASS  slack        36 of 36 items passed, 1008 s
+  SIGNOFF PARTIAL hoiho_ctw_a1 (not signed off): 11 passed
+
+Equivalence of the A1 routed netlist with the patched RTL and of the A0
+routed netlist with the frozen RTL both ended EQUIVALENT. The spare check,
+the XOR of the 15 layer purposes below M1 and the scan shift through all 16
+chains of the A1 netlist passed, and each check's bad case failed with its
+expected messages. The bench of the A1 patches passed 16 of 16 runs on the
+registered limit.
+
+4 Not run
+=========
+
+The sign-off groups for DRC, LVS, antennas, routing, placement, power, IR
+drop, crossings, structure, gate-level simulation, mutants and coverage were
+not run on A1, and neither were its hand-off views.
