@@ -263,25 +263,37 @@ set last_hop_reg [register u_hop.last_hop]
 set last_hop_n   [pin_net $last_hop_reg QN]
 
 # The loads of last_hop that act on the walk move to the gated net. Its own
-# hold logic and the scan chain keep the register's output.
-set gated_loads {}
-foreach iterm [$last_hop_n getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set pin  [[$iterm getMTerm] getName]
-    if {[is_register [$inst getMaster]]} {
-        if {$pin ne "SI"} { error "last_hop feeds [$inst getName]/$pin directly" }
-        continue
+# hold logic and the scan chain keep the register's output. An inverter
+# whose output serves both is looked through, and its walk loads move to a
+# gated net of the true sign.
+proc walk_loads {net own} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {[is_register [$inst getMaster]]} {
+            if {$pin ne "SI"} { error "last_hop feeds [$inst getName]/$pin directly" }
+            continue
+        }
+        set reach {}
+        foreach output [outputs $inst] { lappend reach {*}[reached [$output getNet]] }
+        if {[lsort -unique $reach] eq [list $own]} continue
+        if {[lsearch -exact $reach $own] >= 0} {
+            if {[regexp {^INV} [[$inst getMaster] getName]] && [llength [outputs $inst]] == 1} {
+                set inverted [[lindex [outputs $inst] 0] getNet]
+                foreach load [walk_loads $inverted $own] { lappend loads [list [lindex $load 0] [expr {-[lindex $load 1]}] [lindex $load 2]] }
+                continue
+            }
+            error "[$inst getName] serves both the walk and last_hop's own hold logic"
+        }
+        lappend loads [list $iterm 1 $net]
     }
-    set reach {}
-    foreach output [outputs $inst] { lappend reach {*}[reached [$output getNet]] }
-    set own "[$last_hop_reg getName]/D"
-    if {[lsort -unique $reach] eq [list $own]} continue
-    if {[lsearch -exact $reach $own] >= 0} {
-        error "[$inst getName] serves both the walk and last_hop's own hold logic"
-    }
-    lappend gated_loads $iterm
+    return $loads
 }
+
+# Each load comes with its sign against last_hop's QN and the net it sits on.
+set gated_loads [walk_loads $last_hop_n "[$last_hop_reg getName]/D"]
 if {![llength $gated_loads]} { error "last_hop acts on nothing" }
 
 # result_status[1] loads end flag or parity failure on a walk. The limit is
@@ -404,12 +416,23 @@ set limit_d [spare_gate hop aoi22 [list A1 $start_valid A2 $start_one_n B1 $star
     [centre $limit_reg]]
 move_pin [$limit_reg findITerm D] $limit_d
 
-# The walk goes on only while last_hop and hop_limit are both clear.
+# The walk goes on only while last_hop and hop_limit are both clear. Loads
+# behind an inverter of last_hop take the stop of the true sign.
 set walk_on [connect_gate $walk_cell [list A1 $last_hop_n A2 $limit_n B1 $last_hop_n B2 $limit_n]]
-foreach iterm $gated_loads { move_pin $iterm $walk_on }
+set limit   [spare_gate hop inv [list A $limit_n]]
+foreach load $gated_loads {
+    lassign $load iterm sign net
+    if {$sign == 1} {
+        move_pin $iterm $walk_on
+        continue
+    }
+    if {![info exists walk_off($net)]} {
+        set walk_off($net) [spare_gate hop ao22 [list A1 $net A2 $net B1 $limit B2 $limit] [centre [$iterm getInst]]]
+    }
+    move_pin $iterm $walk_off($net)
+}
 
 # A walk stopped by the limit reports CHAIN_END.
-set limit     [spare_gate hop inv  [list A $limit_n]]
 set chain_end [spare_gate hop ao22 [list A1 $stop_flag A2 $stop_flag B1 $limit B2 $limit] \
     [centre [$status_pin getInst]]]
 move_pin $status_pin $chain_end
