@@ -45,6 +45,16 @@ step function signoff_step build/ci/function.out signoff/hoiho_ctw.toml --only l
     -j 4 --out build/ci/signoff_function
 
 # ----------------------------------------------------------------------------
+# A1 function: patched sources, lock, design and bench
+# ----------------------------------------------------------------------------
+a1_function() {
+    make a1-src || return 1
+    signoff_step build/ci/a1_function.out signoff/hoiho_ctw_a1.toml --only lock,design,bench \
+        -j 4 --out build/ci/signoff_a1_function
+}
+step a1-function a1_function
+
+# ----------------------------------------------------------------------------
 # Flow through global placement, with its own checks
 # ----------------------------------------------------------------------------
 step flow make ci-flow
