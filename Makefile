@@ -18,6 +18,10 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETTINGS  := flow/settings.tcl
+FLOW_SDC  := flow/hoiho_ctw_func_flow.sdc
+
+# The own layout checks read the placed DEF, or the final one when given.
+CHECK_DEF ?= $(BUILD)/place/$(TOP).def
 
 .PHONY: all synth floorplan scan pdn place cts route final views signoff ci-flow floorplan-check floorplan-check-bad early model FORCE
 all: place
@@ -56,7 +60,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/hoiho_ctw_pins.csv $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
@@ -80,7 +84,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 place: $(BUILD)/place/$(TOP).odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) \
-                           $(SDC_FILES) tools/tools.mk FORCE
+                           $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
@@ -93,7 +97,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb ;
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -104,7 +108,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
@@ -115,7 +119,17 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 # ----------------------------------------------------------------------------
 FINAL := $(BUILD)/final
 
-final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png paths
+
+# Worst path of each class, setup at the slow corner and hold at the fast
+# one, each corner in its own session
+.PHONY: paths
+paths: $(BUILD)/route/reports/paths_slow.rpt $(BUILD)/route/reports/paths_fast.rpt
+
+$(BUILD)/route/reports/paths_%.rpt: $(BUILD)/route/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(SDC_FILES)
+	$(call run_layout,flow/report_paths.tcl,$(@D)/paths_$*.log,PATH_CORNER=$* PATH_DB=$< PATH_REPORT=$@) \
+	    || { tail -20 $(@D)/paths_$*.log; exit 1; }
+	@cat $@
 
 $(FINAL)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
@@ -133,17 +147,74 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing model is written in a session of its own, so that no
-# other corner's delays leak into it. The slow session also writes the LEF,
-# netlist, SPEF and SDC.
+# A0 is written from the routed database of the flow and A1 from that of its
+# ECO. Each corner's timing model comes from a session of its own, because
+# with several corners loaded the fast model took the slow clock-to-output.
+# The slow session also writes the LEF, the netlist and the SDC of each mode.
+.PHONY: views-a0 views-a1 liberty-check liberty-check-a0 liberty-check-a1 liberty-check-bad
+
 VIEWS        := $(BUILD)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := ss tt ff
+VIEW_DB_a0   := $(BUILD)/route/$(TOP).odb
+VIEW_DB_a1   := $(BUILD)/a1/route/$(TOP).odb
+VIEW_GDS_a0  := $(BUILD)/final/$(TOP).gds
+VIEW_GDS_a1  := $(BUILD)/a1/final/$(TOP).gds
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: views-a0 views-a1
+liberty-check: liberty-check-a0 liberty-check-a1
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/route/$(TOP).odb flow/views.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
-	@mkdir -p $(@D)
-	$(call run_layout,flow/views.tcl,$(@D)/views_$*.log,VIEW_CORNER=$*) || { tail -20 $(@D)/views_$*.log; exit 1; }
+# $(call view_rules,STEPPING)
+define view_rules
+views-$(1): $(addprefix $(VIEWS)/$(1)/$(TOP),.gds .lef .v _func.sdc _shift.sdc) \
+            $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(TOP)_$(corner).lib $(VIEWS)/$(1)/$(TOP)_$(corner).spef)
+
+$(VIEWS)/$(1)/$(TOP).gds: $(VIEW_GDS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
+	@mkdir -p $$(@D)/logs
+	@TIMEFORMAT='views $(1) $$* %0R s'; time $$(call run_layout,flow/views.tcl,$$(@D)/logs/views_$$*.log,\
+	    VIEW_CORNER=$$* VIEW_DB=$$< VIEW_DIR=$$(@D)) || { tail -20 $$(@D)/logs/views_$$*.log; exit 1; }
+
+$(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEWS)/$(1)/$(TOP)_%.lib ;
+$(addprefix $(VIEWS)/$(1)/$(TOP),.lef .v _func.sdc _shift.sdc): $(VIEWS)/$(1)/$(TOP)_ss.lib ;
+
+# Port timing of the routed block at each corner, in a session of its own
+$(VIEWS)/$(1)/check/ports_%.rpt: $(VIEWS)/$(1)/$(TOP)_%.lib flow/port_timing.tcl $(SETTINGS)
+	@mkdir -p $$(@D)
+	@TIMEFORMAT='port timing $(1) $$* %0R s'; time $$(call run_layout,flow/port_timing.tcl,$$(@D)/ports_$$*.log,\
+	    VIEW_CORNER=$$* VIEW_DB=$(VIEW_DB_$(1)) VIEW_DIR=$(VIEWS)/$(1) PORT_REPORT=$$@) \
+	    || { tail -20 $$(@D)/ports_$$*.log; exit 1; }
+
+liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$(corner).rpt) scripts/check_liberty.py
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    echo "$(1) $$$$corner"; \
+	    python3 scripts/check_liberty.py $(VIEWS)/$(1)/$(TOP)_$$$$corner.lib $(VIEWS)/$(1)/check/ports_$$$$corner.rpt \
+	        > $(VIEWS)/$(1)/check/liberty_$$$$corner.log || status=1; \
+	    grep -v '^FAIL  arc moved' $(VIEWS)/$(1)/check/liberty_$$$$corner.log; \
+	    grep -m 10 '^FAIL  arc moved' $(VIEWS)/$(1)/check/liberty_$$$$corner.log || true; \
+	done; exit $$$$status
+endef
+
+$(foreach stepping,a0 a1,$(eval $(call view_rules,$(stepping))))
+
+# The case holds a setup arc moved by 15 ps, a missing clock-to-output arc
+# and an unparsed line. The slow A0 model read against the typical report
+# stands for a view written with the wrong corner loaded.
+liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_liberty.py tests/cases/liberty_bad.lib tests/cases/liberty_bad.rpt \
+	    > $(CHECKS)/liberty_bad.log; then echo "the bad Liberty passed"; exit 1; fi
+	@for fault in 'arc moved: setup rise axi_awready core_clk at point A' 'missing arc: late fall axi_arvalid core_clk' \
+	    'line 27: unparsed line' 'LIBERTY CHECK FAIL: 3 faults'; do \
+	    grep -q "$$fault" $(CHECKS)/liberty_bad.log || { echo "missed: $$fault"; cat $(CHECKS)/liberty_bad.log; exit 1; }; \
+	done
+	@if python3 scripts/check_liberty.py $(VIEWS)/a0/$(TOP)_ss.lib $< > $(CHECKS)/liberty_corner.log; then \
+	    echo "the slow model passed against the typical timing"; exit 1; fi
+	@grep -q 'FAIL  arc moved' $(CHECKS)/liberty_corner.log || { tail -5 $(CHECKS)/liberty_corner.log; exit 1; }
+	@grep -c 'FAIL  arc moved' $(CHECKS)/liberty_corner.log | sed 's/$$/ readings of the slow model moved against the typical timing/'
+	@echo "bad Liberty views rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -151,7 +222,7 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/route/$(TOP).odb flow/views.tcl $(SETTINGS) $(SD
 # The whole sign-off: the layout to GDS, the own checks with the scan shift on
 # the routed netlist, the long bench run, then the sign-off command.
 signoff: final
-	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb
+	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb CHECK_DEF=$(FINAL)/$(TOP).def
 	$(MAKE) bench-long
 	signoff run signoff/$(TOP).toml
 
@@ -170,15 +241,23 @@ $(BUILD)/place/check_%.ok: $(BUILD)/place/$(TOP).odb flow/check.tcl $(SDC_FILES)
 	@if grep -E '$(LAYOUT_UNMATCHED)' $(@D)/check_$*.log; then echo "$* constraints match nothing"; exit 1; fi
 	@touch $@
 
-floorplan-check: $(BUILD)/place/$(TOP).def
+floorplan-check: $(CHECK_DEF) flow/hoiho_ctw_pins.csv
 	python3 scripts/check_floorplan.py $< $(SETTINGS)
+
+# The committed pin order is rewritten from the top RTL's ports with
+# 'make pin-order'.
+.PHONY: pin-order
+pin-order:
+	python3 scripts/pin_order.py rtl/$(TOP).sv flow/hoiho_ctw_pins.csv
 
 # The bad floorplan must fail, and for its own faults.
 floorplan-check-bad:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def $(SETTINGS) > $(BUILD)/floorplan_bad.log; then \
 	    echo "the bad floorplan passed"; exit 1; fi
-	@for fault in 'link pair 1 not facing' 'notch not blocked on M7' 'compositor responses: 1 of' 'scan: 0 complete'; do \
+	@for fault in 'off 4:3 by -4.6%' 'notch height 100.000 um, 34.94%' 'utilization over the L 37.35%' \
+	             'link pair 1 not facing' 'head data SRAMs not in one row' 'notch not blocked on M7' \
+	             'compositor responses: 2 of' 'pin order: bottom edge out of order' 'scan: 0 complete'; do \
 	    grep -q "$$fault" $(BUILD)/floorplan_bad.log || { echo "missed: $$fault"; cat $(BUILD)/floorplan_bad.log; exit 1; }; \
 	done
 	@echo "bad floorplan rejected as expected"
@@ -244,7 +323,8 @@ MACRO_MODELS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/verilog/$(macro).v)
 CELL_MODELS  := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
                 asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
-# The routed database can be given instead; the chains keep their stitch report.
+# The routed database can be given instead; the chains keep their stitch
+# report.
 SCAN_DB     ?= $(BUILD)/place/$(TOP).odb
 SCAN_REPORT ?= $(BUILD)/place/place.log
 
@@ -252,7 +332,7 @@ own-checks: floorplan-check spare-check spare-check-bad vt-check vt-check-bad sc
             xcheck xcheck-bad
 
 # Spare count and cover
-spare-check: $(BUILD)/place/$(TOP).def
+spare-check: $(CHECK_DEF)
 	python3 scripts/check_spares.py $< $(SETTINGS)
 
 spare-check-bad:
@@ -265,7 +345,7 @@ spare-check-bad:
 	@echo "bad spares rejected as expected"
 
 # SLVT share
-vt-check: $(BUILD)/place/$(TOP).def
+vt-check: $(CHECK_DEF)
 	python3 scripts/check_vt_share.py $<
 
 vt-check-bad:
