@@ -2,18 +2,20 @@
 Hoiho-CTW Integration Notes
 ===========================
 
-Hoiho-CTW is delivered as one hard block, hoiho_ctw, of 380.16 x 286.2 um on ASAP7. Its
-outline is an L, because the top-right 152.064 x 113.94 um is left to the compositor's
-line-buffer SRAMs. The block holds about 39,000 standard cells and 18 SRAM macros, uses
-M1 to M7 for signals and M8 and M9 for its supply, and runs on two asynchronous clocks. It
-is delivered in two steppings, A0 and A1, which share the outline, the pins, the cells and
-every layer up to V0.
+Hoiho-CTW is delivered as one hard block, hoiho_ctw, of 371.142 x 278.370 um (4:3) on
+ASAP7. Its outline is an L, because the top-right 148.446 x 111.510 um is left to the
+compositor's line-buffer SRAMs. The block holds about 40,000 standard cells and 18 SRAM
+macros, uses M1 to M7 for signals and M8 and M9 for its supply, and runs on two
+asynchronous clocks. It is delivered in two steppings, A0 and A1, which share the outline,
+the pins, the cells and every layer up to V0.
 
 Unless a figure names another source, the layout figures below come from the whole
-sign-off run of the L5 layout (run L5 of the Run table, recorded in Whole sign-off of the
-L4 and L5 layouts, section 2), and the timing-model figures from the A0 views written
-from that layout. The SRAM timing views are typical only, so every figure that rests on
-them is marked as an estimate.
+sign-off run of the L8 layout of commit 18d4d39 (run L8 of the Run table, recorded in
+Closure on the 4:3 outline, L6 to L8, section 5), and the timing-model figures from the A0
+views written from that layout. That run passed every check but the comparison with the
+figures recorded on the previous outline, so the layout is not yet signed off. The SRAM
+timing views are typical only, so every figure that rests on them is marked as an
+estimate.
 
 1 Clocks
 ========
@@ -31,18 +33,19 @@ dec_clk     Video decoder                     1,250 ps    10 ns      Asynchronou
 The clock trees have the insertion delays in the following table, given as the mean
 arrival at the registers of the port paths from an ideal edge at the pin. The SoC should
 clock the far end of each interface at about this delay, because the port budgets of
-section 3 count from it. The skew over the port registers was 11.6 ps on core_clk and
-2.8 ps on dec_clk at SS, and the worst clock slew at a register was 25.5 ps at TT.
+section 3 count from it. The skew over the port registers was at most 11.8 ps on core_clk
+and 1.9 ps on dec_clk (both at FF), the skew of the whole core_clk tree was 19.0 ps at SS,
+and the worst clock slew at a register was 24.9 ps at TT.
 
 ==========  ==========  ==========  ==========  ===========================
 Clock       SS          TT          FF          Pin capacitance, SS to FF
 ==========  ==========  ==========  ==========  ===========================
-core_clk    246 ps      189 ps      157 ps      2.32 to 2.78 fF
-dec_clk     146 ps      110 ps      90 ps       3.09 to 3.55 fF
+core_clk    270 ps      205 ps      168 ps      2.36 to 2.81 fF
+dec_clk     157 ps      119 ps      98 ps       3.64 to 4.10 fF
 ==========  ==========  ==========  ==========  ===========================
 
 The pin capacitances come from the timing models. The models also give a minimum
-core_clk period of 840 ps at SS, which is an estimate, because it rests on the SRAM
+core_clk period of 852 ps at SS, which is an estimate, because it rests on the SRAM
 views.
 
 2 Resets and configuration
@@ -52,10 +55,10 @@ views.
 ----------
 
 core_rst_n and dec_rst_n are asynchronous and active low. Each is synchronized in its own
-domain, so it may rise or fall at any time relative to either clock, and its path to the
-synchronizer is bounded to 937 ps with no hold check. Each must stay low for the lengths
-in the following table, and both clocks must run during a reset of either domain,
-because the FIFO pointers are cleared by a handshake between them.
+domain, so it may rise or fall at any time relative to either clock. In the functional
+mode its path to the synchronizer is bounded to 937 ps with no hold check. Each must stay
+low for the lengths in the following table, and both clocks must run during a reset of
+either domain, because the FIFO pointers are cleared by a handshake between them.
 
 ==========  ==========================================  ======================
 Reset       Minimum time low                            At the nominal clocks
@@ -66,8 +69,12 @@ dec_rst_n   16 dec_clk cycles and 16 core_clk cycles    20 ns
 
 core_rst_n must also reset the far end of the AXI4 port and of the compositor link.
 Bursts, B responses and credits that are outstanding at a core reset are abandoned by the
-block and cannot be drained while it is in reset. In the scan modes test_mode bypasses
-the synchronizers, and the tester drives the resets directly.
+block and cannot be drained while it is in reset.
+
+With test_mode at 1 the synchronizers are bypassed, and each domain's reset follows its
+pin directly. In shift mode the tester must hold core_rst_n and dec_rst_n high
+(inactive) for the whole shift. The shift constraints take both resets as constant 1, so
+the resets start no timed path in shift and have no timing there.
 
 2.2 Configuration after a core reset
 ------------------------------------
@@ -105,22 +112,24 @@ Scan chains 0 to 13     core_clk    374.8 ps          4,000 ps
 Scan chains 14 and 15   dec_clk     500 ps            4,000 ps
 ======================  ==========  ================  ================  =================
 
-The budgets were met in both modes at SS, TT and FF in the L5 run, whose worst setup
-slack was +92.8 ps and worst hold slack +2.5 ps over the whole block. The timing models give each port its own figures, counted from an
-ideal edge at the clock pin. The following table gives the worst of each interface, read
-from the routed timing with no input slew, 10 fF of load and no clock uncertainty. Setup
-and hold are the times before and after the edge at which an input must be stable, and
-the delays are the latest and earliest output change after it.
+The budgets were met in both modes at SS, TT and FF in the L8 run, whose worst setup
+slack was +78.9 ps (function, SS) and worst hold slack +7.7 ps (FF) over the whole block.
+The timing models give each port its own figures, counted from an ideal edge at the clock
+pin. The following table gives the worst of each interface, from the port timing that
+make liberty-check-a0 reads from the routed L8 database with no input slew, 10 fF of load
+and no clock uncertainty. Setup and hold are the times before and after the edge at which
+an input must be stable, and the delays are the latest and earliest output change after
+it.
 
 ===========================  ========  ==========  ==========  ==========  ==========
 Interface                    Clock     Setup, SS   Hold, FF    Late, SS    Early, FF
 ===========================  ========  ==========  ==========  ==========  ==========
-AXI4 write (AW, W, B)        core_clk  34 ps       116 ps      495 ps      220 ps
-AXI4 read (AR, R)            core_clk  41 ps       126 ps      471 ps      213 ps
-Compositor                   core_clk  128 ps      114 ps      604 ps      231 ps
-Decoder                      dec_clk   31 ps       60 ps       375 ps      185 ps
-Scan chains 0 to 13          core_clk  68 ps       102 ps      535 ps      247 ps
-Scan chains 14 and 15        dec_clk   129 ps      -8 ps       421 ps      220 ps
+AXI4 write (AW, W, B)        core_clk  28 ps       121 ps      505 ps      230 ps
+AXI4 read (AR, R)            core_clk  29 ps       137 ps      479 ps      227 ps
+Compositor                   core_clk  167 ps      125 ps      654 ps      244 ps
+Decoder                      dec_clk   56 ps       55 ps       367 ps      195 ps
+Scan chains 0 to 13          core_clk  13 ps       135 ps      579 ps      241 ps
+Scan chains 14 and 15        dec_clk   62 ps       33 ps       417 ps      191 ps
 ===========================  ========  ==========  ==========  ==========  ==========
 
 The hold times are long because the registers are clocked after the tree's insertion
@@ -131,32 +140,41 @@ delay.
 ======
 
 The pins are ordered by the pin-order file flow/hoiho_ctw_pins.csv, which the floorplan
-reads. It has one row for each port bit, with the columns port, edge, group, order and
-layer. The order counts along the edge from its left end on the bottom, top and
-notch_bottom edges, and from its lower end on the left and notch_right edges. notch_right
-is the block's edge that faces the notch (x = 228.1 um), and notch_bottom is its edge
-under the notch (y = 172.26 um). Every pin is 0.024 um wide and reaches 0.4 um into the
-block.
+reads and which is the same for both steppings. It has one row for each port bit, with the
+columns port, edge, group, order and layer. The order counts along the edge from its left
+end on the bottom, top and notch_bottom edges, and from its lower end on the left and
+notch_right edges. notch_right is the block's edge that faces the notch (x = 222.696 um),
+and notch_bottom is its edge under the notch (y = 166.860 um). Every pin is 0.024 um wide
+and reaches 0.4 um into the block.
 
-The following table gives the groups of the file, with the span that the pins take along
-each edge in the L5 layout.
+The following table gives the groups of the file. The allowed span is the pin_span
+setting of flow/settings.tcl, within which the floorplan spreads each group, and the
+placed span runs from the first to the last pin centre in the L8 layout.
 
-===============  ============  ======  =====================  ======
-Edge             Group         Pins    Span (um)              Layer
-===============  ============  ======  =====================  ======
-bottom           axi_write     339     4.3 to 199.7           M5
-bottom           clock         2       210.0 to 218.0         M5
-bottom           axi_read      313     232.1 to 313.9         M5
-left             decoder       69      4.8 to 114.2           M4
-notch_right      request       29      177.9 to 282.2         M4
-notch_bottom     response      285     231.3 to 376.8         M5
-top              test          34      22.9 to 225.0          M5
-===============  ============  ======  =====================  ======
+===============  ============  ======  =================  =================  ======
+Edge             Group         Pins    Allowed span (um)  Placed span (um)   Layer
+===============  ============  ======  =================  =================  ======
+bottom           axi_write     339     4 to 200           4.3 to 199.7       M5
+bottom           clock         2       204 to 218         207.5 to 214.5     M5
+bottom           axi_read      313     228 to 366         228.2 to 365.8     M5
+left             decoder       69      4 to 106           4.7 to 105.3       M4
+notch_right      request       29      171 to 276         172.8 to 274.2     M4
+notch_bottom     response      285     226 to 368         226.2 to 367.7     M5
+top              test          34      Five windows       22.9 to 220.0      M5
+===============  ============  ======  =================  =================  ======
 
 The clock group holds core_clk and core_rst_n. The decoder group holds dec_clk and
 dec_rst_n with the vdec\_ ports, and the test group holds scan_in, scan_out, scan_en and
-test_mode. The notch is blocked on every layer, and no SoC signal may be routed over the
-block, which uses every layer from M1 to M9.
+test_mode. The test pins stand in five windows of the top edge, one over the channel of
+each link-bank pair and one in the strip between the link row and the notch, because the
+banks reach the top edge.
+
+Each AXI4 group starts with its address channel (AW or AR, at 4.3 to 28.6 um and 228.2 to
+248.5 um). The valid, ready, last, strobe, ID and response pins of the W and B channels
+stand in the middle of the write data (103.2 to 125.7 um), and those of the R channel in
+the middle of the read data (305.4 to 309.3 um), so that the enable tree that they drive
+spans half the bus. The notch is blocked on every layer, and no SoC
+signal may be routed over the block, which uses every layer from M1 to M9.
 
 5 Interfaces
 ============
@@ -204,25 +222,41 @@ order is given by the netlist.
 6 Power
 =======
 
-The supply pins are VDD and VSS, drawn on M8 and M9. The SoC grid lands on the M9 straps,
-which are 1.6 um wide at a pitch of 14.4 um, 26 shapes of VDD and 27 of VSS in the L5
-layout. Every strap must be connected, because the block's grid was analyzed with all of
-them fed.
+The supply pins are VDD and VSS. The SoC grid lands on their M9 straps, which are 1.6 um
+wide at a pitch of 14.4 um and run up from the bottom edge. The straps left of the notch
+reach the top edge, and those under the notch end 1 um below it. The pins also carry the
+ends of the block's M1 and M2 rails, M6 mesh and M8 straps where these meet the left and
+right edges. The following table counts the shapes of each pin in the DEF of the L8
+layout, and the abstract carries the same shapes.
+
+======  ==========  ==========  ======================================================
+Layer   VDD         VSS         Shapes
+======  ==========  ==========  ======================================================
+M9      26          26          Straps, 15 of VDD and 16 of VSS over the full height
+M8      31          31          Strap ends, 1.6 um long and 0.04 um deep
+M6      83          83          Mesh ends, 0.288 um long and 0.032 um deep
+M2      349         351         Rail ends, 0.018 um square
+M1      349         351         Rail ends, 0.018 um square
+======  ==========  ==========  ======================================================
+
+Every M9 strap must be connected, because the block's grid was analyzed with all of them
+fed and with nothing fed at the edge shapes.
 
 The block's share of the static IR drop is 2.5% per rail (17.5 mV at 0.7 V), measured from
 its M9 straps with ideal supplies there. The drop of the SoC grid down to the straps adds
-to it and must be budgeted above this share. The following table gives what the L5 run
-measured against the share.
+to it and must be budgeted above this share. The following table gives what the L8 run
+measured against the share. Both rails are worst at the same core_clk tree buffer in the
+write band.
 
-======  ==========  ===============  ============================================
-Rail    Share       Measured         Worst point
-======  ==========  ===============  ============================================
-VDD     2.5%        0.81% (5.7 mV)   input6778, at the bottom edge (295.4, 0.3)
-VSS     2.5%        0.75% (5.3 mV)   clkbuf_leaf_90_core_clk (334.0, 95.6)
-======  ==========  ===============  ============================================
+======  ==========  ==================  ============================================
+Rail    Share       Measured            Worst point
+======  ==========  ==================  ============================================
+VDD     2.5%        0.749% (5.24 mV)    clkbuf_6_2__f_core_clk (173.34, 90.99)
+VSS     2.5%        0.806% (5.64 mV)    clkbuf_6_2__f_core_clk (173.34, 90.72)
+======  ==========  ==================  ============================================
 
 The analysis takes 4 mW for each 2048x39 and 256x256 SRAM and 2 mW for each other SRAM,
-56 mW in all. The whole block drew an estimated 123.6 mW at TT in the testbench's
+56 mW in all. The whole block drew an estimated 123.9 mW at TT in the testbench's
 sustained workload, 110 mW of it in the SRAM views.
 
 7 Hand-off views
@@ -241,8 +275,9 @@ File                        Content
 ==========================  ==============================================================
 hoiho_ctw.gds               Routed layout with the kit's cell layouts merged. The SRAMs
                             are empty cells, because the kit has no layout for them.
-hoiho_ctw.lef               Abstract with the pins, VDD and VSS on M8 and M9, and every
-                            layer from M1 to M9 blocked over the die
+hoiho_ctw.lef               Abstract of the bounding box with the signal pins, the
+                            supply pins of section 6 and every layer from M1 to M9
+                            blocked over the whole box
 hoiho_ctw_ss.lib            Timing model at SS
 hoiho_ctw_tt.lib            Timing model at TT
 hoiho_ctw_ff.lib            Timing model at FF
@@ -255,9 +290,15 @@ hoiho_ctw_func.sdc          Constraints of the functional mode, as signed off
 hoiho_ctw_shift.sdc         Constraints of the scan shift mode, as signed off
 ==========================  ==============================================================
 
+The abstract is a rectangle, and its obstructions cover the notch too, because the kit's
+technology file defines no overlap layer for an L-shaped outline. A tool that reads the
+abstract therefore sees the notch as taken, and the SoC floorplan must clear the notch of
+the block's obstruction before the line buffers are placed there.
+
 The kit has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The SDC files are written out flat, and their port delays name the register
-clock pin whose arrival stands for the mean of section 1.
+clock pin whose arrival stands for the mean of section 1. The shift file holds both
+resets at 1, as section 2.1 describes.
 
 7.2 Corners
 -----------
@@ -289,9 +330,9 @@ models are read as follows.
 * The setup and hold times hold the block's 5% OCV derate. The delays hold none, so the
   SoC derates them as it derates any cell.
 * The load of an output table is the whole net, the pin's own capacitance included. That
-  capacitance is the wire from the block's output buffer to the pin, up to 6.8 fF (on
-  axi_wdata[129]). A timer that leaves a driving pin's capacitance out of the net reads
-  these outputs up to 19.5 ps early at SS.
+  capacitance is the wire from the block's output buffer to the pin, up to 3.8 fF (on
+  disp_rsp_data[192]). A timer that leaves a driving pin's capacitance out of the net
+  reads these outputs up to 13.2 ps early at SS.
 * The setup arcs of core_rst_n and dec_rst_n stand for the 937 ps bound of section 2.1,
   which ignores clock latency and has no clock relation. At the top each reset is bounded
   the same way, and these arcs are not used.
@@ -302,10 +343,24 @@ make liberty-check compares every model with the routed block's own timing at th
 corner, read from the routed database with that corner's SPEF at two points of the
 tables (no slew and 10 fF, 40 ps of slew and 46.08 fF). It fails where an arc differs by
 more than 5 ps, where an arc is missing or where a line of either file is not understood.
-On the A0 views of the L5 layout the 8,520 readings at each corner passed, and the
-largest differences were 3.7 ps on a setup time (disp_req_tile[12] at 40 ps on both
-slews, where the model adds the two slews' effects separately) and 1.0 ps on a delay.
-The reset arcs (4) and the clock pins' arcs (8) are not compared.
+On the A0 views of the L8 layout the 8,520 readings of the 4,264 model arcs passed at
+each corner. The following table gives the largest differences, all at the second point
+of the tables. Those of the checks arise because the model adds the effects of the clock
+and data slews separately. The reset arcs (4) and the clock pins' arcs (8) are not
+compared.
+
+======  ====================================  ====================================
+Corner  Largest difference, checks            Largest difference, delays
+======  ====================================  ====================================
+SS      2.16 ps, setup fall disp_req_tag[7]   1.04 ps, late fall disp_rsp_data[136]
+TT      2.16 ps, setup rise disp_req_tag[7]   0.50 ps, late rise disp_rsp_data[245]
+FF      2.17 ps, setup rise disp_req_tag[7]   0.54 ps, late fall disp_rsp_data[216]
+======  ====================================  ====================================
+
+make liberty-check-bad runs the check on a bad case (a setup arc moved by 15 ps, a
+missing clock-to-output arc and an unparsed line) and on the SS model of the L8 A0 views
+read against the TT timing. Both failed as expected, the case with its three faults and
+the SS model with 7,472 moved readings.
 
 8 Steppings A0 and A1
 =====================
