@@ -215,9 +215,10 @@ requests should carry distinct tags.
 --------
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], shifted at 100 MHz with
-both clock pins at 10 ns. scan_en and test_mode are 1 in shift mode. Chains 14 and 15 hold
-the dec_clk flops and chains 0 to 13 the core_clk flops, 8,416 flops in all, and the chain
-order is given by the netlist.
+both clock pins at 10 ns. scan_en and test_mode are 1 in shift mode, and both resets are
+held high (section 2.1). Chains 14 and 15 hold the dec_clk flops and chains 0 to 13 the
+core_clk flops, 8,377 scan flops in all in the L8 netlist, and the chain order is given by
+the netlist.
 
 6 Power
 =======
