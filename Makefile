@@ -221,10 +221,26 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # ----------------------------------------------------------------------------
 # The whole sign-off: the layout to GDS, the own checks with the scan shift on
 # the routed netlist, the long bench run, then the sign-off command.
-signoff: final
+# A0 is built first, then the A1 change on its routed database, then the
+# views of both. The own checks, the proofs and the long run come ahead of
+# the two sign-off runs. SIGNOFF_FLAGS carries --release and --record.
+SIGNOFF_FLAGS ?=
+
+signoff: final a1-final
+	$(MAKE) paths a1-timing
 	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb CHECK_DEF=$(FINAL)/$(TOP).def
-	$(MAKE) bench-long
-	signoff run signoff/$(TOP).toml
+	$(MAKE) scan-shift SCAN_DB=$(A1_ROUTE)/$(TOP).odb CHECKS=$(BUILD)/a1/checks
+	$(MAKE) eco-check eco-check-bad xor-check xor-check-bad
+	$(MAKE) a0-equiv-final a1-equiv
+	$(MAKE) views liberty-check liberty-check-bad
+	$(MAKE) bench-long pack-proof pack-proof-bad
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS)
+
+# The release: the same, with the release bars on both configurations
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -405,6 +421,29 @@ xcheck-bad:
 	@grep -q 'scan_out unknown' $(CHECKS)/xcheck_bad/sim.log \
 	    || { grep -E 'unknown|XCHECK|rror' $(CHECKS)/xcheck_bad/sim.log; exit 1; }
 	@echo "undriven output rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Packer mutant proof
+# ----------------------------------------------------------------------------
+# A mutant of the packer's end flag changes no output. The proof runs outside
+# the sign-off command, and a mutation that does change an output must fail it.
+.PHONY: pack-proof pack-proof-bad
+PACK_PROOF := $(BUILD)/proofs
+
+pack-proof:
+	@mkdir -p $(PACK_PROOF)
+	python3 tb/proofs/pack_issue_end.py --mutation tb/proofs/pack_issue_end.mutation --work $(PACK_PROOF)/pack \
+	    > $(PACK_PROOF)/pack.log 2>&1 || { tail -20 $(PACK_PROOF)/pack.log; exit 1; }
+	@grep -q 'PROOF PASS' $(PACK_PROOF)/pack.log || { tail -20 $(PACK_PROOF)/pack.log; exit 1; }
+	@grep 'PROOF' $(PACK_PROOF)/pack.log
+
+pack-proof-bad:
+	@mkdir -p $(PACK_PROOF)
+	@if python3 tb/proofs/pack_issue_end.py --mutation tests/cases/pack_issue_end_bad.mutation \
+	    --work $(PACK_PROOF)/pack_bad > $(PACK_PROOF)/pack_bad.log 2>&1; then echo "the bad mutation was proved"; exit 1; fi
+	@grep -q 'PROOF FAIL' $(PACK_PROOF)/pack_bad.log || { tail -20 $(PACK_PROOF)/pack_bad.log; exit 1; }
+	@grep -q 'failed assertion' $(PACK_PROOF)/pack_bad.log || { tail -20 $(PACK_PROOF)/pack_bad.log; exit 1; }
+	@echo "bad mutation rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Long testbench run
