@@ -291,10 +291,11 @@ hoiho_ctw_func.sdc          Constraints of the functional mode, as signed off
 hoiho_ctw_shift.sdc         Constraints of the scan shift mode, as signed off
 ==========================  ==============================================================
 
-The abstract is a rectangle, and its obstructions cover the notch too, because the kit's
-technology file defines no overlap layer for an L-shaped outline. A tool that reads the
-abstract therefore sees the notch as taken, and the SoC floorplan must clear the notch of
-the block's obstruction before the line buffers are placed there.
+The abstract's size is the bounding box, because the kit's technology file defines no
+overlap layer for an L-shaped outline. Its obstructions are cut back to the L on every
+layer (the left 222.696 um at full height and the right part up to y = 166.860 um), so
+the notch is free in the abstract. The SoC floorplan must allow the line buffers to be
+placed inside the block's bounding box, over the notch.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The SDC files are written out flat, and their port delays name the register
