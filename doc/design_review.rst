@@ -82,7 +82,9 @@ the review of the first signed-off layout.
      - Medium
      - Set takes priority, and the clear acts on the capture edge. The flop is on an
        ungated clock leaf.
-     - The A1 bench run (A1 stepping, not built yet)
+     - +test=errors of the A1 bench: parity errors swept one cycle apart across a report's
+       capture each appear in exactly one of the next two reports. A copy whose clear wins
+       over a same-cycle error fails it.
    * - R9
      - The hop loop's enable path omitted the parity tree and the arbitration select, and
        its worst route is about 375 um. In LVT about 60 ps remain and in RVT it fails.
@@ -175,7 +177,9 @@ the review of the first signed-off layout.
      - The testbench's own model of the link macro flips chosen bits of a chosen read
        when a variable of the bench's package asks for it. The bench still never
        reaches inside the block.
-     - +test=errors (parity error and a corrupt end flag with matching parity)
+     - +test=errors (parity error and a corrupt end flag with matching parity). In A1,
+       +test=errors clears the tail's end flag with parity kept, and CHAIN_END is required
+       for every segment past the chain, as early as with the flag. A0 fails it.
    * - D4
      - An R error on a header fill leaves the line's headers undefined. An install over
        such a header could free a chain that was never allocated.
@@ -246,6 +250,17 @@ the review of the first signed-off layout.
        beat registers' D pins set that slack, and every routed layout reports the worst
        path of each class.
      - runs/closure_43.rst, sections 3 and 4, and make paths
+   * - F3
+     - Mutant draw 108 (packer issue_end) survived with an unfinished proof, and draw 29
+       (free-list count kept over a core reset) was caught only by the long run.
+     - Low
+     - Draw 108 is proved equivalent by an induction proof of the packer against its
+       mutant. For draw 29, +test=reset_core now reads a report right after a core reset
+       with part of the pool in use and refills the cache, but the count reaches the ports
+       only when the free list runs empty, after about 14,000 more allocations than frees,
+       so no short run can catch it.
+     - make pack-proof and pack-proof-bad; draw 29 rests on make bench-long (listed
+       survivor of the mutant check, runs/bench_mutants.rst section 4)
    * - F4
      - Sign-off counted 3,490 excepted endpoints, where the crossings name about 80 in a
        mode. The reset bound in shift reached every register with a synchronous reset.
