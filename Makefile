@@ -226,7 +226,10 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # the two sign-off runs. SIGNOFF_FLAGS carries --release and --record.
 SIGNOFF_FLAGS ?=
 
-signoff: final a1-final
+.PHONY: signoff-checks signoff-a0 signoff-a1
+signoff: signoff-a0 signoff-a1
+
+signoff-checks: final a1-final
 	$(MAKE) paths a1-timing
 	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb CHECK_DEF=$(FINAL)/$(TOP).def
 	$(MAKE) scan-shift SCAN_DB=$(A1_ROUTE)/$(TOP).odb CHECKS=$(BUILD)/a1/checks
@@ -234,7 +237,12 @@ signoff: final a1-final
 	$(MAKE) a0-equiv-final a1-equiv
 	$(MAKE) views liberty-check liberty-check-bad
 	$(MAKE) bench-long pack-proof pack-proof-bad
+
+# With make -k the A1 run goes ahead when the A0 run fails.
+signoff-a0: signoff-checks
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+
+signoff-a1: signoff-checks
 	signoff run signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS)
 
 # The release: the same, with the release bars on both configurations
