@@ -67,7 +67,7 @@ proc outputs {inst} {
 # Sign of a gate's output change for a rising input, by cell family
 proc unate {inst} {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(INV|NAND|NOR|AOI|OAI)[0-9x]} $master]} { return -1 }
+    if {[regexp {^(INV|NAND|NOR|AOI|OAI)[0-9x]|^CKINV} $master]} { return -1 }
     if {[regexp {^(BUF|HB|AND|OR|AO|OA)[0-9x]} $master]} { return 1 }
     error "no single polarity through [$inst getName] ($master)"
 }
@@ -157,7 +157,7 @@ proc tree_nets {net sign} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(INV|CKINV|BUF|HB)} [[$inst getMaster] getName]]} continue
         foreach output [outputs $inst] {
             lappend found {*}[tree_nets [$output getNet] [expr {$sign * [unate $inst]}]]
         }
@@ -263,9 +263,9 @@ set last_hop_reg [register u_hop.last_hop]
 set last_hop_n   [pin_net $last_hop_reg QN]
 
 # The loads of last_hop that act on the walk move to the gated net. Its own
-# hold logic and the scan chain keep the register's output. An inverter
-# whose output serves both is looked through, and its walk loads move to a
-# gated net of the true sign.
+# hold logic and the scan chain keep the register's output. A buffer or
+# inverter whose output serves both is looked through, and its walk loads
+# move to a gated net of the same sign as that output.
 proc walk_loads {net own} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -278,16 +278,22 @@ proc walk_loads {net own} {
         }
         set reach {}
         foreach output [outputs $inst] { lappend reach {*}[reached [$output getNet]] }
-        if {[lsort -unique $reach] eq [list $own]} continue
-        if {[lsearch -exact $reach $own] >= 0} {
-            if {[regexp {^INV} [[$inst getMaster] getName]] && [llength [outputs $inst]] == 1} {
-                set inverted [[lindex [outputs $inst] 0] getNet]
-                foreach load [walk_loads $inverted $own] { lappend loads [list [lindex $load 0] [expr {-[lindex $load 1]}] [lindex $load 2]] }
-                continue
-            }
-            error "[$inst getName] serves both the walk and last_hop's own hold logic"
+        set scan  [lsearch -all -inline -glob $reach */SI]
+        set reach [lsort -unique [lsearch -all -inline -not -glob $reach */SI]]
+        if {![llength $reach] || $reach eq [list $own]} continue
+        if {[lsearch -exact $reach $own] < 0 && ![llength $scan]} {
+            lappend loads [list $iterm 1 $net]
+            continue
         }
-        lappend loads [list $iterm 1 $net]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(INV|CKINV|BUF|HB)} $master] || [llength [outputs $inst]] != 1} {
+            error "[$inst getName] serves the walk and also last_hop's own hold logic or the scan chain"
+        }
+        set sign [unate $inst]
+        foreach load [walk_loads [[lindex [outputs $inst] 0] getNet] $own] {
+            lassign $load load_iterm load_sign load_net
+            lappend loads [list $load_iterm [expr {$sign * $load_sign}] $load_net]
+        }
     }
     return $loads
 }
