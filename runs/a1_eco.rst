@@ -72,3 +72,49 @@ registered limit.
 The sign-off groups for DRC, LVS, antennas, routing, placement, power, IR
 drop, crossings, structure, gate-level simulation, mutants and coverage were
 not run on A1, and neither were its hand-off views.
+
+5 The change on the L8 layout
+=============================
+
+The A0 layout moved to the 4:3 outline (run L8), and the ECO ran again on its
+routed database (run E2). It stopped twice on netlist shapes that L4 did not
+have, and each stop was fixed in flow/eco.tcl.
+
+::
+
+  Error: eco.tcl, 284 _52876_ serves both the walk and last_hop's own hold logic
+  FAIL  chain 10 is cut after 25 flops
+
+First, last_hop's true sign came from one inverter that fed both its own hold
+mux and the walk. The search now looks through such an inverter and gates the
+walk loads behind it with the true sign. Second, the A1 scan shift of the
+release build found chain 10 cut at last_hop: the chain left the register
+through a buffer and a clock inverter (CKINVDCx20, placed by repair) that
+also drove the walk, and the ECO had moved them to the gated net. The search
+now also looks through buffers and clock inverters, moves only the loads that
+act on the walk, and stops when one gate serves both the scan chain and the
+walk. The first fix alone had passed the proof, since equivalence is judged
+with scan_en at 0, so the scan shift of the A1 netlist is part of make
+signoff.
+
+The following table gives the figures of the L8 change from the flow's own
+extraction at SS (``make a1-timing``) and the own checks.
+
+=================================  ==========  ==========
+Figure                             A0 (L8)     A1 (E2)
+=================================  ==========  ==========
+Hop loop, bank enables, setup      +139.9 ps   +114.9 ps
+Hop loop, bank addresses, setup    +206.9 ps   +174.8 ps
+Worst path of the design, setup    +79.5 ps    +77.2 ps
+Hop loop, enables, hold at SS      +166.6 ps   +166.8 ps
+Spares used (hop limit, flag)      0           16, 8
+Nets routed again                  0           57
+Router violations                  0           0
+=================================  ==========  ==========
+
+The bank enables keep 114.9 ps after the change, and the worst A1 path on the
+hop loop ends at result_status[1], whose CHAIN_END input gained one AO22. Both
+proofs ended EQUIVALENT, the spare check counted 16 and 8 spares with no cell
+added, removed or changed in type, the XOR of the 15 layer purposes below M1
+found no difference, and the scan shift of the A1 netlist passed on all 16
+chains.
