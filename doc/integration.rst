@@ -388,6 +388,5 @@ Run table, made from the L8 layout). The change uses 16 spare cells for the hop 
 8 for the parity flag, reroutes 57 nets and leaves the bank enables of the hop loop 114.9
 ps of setup slack at SS (A1 metal-only change, first layout, section 5). The A1 Liberty
 views passed their check at SS, TT and FF with the same 8,520 readings a corner as A0, the
-largest difference 2.2 ps on a setup check and 1.0 ps on a delay. The timing models of
-the two steppings can be exchanged at the top, and the SoC must take the A1 views for the
-A1 die.
+largest difference 2.2 ps on a setup check and 1.0 ps on a delay. The SoC takes the A1
+views for the A1 die.
