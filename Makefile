@@ -144,6 +144,11 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
+# The README's picture is the final one reduced to 640 pixels wide.
+.PHONY: doc-picture
+doc-picture: $(FINAL)/$(TOP).png
+	convert $< -resize 640x -colors 256 doc/$(TOP)_layout.png
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

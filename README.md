@@ -7,13 +7,17 @@ as a chain of 1 KB segments in a 16 MB DRAM pool, and returns any segment of a
 stored tile to the compositor. It is one flat block, `hoiho_ctw`, on ASAP7 at
 1.067 GHz with 18 SRAM macros.
 
-![Routed layout of hoiho_ctw](doc/hoiho_ctw_layout.png)
+![Routed layout of hoiho_ctw, run L8](doc/hoiho_ctw_layout.png)
+
+The picture is drawn from the final DEF by `flow/picture.tcl` and reduced by
+`make doc-picture`.
 
 The A0 layout of commit 18d4d39 (run L8 of `runs/runs.rst`) is on the
 specification's 4:3 outline, 371.142 x 278.370 um with a 148.446 x 111.510 um
-notch (53.4% over the L). Its whole sign-off run passed every check but the
-record of figures, which moved with the outline on purpose and is taken again
-by a run with `--record`. The A1 stepping is in progress.
+notch (53.4% over the L). Its whole sign-off run from a clean checkout ends in
+SIGNOFF PASS with 28 checks passed (`runs/signoff.csv`). The A1 stepping is a
+metal-only change on spare cells of that layout (run E2), proved equal to the
+patched RTL, with every layer up to V0 unchanged.
 
 ## Targets and results
 
@@ -50,6 +54,11 @@ source.
 | DRC, LVS | no error beyond a stock block | pass | met |
 | Mutants, coverage | 85% and 70%, 90% lines and branches | 96.7%, 95%, 98.3% lines, 95.7% branches | met |
 | Power (workload, TT) | none | 123.9 mW, 110 mW of it in the SRAMs | recorded |
+| A1: spare cells per change | at most 30 | 16 for the hop limit, 8 for the parity flag (ECO spare check, run E2) | met |
+| A1: cells added, removed, moved, resized | none | 0, 0, 0, 0 (ECO spare check; sign-off frozen check) | met |
+| A1: layers up to V0 | identical to A0, by XOR | 15 layer purposes, 0 differences (XOR check, run E2) | met |
+| A1: equivalence to the changed RTL | proved | EQUIVALENT (`make a1-equiv`, run E2) | met |
+| A1: hop loop after the change | enables keep their setup | +114.9 ps enables at SS (`make a1-timing`, run E2) | met |
 
 The RTL is frozen at commit 36bbd5e. Later RTL changes name their reason.
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM
@@ -76,7 +85,8 @@ the four-state run, SLVT share, utilization over the L and the spares.
 ## Use
 
 Tools needed: the four flow tools of `tools/README.rst`, OpenROAD, Yosys,
-Verilator, KLayout, Python 3, rumur (for `make model` only) and the sign-off
+SymbiYosys (for `make pack-proof`), Verilator, KLayout, Python 3, ImageMagick
+(for `make doc-picture`), rumur (for `make model` only) and the sign-off
 command `signoff`, which is the project's sign-off. `build/` may be a link to a
 cache folder.
 
@@ -85,10 +95,15 @@ cache folder.
 | `make ci` | The CI run: sign-off's lock, design, bench and mutant checks, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run. It ends with a line `N passed, N failed`. |
 | `make place` | Synthesis to placement, each stage redone when its inputs' content changes |
 | `make final` | Clock tree, routing, fill and the GDS |
-| `make signoff` | The whole flow from a clean checkout to GDS, the sign-off command and the own checks |
+| `make signoff` | From a clean checkout: A0 to GDS, the A1 change, the views of both, every own check and proof, then the sign-off command on A0 and on A1 |
 | `make own-checks` | Floorplan, spare, Vt-share, scan-shift and four-state checks, each also run on a bad input |
 | `make bench-long` | The long exhaustion run of the testbench (all 16,384 segments) |
 | `make model` | The Murphi protocol models (outside CI) |
+| `make eco` | The A1 change on the routed A0 database (`flow/eco.tcl`), then `make a1-final` for its DEF, netlist and GDS |
+| `make a1-equiv` | Equivalence of the A1 routed netlist with the patched RTL (`a0-equiv-final` for A0) |
+| `make eco-check xor-check` | Spare cells of each change, and the XOR of the layers up to V0, each also run on a bad input |
+| `make pack-proof` | The proof that the packer's end-flag mutant changes no output, and its bad case |
+| `make release` | `make signoff` with the release bars on both steppings |
 | `make views` | Hand-off views of A0 and A1: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, and their Liberty check |
 | `make paths` | Worst path of each class at SS and FF on the routed layout |
 | `make pin-order` | Writes the pin-order file from the top RTL's ports |
