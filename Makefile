@@ -228,7 +228,9 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # the routed netlist, the long bench run, then the sign-off command.
 # A0 is built first, then the A1 change on its routed database, then the
 # views of both. The own checks, the proofs and the long run come ahead of
-# the two sign-off runs. SIGNOFF_FLAGS carries --release and --record.
+# the two sign-off runs. SIGNOFF_FLAGS carries --record or --release; the
+# sign-off command takes them only in separate runs, because a release
+# compares its figures with the record.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-checks signoff-a0 signoff-a1
