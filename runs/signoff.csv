@@ -15,3 +15,19 @@ hoiho_ctw,setup_slack_ns,0.078938
 hoiho_ctw,synth_cells,30340
 hoiho_ctw,timed_endpoints,37535
 hoiho_ctw,wire_length_um,428725
+hoiho_ctw_a1,bench_eighth_segment_cycles,12
+hoiho_ctw_a1,bench_read_beats_pct,100
+hoiho_ctw_a1,bench_tile_cycles,1024
+hoiho_ctw_a1,cell_area_um2,6024.24
+hoiho_ctw_a1,core_area_um2,103315
+hoiho_ctw_a1,die_area_um2,103315
+hoiho_ctw_a1,excepted_endpoints,326
+hoiho_ctw_a1,exceptions,17
+hoiho_ctw_a1,hold_slack_ns,0.007699
+hoiho_ctw_a1,max_delays_ns,0.937
+hoiho_ctw_a1,period_ns,0.937
+hoiho_ctw_a1,power_mw,123.933
+hoiho_ctw_a1,setup_slack_ns,0.079453
+hoiho_ctw_a1,synth_cells,30265
+hoiho_ctw_a1,timed_endpoints,37541
+hoiho_ctw_a1,wire_length_um,429868
