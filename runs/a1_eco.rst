@@ -118,3 +118,24 @@ proofs ended EQUIVALENT, the spare check counted 16 and 8 spares with no cell
 added, removed or changed in type, the XOR of the 15 layer purposes below M1
 found no difference, and the scan shift of the A1 netlist passed on all 16
 chains.
+
+The whole sign-off run of A1 with ``--record``, on the clean release build of commit
+ea7594e (release record, run R2), took 38 minutes at 12 jobs and passed every check,
+the frozen check and the four cell goals included::
+
+  PASS  frozen       placement, base_layers, pins, pin_order, outline: 0 changes
+  PASS  goals        cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0)
+  PASS  equiv        8281 of 8281 registers' next states proved equal to the synthesised netlist
+  PASS  bench        12 runs, BENCH PASS; gatesim on the synthesized and final netlists
+  SIGNOFF PASS hoiho_ctw_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+===============================  ============  ============
+Figure (sign-off)                A0 (L8)       A1 (E2)
+===============================  ============  ============
+Setup, func SS                   +78.9 ps      +79.5 ps
+Hold, FF                         +7.7 ps       +7.7 ps
+IR drop VDD, VSS                 0.75%, 0.81%  0.75%, 0.81%
+Wire length                      428,725 um    429,868 um
+Power, workload at TT            123.9 mW      123.9 mW
+Mutants caught, all and control  29/30, 19/20  29/30, 19/20
+===============================  ============  ============

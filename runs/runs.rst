@@ -22,7 +22,7 @@ L6     4:3 outline, first        routed      +5.5    0         +10.1  0         
 L7     pins centred, margins     routed      +45.6   0         +13.7  0          0      39,880    flow timing, closure_43
 L8     18d4d39, hop reserve      routed      +78.9   0         +7.7   0          0      40,106    sign-off whole run 6, closure_43
 E1     L4 with the A1 change     routed      +23.8   0         +3.6   n/a        0      39,193    sign-off timing groups, a1_eco
-E2     ea7594e, A1 on L8         routed      +79.5   0         +7.7   n/a        0      40,106    sign-off layout, decks, timing, a1_eco
+E2     ea7594e, A1 on L8         routed      +79.5   0         +7.7   n/a        0      40,106    sign-off whole run (record), a1_eco
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ===============================
 
 Cell area was 5,798 um2 in L1 and 5,939 um2 in L4, with the 18 macros at 40,454 um2.

@@ -17,7 +17,8 @@ specification's 4:3 outline, 371.142 x 278.370 um with a 148.446 x 111.510 um
 notch (53.4% over the L). Its whole sign-off run from a clean checkout ends in
 SIGNOFF PASS with 28 checks passed (`runs/signoff.csv`). The A1 stepping is a
 metal-only change on spare cells of that layout (run E2), proved equal to the
-patched RTL, with every layer up to V0 unchanged.
+patched RTL, with every layer up to V0 unchanged, and its whole sign-off run
+ends in SIGNOFF PASS with 29 checks passed, the frozen check included.
 
 ## Targets and results
 
@@ -59,6 +60,7 @@ source.
 | A1: layers up to V0 | identical to A0, by XOR | 15 layer purposes, 0 differences (XOR check, run E2) | met |
 | A1: equivalence to the changed RTL | proved | EQUIVALENT (`make a1-equiv`, run E2) | met |
 | A1: hop loop after the change | enables keep their setup | +114.9 ps enables at SS (`make a1-timing`, run E2) | met |
+| A1: sign-off | both modes, every corner | SIGNOFF PASS, 29 checks; setup +79.5 ps at SS, hold +7.7 ps at FF (whole run with `--record`, run E2) | met |
 
 The RTL is frozen at commit 36bbd5e. Later RTL changes name their reason.
 The design is flat, so flat timing across a hierarchy does not apply. The SRAM
