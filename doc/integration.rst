@@ -13,7 +13,9 @@ Unless a figure names another source, the layout figures below come from the who
 sign-off run of the L8 layout of commit 18d4d39 (run L8 of the Run table, recorded in
 Closure on the 4:3 outline, L6 to L8, section 5), and the timing-model figures from the A0
 views written from that layout. That run passed every check but the comparison with the
-figures recorded on the previous outline, so the layout is not yet signed off. The SRAM
+figures recorded on the previous outline. The run with ``--record`` on a clean checkout of
+the same layout ended in SIGNOFF PASS with the same figures, and A1 (run E2) passed its
+own whole run. The SRAM
 timing views are typical only, so every figure that rests on them is marked as an
 estimate.
 
