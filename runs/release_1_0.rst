@@ -58,4 +58,15 @@ runs. The sign-off runs that followed on the R2 build are in section 4.
 4 Sign-off runs on the R2 build
 ===============================
 
-TBD
+On the R2 build, A1 was recorded first by a whole run with ``--record`` (38 minutes at 12
+jobs, SIGNOFF PASS, 29 checks), because the A1 configuration had no recorded figures. A0's
+figures were recorded on the same layout from a clean checkout of commit a2836d7 (Closure
+on the 4:3 outline, section 5). The release runs followed, one at a time, at 12 jobs.
+
+::
+
+  signoff run signoff/hoiho_ctw.toml -j 12 --release
+  SIGNOFF PASS hoiho_ctw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  (36.6 minutes)
+
+A1_RELEASE

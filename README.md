@@ -105,7 +105,7 @@ cache folder.
 | `make a1-equiv` | Equivalence of the A1 routed netlist with the patched RTL (`a0-equiv-final` for A0) |
 | `make eco-check xor-check` | Spare cells of each change, and the XOR of the layers up to V0, each also run on a bad input |
 | `make pack-proof` | The proof that the packer's end-flag mutant changes no output, and its bad case |
-| `make release` | `make signoff` with the release bars on both steppings |
+| `make release` | `make signoff` with the release bars on both steppings, which compare every figure with `runs/signoff.csv` (written by `make signoff SIGNOFF_FLAGS=--record`) |
 | `make views` | Hand-off views of A0 and A1: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, and their Liberty check |
 | `make paths` | Worst path of each class at SS and FF on the routed layout |
 | `make pin-order` | Writes the pin-order file from the top RTL's ports |
