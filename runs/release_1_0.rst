@@ -69,4 +69,11 @@ on the 4:3 outline, section 5). The release runs followed, one at a time, at 12 
   SIGNOFF PASS hoiho_ctw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   (36.6 minutes)
 
-A1_RELEASE
+  signoff run signoff/hoiho_ctw_a1.toml -j 12 --release
+  SIGNOFF PASS hoiho_ctw_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  (37.6 minutes)
+
+Both steppings pass with the release bars, their figures within the record, and nothing
+open. The build of R2 is release 1.0 of A0 (layout L8) and A1 (layout E2), from commit
+ea7594e. The commits after it change only documents, the record file and make targets
+that the release does not run.
