@@ -19,9 +19,11 @@ SIGNOFF PASS with 28 checks passed (`runs/signoff.csv`). The A1 stepping is a
 metal-only change on spare cells of that layout (run E2), proved equal to the
 patched RTL, with every layer up to V0 unchanged, and its whole sign-off run
 ends in SIGNOFF PASS with 29 checks passed, the frozen check included. The
-release build of commit ea7594e (`make release` from a clean checkout, run R2
-of `runs/release_1_0.rst`) passed every own check and proof and then SIGNOFF
-PASS with the release bars on both steppings (A0 29 checks, A1 30).
+release build of commit ea7594e (a clean checkout, run R2 of
+`runs/release_1_0.rst`) passed every own check and proof. Its sign-off runs,
+given by hand after the build because the command refuses `--release` and
+`--record` together, recorded A1 and then passed with the release bars on both
+steppings (A0 29 checks, A1 30).
 
 ## Targets and results
 
