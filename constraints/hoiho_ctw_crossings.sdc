@@ -4,9 +4,8 @@
 # Each crossing lands on a two-flop synchronizer, or is a FIFO word that a
 # synchronized Gray pointer qualifies. Each is bounded to one core_clk period
 # without clock latency, and hold is not checked across the clocks, because
-# the receiving side samples these nets only after they have settled.
-
-set crossing_bound 937.0
+# the receiving side samples these nets only after they have settled. The mode
+# file sets crossing_bound.
 
 # ----------------------------------------------------------------------------
 # Raw resets
