@@ -15,10 +15,18 @@ export PLATFORM_DIR
 
 include tools/tools.mk
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETTINGS  := flow/settings.tcl
 FLOW_SDC  := flow/hoiho_ctw_func_flow.sdc
+FUNC_SDC  ?= constraints/$(TOP)_func.sdc
+
+# A faster grade's settings file, read by every layout script after the
+# settings above
+ifdef GRADE_SETTINGS
+export GRADE_SETTINGS
+endif
 
 # The own layout checks read the placed DEF, or the final one when given.
 CHECK_DEF ?= $(BUILD)/place/$(TOP).def
@@ -45,12 +53,12 @@ FORCE:
 # ----------------------------------------------------------------------------
 synth: $(BUILD)/synth/$(TOP).v
 
-$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk design.json FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(DESIGN_JSON) FORCE
 	$(call stamp,$(NUM_CORES) $(SYNTH_LEAK_PRICE) $(TOOL_VERSIONS))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	@printf '%s\n' $(RTL_FILES) > $(@D)/sources.f
-	$(call run_synth,$(TOP),$(@D)/sources.f,constraints/$(TOP)_func.sdc,$@,$(@D)/reports) \
+	$(call run_synth,$(TOP),$(@D)/sources.f,$(FUNC_SDC),$@,$(@D)/reports) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -60,19 +68,19 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/hoiho_ctw_pins.csv $(SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/hoiho_ctw_pins.csv $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log) || { tail -20 $(@D)/floorplan.log; exit 1; }
 
-$(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb flow/scan_swap.tcl $(SETTINGS) tools/tools.mk FORCE
+$(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb flow/scan_swap.tcl $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
 	$(call run_layout,flow/scan_swap.tcl,$(@D)/scan_swap.log) || { tail -20 $(@D)/scan_swap.log; exit 1; }
 
-$(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(SETTINGS) tools/tools.mk FORCE
+$(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
@@ -83,7 +91,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 # ----------------------------------------------------------------------------
 place: $(BUILD)/place/$(TOP).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) \
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) $(GRADE_SETTINGS) \
                            $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
@@ -97,7 +105,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb ;
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -108,7 +116,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
@@ -126,12 +134,12 @@ final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png paths
 .PHONY: paths
 paths: $(BUILD)/route/reports/paths_slow.rpt $(BUILD)/route/reports/paths_fast.rpt
 
-$(BUILD)/route/reports/paths_%.rpt: $(BUILD)/route/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(SDC_FILES)
+$(BUILD)/route/reports/paths_%.rpt: $(BUILD)/route/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES)
 	$(call run_layout,flow/report_paths.tcl,$(@D)/paths_$*.log,PATH_CORNER=$* PATH_DB=$< PATH_REPORT=$@) \
 	    || { tail -20 $(@D)/paths_$*.log; exit 1; }
 	@cat $@
 
-$(FINAL)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) tools/tools.mk FORCE
+$(FINAL)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(FINAL)/$(TOP).gds: $(FINAL)/inputs.sha
@@ -177,7 +185,7 @@ $(VIEWS)/$(1)/$(TOP).gds: $(VIEW_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(SDC_FILES) tools/tools.mk
+$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES) tools/tools.mk
 	@mkdir -p $$(@D)/logs
 	@TIMEFORMAT='views $(1) $$* %0R s'; time $$(call run_layout,flow/views.tcl,$$(@D)/logs/views_$$*.log,\
 	    VIEW_CORNER=$$* VIEW_DB=$$< VIEW_DIR=$$(@D)) || { tail -20 $$(@D)/logs/views_$$*.log; exit 1; }
@@ -186,7 +194,7 @@ $(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEWS)/$(1)/$(TOP)_%.lib ;
 $(addprefix $(VIEWS)/$(1)/$(TOP),.lef .v _func.sdc _shift.sdc): $(VIEWS)/$(1)/$(TOP)_ss.lib ;
 
 # Port timing of the routed block at each corner, in a session of its own
-$(VIEWS)/$(1)/check/ports_%.rpt: $(VIEWS)/$(1)/$(TOP)_%.lib flow/port_timing.tcl $(SETTINGS)
+$(VIEWS)/$(1)/check/ports_%.rpt: $(VIEWS)/$(1)/$(TOP)_%.lib flow/port_timing.tcl $(SETTINGS) $(GRADE_SETTINGS)
 	@mkdir -p $$(@D)
 	@TIMEFORMAT='port timing $(1) $$* %0R s'; time $$(call run_layout,flow/port_timing.tcl,$$(@D)/ports_$$*.log,\
 	    VIEW_CORNER=$$* VIEW_DB=$(VIEW_DB_$(1)) VIEW_DIR=$(VIEWS)/$(1) PORT_REPORT=$$@) \
@@ -307,7 +315,7 @@ EQUIV := $(BUILD)/equiv
 
 equiv: $(EQUIV)/equiv.ok
 
-$(EQUIV)/inputs/$(TOP)_func.v: $(BUILD)/place/$(TOP).odb flow/netlist.tcl $(SETTINGS)
+$(EQUIV)/inputs/$(TOP)_func.v: $(BUILD)/place/$(TOP).odb flow/netlist.tcl $(SETTINGS) $(GRADE_SETTINGS)
 	@mkdir -p $(EQUIV)
 	$(call run_layout,flow/netlist.tcl,$(EQUIV)/netlist.log) || { tail -20 $(EQUIV)/netlist.log; exit 1; }
 
@@ -349,7 +357,7 @@ model:
 .PHONY: own-checks spare-check spare-check-bad vt-check vt-check-bad scan-shift scan-shift-bad xcheck xcheck-bad
 
 CHECKS       := $(BUILD)/checks
-MACROS       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+MACROS       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 MACRO_MODELS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/verilog/$(macro).v)
 CELL_MODELS  := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
                 asap7sc7p5t_INVBUF_RVT_TT_201020.v)
@@ -468,9 +476,9 @@ pack-proof-bad:
 .PHONY: bench-long
 
 BENCH_LONG   := $(BUILD)/bench_long
-BENCH_TOP    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
 
 bench-long:
@@ -535,7 +543,7 @@ A1_ROUTE := $(A1)/route
 
 eco: $(A1_ROUTE)/$(TOP).odb
 
-$(A1_ROUTE)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(SETTINGS) tools/tools.mk FORCE
+$(A1_ROUTE)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(A1_THREADS) $(TOOL_VERSIONS))
 
 $(A1_ROUTE)/$(TOP).odb: $(A1_ROUTE)/inputs.sha
@@ -557,7 +565,7 @@ A1_FINAL := $(A1)/final
 
 a1-final: $(A1_FINAL)/$(TOP).gds
 
-$(A1_FINAL)/inputs.sha: $(A1_ROUTE)/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) tools/tools.mk FORCE
+$(A1_FINAL)/inputs.sha: $(A1_ROUTE)/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(A1_THREADS) $(TOOL_VERSIONS))
 
 $(A1_FINAL)/$(TOP).gds: $(A1_FINAL)/inputs.sha
@@ -578,12 +586,12 @@ A0_EQUIV_FINAL := $(BUILD)/equiv_final
 a1-equiv: $(A1_EQUIV)/equiv.ok
 a0-equiv-final: $(A0_EQUIV_FINAL)/equiv.ok
 
-$(A1_EQUIV)/inputs/$(TOP)_func.v: $(A1_ROUTE)/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS)
+$(A1_EQUIV)/inputs/$(TOP)_func.v: $(A1_ROUTE)/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS) $(GRADE_SETTINGS)
 	@mkdir -p $(@D)
 	$(call run_layout,flow/eco_netlist.tcl,$(A1_EQUIV)/netlist.log,NETLIST_DB=$< NETLIST_OUT=$@) \
 	    || { tail -20 $(A1_EQUIV)/netlist.log; exit 1; }
 
-$(A0_EQUIV_FINAL)/inputs/$(TOP)_func.v: $(BUILD)/route/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS)
+$(A0_EQUIV_FINAL)/inputs/$(TOP)_func.v: $(BUILD)/route/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS) $(GRADE_SETTINGS)
 	@mkdir -p $(@D)
 	$(call run_layout,flow/eco_netlist.tcl,$(A0_EQUIV_FINAL)/netlist.log,NETLIST_DB=$< NETLIST_OUT=$@) \
 	    || { tail -20 $(A0_EQUIV_FINAL)/netlist.log; exit 1; }
@@ -656,3 +664,38 @@ xor-check-bad: $(FINAL)/$(TOP).gds $(A1_FINAL)/$(TOP).gds
 	done
 	@rm -f $(ECO_CHECKS)/xor_bad.gds
 	@echo "damaged layout rejected as expected"
+
+# ----------------------------------------------------------------------------
+# B0 stepping
+# ----------------------------------------------------------------------------
+# B0 is a full layout at 1.2 GHz of the A1 RTL with B0's own changes. Its
+# sources are a copy of rtl/, tb/ and model/ with the A1 patches and then
+# the B0 patches applied in name order. Its stages are those of A0, run by a
+# second make in B0's own build folder with B0's constraints and settings.
+# Any target of this file runs for B0 as b0-TARGET.
+.PHONY: b0-src
+
+B0          := $(BUILD)/b0
+B0_SRC      := $(B0)/src
+B0_PATCHES  := $(A1_PATCHES) $(sort $(wildcard b0/*.patch))
+
+B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0) DESIGN_JSON=b0/hoiho_ctw_b0.json \
+	FUNC_SDC=constraints/$(TOP)_b0_func.sdc GRADE_SETTINGS=flow/settings_b0.tcl FLOORPLAN_REFERENCE=$(CHECK_DEF)
+
+b0-src: $(B0_SRC)/applied
+
+$(B0)/src.sha: $(A1_INPUTS) $(B0_PATCHES) FORCE
+	$(call stamp,$(B0_PATCHES))
+
+$(B0_SRC)/applied: $(B0)/src.sha
+	@rm -rf $(B0_SRC)
+	@mkdir -p $(B0_SRC)
+	@cp -r rtl tb model $(B0_SRC)/
+	@for patch in $(B0_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -s -p1 -F 0 --no-backup-if-mismatch -d $(B0_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+b0-%: $(B0_SRC)/applied
+	$(B0_MAKE) $*

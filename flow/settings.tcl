@@ -190,3 +190,11 @@ set route_hold_floor     0.0
 # GDS
 # ----------------------------------------------------------------------------
 set layer_technology     $platform_dir/KLayout/asap7.lyt
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A faster grade's own file, named by make, replaces settings above.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
