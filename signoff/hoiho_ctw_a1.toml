@@ -16,8 +16,8 @@ gds   = "build/a1/final/hoiho_ctw.gds"
 # only the layout tool reads.
 [frozen]
 start  = "build/final/hoiho_ctw.def"
-keep   = ["placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "A1 keeps the A0 base masks, so spare cells are only rewired in metal"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "A1 keeps the A0 base masks and clock tree, so spare cells are only rewired in metal"
 
 [[goal]]
 figure = "cells_added"
