@@ -4,10 +4,14 @@
 # ============================================================================
 """Holds a placed DEF of hoiho_ctw and the flow settings to the floorplan.
 
-Usage: check_floorplan.py DEF SETTINGS [--platform DIR]
+With --reference, the outline, blockages, pins and blocks must also match
+those of a released DEF to the database unit.
+
+Usage: check_floorplan.py DEF SETTINGS [--platform DIR] [--reference DEF]
 """
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -44,8 +48,10 @@ def read_settings(path):
     return values
 
 
-def read_lef_sizes(platform):
+def read_lef(platform):
+    """Size of every LEF macro, and the names of the block macros."""
     sizes = {}
+    blocks = set()
     for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
         macro = None
         with open(path) as lef:
@@ -55,20 +61,49 @@ def read_lef_sizes(platform):
                     macro = words[1]
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                    blocks.add(macro)
+                elif macro and words == ["END", macro]:
                     macro = None
-    return sizes
+    return sizes, blocks
+
+
+def read_lef_sizes(platform):
+    return read_lef(platform)[0]
 
 
 def unescape(name):
     return name.replace("\\", "")
 
 
+def point_text(point):
+    return "(%.3f, %.3f)" % point if point else "none"
+
+
+def rect_text(rect):
+    return "(%.3f, %.3f) (%.3f, %.3f)" % tuple(rect)
+
+
+def listed_text(items):
+    return " ".join(sorted(set(str(item) for item in items)))
+
+
+def versus(lead, text):
+    """Example of a difference: the value here, then the reference's."""
+    return lambda ours, theirs: "%s %s, %s in the reference" % (lead, text(ours), text(theirs))
+
+
 class Def:
-    def __init__(self, path):
+    # A reference DEF is read without its rows and nets, which take most of
+    # the time on a routed DEF.
+    def __init__(self, path, sections=("ROW", "COMPONENTS", "PINS", "BLOCKAGES", "NETS")):
+        self.sections = sections
         self.units = 1000.0
         self.die = None
+        self.outline = []
         self.components = {}
         self.pins = {}
+        self.pin_shapes = {}
         self.layer_blockages = []
         self.placement_blockages = []
         self.nets = {}
@@ -81,11 +116,14 @@ class Def:
         numbers = [int(value) for value in re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", text).group(1)
                    .replace("(", " ").replace(")", " ").split()]
         self.die = [value / self.units for value in numbers[:4]]
+        self.outline = [(numbers[index] / self.units, numbers[index + 1] / self.units)
+                        for index in range(0, len(numbers) - 1, 2)]
 
-        for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)",
-                               text, re.M):
-            x, y, count, _, step = (int(value) for value in row.groups())
-            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+        if "ROW" in self.sections:
+            for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)",
+                                   text, re.M):
+                x, y, count, _, step = (int(value) for value in row.groups())
+                self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
 
         section = self._section(text, "COMPONENTS")
         for entry in section.split(";"):
@@ -105,6 +143,8 @@ class Def:
                 self.pins[unescape(name.group(1))] = (int(place.group(1)) / self.units,
                                                       int(place.group(2)) / self.units,
                                                       layer.group(1) if layer else None)
+            if name:
+                self.pin_shapes[unescape(name.group(1))] = self._shapes(entry)
 
         section = self._section(text, "BLOCKAGES")
         for entry in section.split(";"):
@@ -126,10 +166,28 @@ class Def:
             connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
             self.nets[unescape(name.group(1))] = connections
 
-    @staticmethod
-    def _section(text, keyword):
-        found = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (keyword, keyword), text, re.M | re.S)
-        return found.group(1) if found else ""
+    def _shapes(self, entry):
+        """Layer, placement, rectangle and orientation of each shape of a pin."""
+        shapes = []
+        ports = re.split(r"\+\s+PORT\b", entry)
+        for port in ports[1:] or ports:
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+            location = (int(place.group(1)) / self.units, int(place.group(2)) / self.units) if place else None
+            orient = place.group(3) if place else None
+            for found in re.finditer(r"\+\s+LAYER\s+(\S+)[^(]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                     port):
+                rect = tuple(int(value) / self.units for value in found.groups()[1:])
+                shapes.append((found.group(1), location, rect, orient))
+        return shapes
+
+    def _section(self, text, keyword):
+        if keyword not in self.sections:
+            return ""
+        # The end is found by plain search, because a lazy match to it takes
+        # seconds on a routed DEF.
+        head = re.search(r"\n%s\s+\d+\s*;" % keyword, text)
+        end = text.find("\nEND " + keyword, head.end()) if head else -1
+        return text[head.end():end + 1] if end >= 0 else ""
 
 
 # ----------------------------------------------------------------------------
@@ -430,6 +488,77 @@ class Checker:
             else:
                 self.passed("%s %s within M1 to %s" % (key, value, SIGNAL_TOP))
 
+    # ------------------------------------------------------------------------
+    # Reference layout
+    # ------------------------------------------------------------------------
+    def compare(self, label, ours, theirs, show):
+        names = [name for name in ours if name in theirs]
+        different = [name for name in names if ours[name] != theirs[name]]
+        if different:
+            name = different[0]
+            self.fault("reference: %d %s differ, such as %s %s"
+                       % (len(different), label, name, show(ours[name], theirs[name])))
+        else:
+            self.passed("reference: %d %s as in the reference" % (len(names), label))
+
+    def one_side(self, label, ours, theirs, show=str):
+        here = list((collections.Counter(ours) - collections.Counter(theirs)).elements())
+        there = list((collections.Counter(theirs) - collections.Counter(ours)).elements())
+        if here or there:
+            example = show(here[0]) + " here only" if here else show(there[0]) + " in the reference only"
+            self.fault("reference: %d %s on one side only, such as %s" % (len(here) + len(there), label, example))
+        else:
+            self.passed("reference: %d %s on both sides" % (len(ours), label))
+
+    def against(self, reference, blocks):
+        design = self.design
+
+        def part(items, pick):
+            return dict((name, pick(item)) for name, item in items.items())
+
+        # Outline and blockages
+        length = max(len(design.outline), len(reference.outline))
+
+        def corners(points):
+            return dict(("point %d" % (index + 1), points[index] if index < len(points) else None)
+                        for index in range(length))
+
+        self.compare("outline points", corners(design.outline), corners(reference.outline), versus("at", point_text))
+        self.one_side("placement blockages", [tuple(rect) for rect in design.placement_blockages],
+                      [tuple(rect) for rect in reference.placement_blockages], rect_text)
+        self.one_side("routing blockages", [(layer, tuple(rect)) for layer, rect in design.layer_blockages],
+                      [(layer, tuple(rect)) for layer, rect in reference.layer_blockages],
+                      lambda item: "%s %s" % (item[0], rect_text(item[1])))
+
+        # Pins, shape by shape
+        def moved(ours, theirs):
+            if len(ours) != len(theirs):
+                return "with %d shapes, %d in the reference" % (len(ours), len(theirs))
+            (at, rect), (reference_at, reference_rect) = next(pair for pair in zip(ours, theirs) if pair[0] != pair[1])
+            if at != reference_at:
+                return versus("at", point_text)(at, reference_at)
+            return versus("rect", rect_text)(rect, reference_rect)
+
+        ours, theirs = design.pin_shapes, reference.pin_shapes
+        self.one_side("pins", list(ours), list(theirs))
+        self.compare("pin layers", part(ours, lambda shapes: [shape[0] for shape in shapes]),
+                     part(theirs, lambda shapes: [shape[0] for shape in shapes]), versus("on", listed_text))
+        self.compare("pin positions", part(ours, lambda shapes: [shape[1:3] for shape in shapes]),
+                     part(theirs, lambda shapes: [shape[1:3] for shape in shapes]), moved)
+        self.compare("pin orientations", part(ours, lambda shapes: [shape[3] for shape in shapes]),
+                     part(theirs, lambda shapes: [shape[3] for shape in shapes]), versus("facing", listed_text))
+
+        # Blocks
+        ours = dict((name, item) for name, item in design.components.items() if item[0] in blocks)
+        theirs = dict((name, item) for name, item in reference.components.items() if item[0] in blocks)
+        self.one_side("blocks", list(ours), list(theirs))
+        self.compare("block masters", part(ours, lambda item: item[0]), part(theirs, lambda item: item[0]),
+                     versus("of", str))
+        self.compare("block locations", part(ours, lambda item: item[1:3]), part(theirs, lambda item: item[1:3]),
+                     versus("at", point_text))
+        self.compare("block orientations", part(ours, lambda item: item[3]), part(theirs, lambda item: item[3]),
+                     versus("facing", str))
+
 
 # ----------------------------------------------------------------------------
 # Main
@@ -439,11 +568,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--reference", metavar="DEF")
     arguments = parser.parse_args()
     if not arguments.platform:
         parser.error("give --platform or set PLATFORM_DIR")
 
-    checker = Checker(Def(arguments.def_file), read_settings(arguments.settings), read_lef_sizes(arguments.platform))
+    reference = Def(arguments.reference, ("COMPONENTS", "PINS", "BLOCKAGES")) if arguments.reference else None
+    sizes, blocks = read_lef(arguments.platform)
+    checker = Checker(Def(arguments.def_file), read_settings(arguments.settings), sizes)
     checker.outline()
     checker.utilization()
     checker.notch()
@@ -452,6 +584,8 @@ def main():
     checker.macros()
     checker.scan()
     checker.layers()
+    if reference:
+        checker.against(reference, blocks)
     print("floorplan check: %d faults" % len(checker.faults))
     return 1 if checker.faults else 0
 
