@@ -31,7 +31,8 @@ endif
 # The own layout checks read the placed DEF, or the final one when given.
 CHECK_DEF ?= $(BUILD)/place/$(TOP).def
 
-.PHONY: all synth floorplan scan pdn place cts route final views signoff ci-flow floorplan-check floorplan-check-bad early model FORCE
+.PHONY: all synth floorplan scan pdn place cts route final views signoff ci-flow floorplan-check floorplan-check-bad \
+        floorplan-check-moved-pin early model FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -172,6 +173,11 @@ VIEW_DB_a0   := $(BUILD)/route/$(TOP).odb
 VIEW_DB_a1   := $(BUILD)/a1/route/$(TOP).odb
 VIEW_GDS_a0  := $(BUILD)/final/$(TOP).gds
 VIEW_GDS_a1  := $(BUILD)/a1/final/$(TOP).gds
+VIEW_DB_b0   := $(BUILD)/b0/route/$(TOP).odb
+VIEW_GDS_b0  := $(BUILD)/b0/final/$(TOP).gds
+
+# B0 reads its own constraints through its settings.
+VIEW_SETTINGS_b0 := flow/settings_b0.tcl
 
 views: views-a0 views-a1
 liberty-check: liberty-check-a0 liberty-check-a1
@@ -185,10 +191,11 @@ $(VIEWS)/$(1)/$(TOP).gds: $(VIEW_GDS_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES) tools/tools.mk
+$(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(VIEW_SETTINGS_$(1)) $(SDC_FILES) tools/tools.mk
 	@mkdir -p $$(@D)/logs
 	@TIMEFORMAT='views $(1) $$* %0R s'; time $$(call run_layout,flow/views.tcl,$$(@D)/logs/views_$$*.log,\
-	    VIEW_CORNER=$$* VIEW_DB=$$< VIEW_DIR=$$(@D)) || { tail -20 $$(@D)/logs/views_$$*.log; exit 1; }
+	    VIEW_CORNER=$$* VIEW_DB=$$< VIEW_DIR=$$(@D) $(if $(VIEW_SETTINGS_$(1)),GRADE_SETTINGS=$(VIEW_SETTINGS_$(1)))) \
+	    || { tail -20 $$(@D)/logs/views_$$*.log; exit 1; }
 
 $(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEWS)/$(1)/$(TOP)_%.lib ;
 $(addprefix $(VIEWS)/$(1)/$(TOP),.lef .v _func.sdc _shift.sdc): $(VIEWS)/$(1)/$(TOP)_ss.lib ;
@@ -197,7 +204,8 @@ $(addprefix $(VIEWS)/$(1)/$(TOP),.lef .v _func.sdc _shift.sdc): $(VIEWS)/$(1)/$(
 $(VIEWS)/$(1)/check/ports_%.rpt: $(VIEWS)/$(1)/$(TOP)_%.lib flow/port_timing.tcl $(SETTINGS) $(GRADE_SETTINGS)
 	@mkdir -p $$(@D)
 	@TIMEFORMAT='port timing $(1) $$* %0R s'; time $$(call run_layout,flow/port_timing.tcl,$$(@D)/ports_$$*.log,\
-	    VIEW_CORNER=$$* VIEW_DB=$(VIEW_DB_$(1)) VIEW_DIR=$(VIEWS)/$(1) PORT_REPORT=$$@) \
+	    VIEW_CORNER=$$* VIEW_DB=$(VIEW_DB_$(1)) VIEW_DIR=$(VIEWS)/$(1) PORT_REPORT=$$@ \
+	    $(if $(VIEW_SETTINGS_$(1)),GRADE_SETTINGS=$(VIEW_SETTINGS_$(1)))) \
 	    || { tail -20 $$(@D)/ports_$$*.log; exit 1; }
 
 liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$(corner).rpt) scripts/check_liberty.py
@@ -210,7 +218,7 @@ liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$
 	done; exit $$$$status
 endef
 
-$(foreach stepping,a0 a1,$(eval $(call view_rules,$(stepping))))
+$(foreach stepping,a0 a1 b0,$(eval $(call view_rules,$(stepping))))
 
 # The case holds a setup arc moved by 15 ps, a missing clock-to-output arc
 # and an unparsed line. The slow A0 model read against the typical report
@@ -241,8 +249,8 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # compares its figures with the record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-checks signoff-a0 signoff-a1
-signoff: signoff-a0 signoff-a1
+.PHONY: signoff-checks signoff-checks-b0 signoff-a0 signoff-a1 signoff-b0
+signoff: signoff-a0 signoff-a1 signoff-b0
 
 signoff-checks: final a1-final
 	$(MAKE) paths a1-timing
@@ -260,6 +268,18 @@ signoff-a0: signoff-checks
 signoff-a1: signoff-checks
 	signoff run signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS)
 
+# B0 is built in its own folder and compared with A0's final floorplan.
+signoff-checks-b0: final b0-final
+	$(MAKE) b0-paths
+	$(MAKE) b0-own-checks b0-floorplan-check-moved-pin SCAN_DB=$(B0)/route/$(TOP).odb \
+	    CHECK_DEF=$(B0)/final/$(TOP).def SCAN_REPORT=$(B0)/place/place.log B0_REFERENCE_DEF=$(FINAL)/$(TOP).def
+	$(MAKE) b0-equiv-final
+	$(MAKE) views-b0 liberty-check-b0
+	$(MAKE) b0-bench-long
+
+signoff-b0: signoff-checks-b0
+	signoff run signoff/$(TOP)_b0.toml $(SIGNOFF_FLAGS)
+
 # The release: the same, with the release bars on both configurations
 .PHONY: release
 release:
@@ -271,7 +291,8 @@ release:
 # The flow through placement fails on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply,
 # in either mode.
-ci-flow: $(BUILD)/place/check_func.ok $(BUILD)/place/check_shift.ok floorplan-check floorplan-check-bad
+ci-flow: $(BUILD)/place/check_func.ok $(BUILD)/place/check_shift.ok floorplan-check floorplan-check-bad \
+         floorplan-check-moved-pin
 
 $(BUILD)/place/check_%.ok: $(BUILD)/place/$(TOP).odb flow/check.tcl $(SDC_FILES)
 	@rm -f $@
@@ -280,8 +301,23 @@ $(BUILD)/place/check_%.ok: $(BUILD)/place/$(TOP).odb flow/check.tcl $(SDC_FILES)
 	@if grep -E '$(LAYOUT_UNMATCHED)' $(@D)/check_$*.log; then echo "$* constraints match nothing"; exit 1; fi
 	@touch $@
 
-floorplan-check: $(CHECK_DEF) flow/hoiho_ctw_pins.csv
-	python3 scripts/check_floorplan.py $< $(SETTINGS)
+floorplan-check: $(CHECK_DEF) flow/hoiho_ctw_pins.csv $(FLOORPLAN_REFERENCE)
+	python3 scripts/check_floorplan.py $< $(SETTINGS)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))
+
+# A copy of the checked DEF with disp_req_valid moved up its edge by one
+# site (54 units at 1000 per um) must fail against the reference, on that
+# pin. Without a reference the copy is held to its own original.
+floorplan-check-moved-pin: FLOORPLAN_REFERENCE ?= $(CHECK_DEF)
+floorplan-check-moved-pin: $(CHECK_DEF)
+	@mkdir -p $(BUILD)
+	@python3 -c 'import re, sys; print(re.sub(r"(- disp_req_valid \+.*?FIXED \( -?\d+ )(-?\d+)", \
+	    lambda found: found[1] + str(int(found[2]) + 54), open(sys.argv[1]).read(), count=1, flags=re.S), end="")' \
+	    $< > $(BUILD)/floorplan_moved_pin.def
+	@if python3 scripts/check_floorplan.py $(BUILD)/floorplan_moved_pin.def $(SETTINGS) --reference $(FLOORPLAN_REFERENCE) \
+	    > $(BUILD)/floorplan_moved_pin.log; then echo "the moved pin passed"; exit 1; fi
+	@fault='FAIL  reference: 1 pin positions differ, such as disp_req_valid at (222.400, 172.866), (222.400, 172.812) in the reference'; \
+	    grep -qxF "$$fault" $(BUILD)/floorplan_moved_pin.log || { echo "missed: $$fault"; cat $(BUILD)/floorplan_moved_pin.log; exit 1; }
+	@echo "moved pin rejected as expected"
 
 # The committed pin order is rewritten from the top RTL's ports with
 # 'make pin-order'.
@@ -586,6 +622,11 @@ A0_EQUIV_FINAL := $(BUILD)/equiv_final
 a1-equiv: $(A1_EQUIV)/equiv.ok
 a0-equiv-final: $(A0_EQUIV_FINAL)/equiv.ok
 
+# The routed netlist of the build folder against its own RTL, for B0 as
+# b0-equiv-final
+.PHONY: equiv-final
+equiv-final: a0-equiv-final
+
 $(A1_EQUIV)/inputs/$(TOP)_func.v: $(A1_ROUTE)/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS) $(GRADE_SETTINGS)
 	@mkdir -p $(@D)
 	$(call run_layout,flow/eco_netlist.tcl,$(A1_EQUIV)/netlist.log,NETLIST_DB=$< NETLIST_OUT=$@) \
@@ -679,8 +720,11 @@ B0          := $(BUILD)/b0
 B0_SRC      := $(B0)/src
 B0_PATCHES  := $(A1_PATCHES) $(sort $(wildcard b0/*.patch))
 
+# B0's floorplan is compared with A0's: placed in CI, final at sign-off.
+B0_REFERENCE_DEF ?= $(BUILD)/place/$(TOP).def
+
 B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0) DESIGN_JSON=b0/hoiho_ctw_b0.json \
-	FUNC_SDC=constraints/$(TOP)_b0_func.sdc GRADE_SETTINGS=flow/settings_b0.tcl FLOORPLAN_REFERENCE=$(CHECK_DEF)
+	FUNC_SDC=constraints/$(TOP)_b0_func.sdc GRADE_SETTINGS=flow/settings_b0.tcl FLOORPLAN_REFERENCE=$(B0_REFERENCE_DEF)
 
 b0-src: $(B0_SRC)/applied
 

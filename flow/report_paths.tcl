@@ -48,6 +48,7 @@ set classes [list \
     "hop loop, link enables"  [list -from $link_data -to $link_enables] \
     "hop loop, link address"  [list -from $link_data -to $link_address] \
     "AXI4 inputs"             [list -from [get_ports axi_* -filter "direction == input"]] \
+    "AXI4 R inputs"           [list -from [get_ports axi_r* -filter "direction == input"]] \
     "AXI4 outputs"            [list -to [get_ports axi_* -filter "direction == output"]] \
     "compositor inputs"       [list -from [get_ports disp_* -filter "direction == input"]] \
     "compositor outputs"      [list -to [get_ports disp_* -filter "direction == output"]] \

@@ -55,6 +55,16 @@ a1_function() {
 step a1-function a1_function
 
 # ----------------------------------------------------------------------------
+# B0 function: patched sources, lock, design and bench at 833 ps
+# ----------------------------------------------------------------------------
+b0_function() {
+    make b0-src || return 1
+    signoff_step build/ci/b0_function.out signoff/hoiho_ctw_b0.toml --only lock,design,bench \
+        -j 4 --out build/ci/signoff_b0_function
+}
+step b0-function b0_function
+
+# ----------------------------------------------------------------------------
 # Flow through global placement, with its own checks
 # ----------------------------------------------------------------------------
 step flow make ci-flow
@@ -76,6 +86,16 @@ step four-state make xcheck xcheck-bad
 # ----------------------------------------------------------------------------
 step early signoff_step build/ci/early.out signoff/hoiho_ctw.toml --early build/place/hoiho_ctw.def \
     -j 4 --out build/ci/signoff_early
+
+# ----------------------------------------------------------------------------
+# B0 early sign-off on its synthesized netlist
+# ----------------------------------------------------------------------------
+b0_early() {
+    make b0-synth || return 1
+    signoff_step build/ci/b0_early.out signoff/hoiho_ctw_b0.toml --early build/b0/synth/hoiho_ctw.v \
+        -j 4 --out build/ci/signoff_b0_early
+}
+step b0-early b0_early
 
 echo
 if [ "$failed" -gt 0 ]; then
