@@ -27,6 +27,9 @@ FUNC_SDC  ?= constraints/$(TOP)_func.sdc
 ifdef GRADE_SETTINGS
 export GRADE_SETTINGS
 endif
+ifdef PLACE_SEED
+export PLACE_SEED
+endif
 
 # The own layout checks read the placed DEF, or the final one when given.
 CHECK_DEF ?= $(BUILD)/place/$(TOP).def
@@ -155,8 +158,10 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 
 # The README's picture is the final one reduced to 640 pixels wide.
 .PHONY: doc-picture
+DOC_PICTURE ?= doc/$(TOP)_layout.png
+
 doc-picture: $(FINAL)/$(TOP).png
-	convert $< -resize 640x -colors 256 doc/$(TOP)_layout.png
+	convert $< -resize 640x -colors 256 $(DOC_PICTURE)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -724,7 +729,8 @@ B0_PATCHES  := $(A1_PATCHES) $(sort $(wildcard b0/*.patch))
 B0_REFERENCE_DEF ?= $(BUILD)/place/$(TOP).def
 
 B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0) DESIGN_JSON=b0/hoiho_ctw_b0.json \
-	FUNC_SDC=constraints/$(TOP)_b0_func.sdc GRADE_SETTINGS=flow/settings_b0.tcl FLOORPLAN_REFERENCE=$(B0_REFERENCE_DEF)
+	FUNC_SDC=constraints/$(TOP)_b0_func.sdc GRADE_SETTINGS=flow/settings_b0.tcl FLOORPLAN_REFERENCE=$(B0_REFERENCE_DEF) \
+	DOC_PICTURE=doc/$(TOP)_b0_layout.png
 
 b0-src: $(B0_SRC)/applied
 
@@ -743,3 +749,11 @@ $(B0_SRC)/applied: $(B0)/src.sha
 
 b0-%: $(B0_SRC)/applied
 	$(B0_MAKE) $*
+
+# The worst path of each class on a second B0 layout, from another
+# placement seed and so another clock tree, in a folder of its own
+.PHONY: b0-seed-paths
+B0_SEED ?= 2
+
+b0-seed-paths: $(B0_SRC)/applied
+	$(B0_MAKE) BUILD=$(B0)_seed$(B0_SEED) PLACE_SEED=$(B0_SEED) paths

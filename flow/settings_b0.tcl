@@ -11,3 +11,12 @@
 set func_sdc  constraints/hoiho_ctw_b0_func.sdc
 set shift_sdc constraints/hoiho_ctw_b0_shift.sdc
 set flow_sdc  constraints/hoiho_ctw_b0_func.sdc
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# A second seed gives another placement and clock tree, to compare path
+# classes across trees. The released layout keeps seed 1.
+if {[info exists ::env(PLACE_SEED)]} {
+    set place_seed $::env(PLACE_SEED)
+}
