@@ -44,8 +44,13 @@ foreach master $macro_masters {
 set sync_inputs   [get_pins -quiet -hierarchical *sync_stage1*/D]
 set fifo_outputs  [get_pins -quiet {u_in_fifo.fifo_*/D}]
 
+# The A1 hop limit enters the enables from its own register, which only the
+# A1 and B0 netlists hold.
+set hop_limit     [get_pins -quiet {u_hop.hop_limit*/CLK}]
+
 set classes [list \
     "hop loop, link enables"  [list -from $link_data -to $link_enables] \
+    "hop limit, link enables" [expr {[llength $hop_limit] ? [list -from $hop_limit -to $link_enables] : "none"}] \
     "hop loop, link address"  [list -from $link_data -to $link_address] \
     "AXI4 inputs"             [list -from [get_ports axi_* -filter "direction == input"]] \
     "AXI4 R inputs"           [list -from [get_ports axi_r* -filter "direction == input"]] \
@@ -65,6 +70,10 @@ set classes [list \
 set channel [open $report w]
 puts $channel [format "%-24s %10s  %s" "class ($corner, $delay)" "slack ps" "endpoint"]
 foreach {label arguments} $classes {
+    if {$arguments eq "none"} {
+        puts $channel [format "%-24s %10s  %s" $label none -]
+        continue
+    }
     set paths [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1]
     if {![llength $paths]} {
         puts $channel [format "%-24s %10s  %s" $label none -]
