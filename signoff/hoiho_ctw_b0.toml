@@ -107,3 +107,17 @@ reason = "reset handshake levels, each held until the other side answers"
 scheme = "qualified"
 from   = ["u_in_fifo.storage"]
 reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# The deferred-free queue's third slot and the free count after a core reset
+# are checked against the status report, which the locked bench reads only
+# loosely. Mutant 32 of B0's draw (push_slot[2] stuck at 0) survived it.
+[[extra_bench]]
+top      = "b0_free_count_tb"
+files    = ["build/b0/src/model/ctw_ref_pkg.sv", "build/b0/src/tb/ctw_tb_pkg.sv",
+            "build/b0/src/tb/ctw_scoreboard_pkg.sv", "build/b0/src/tb/ctw_axi_memory.sv",
+            "build/b0/src/tb/ctw_decoder_driver.sv", "build/b0/src/tb/ctw_compositor.sv",
+            "tests/b0_free_count_tb.sv"]
+plusargs = ["+test=deferred_free", "+test=core_reset"]
