@@ -31,3 +31,19 @@ hoiho_ctw_a1,setup_slack_ns,0.079453
 hoiho_ctw_a1,synth_cells,30265
 hoiho_ctw_a1,timed_endpoints,37541
 hoiho_ctw_a1,wire_length_um,429868
+hoiho_ctw_b0,bench_eighth_segment_cycles,12
+hoiho_ctw_b0,bench_read_beats_pct,100
+hoiho_ctw_b0,bench_tile_cycles,1024
+hoiho_ctw_b0,cell_area_um2,6257.71
+hoiho_ctw_b0,core_area_um2,103315
+hoiho_ctw_b0,die_area_um2,103315
+hoiho_ctw_b0,excepted_endpoints,326
+hoiho_ctw_b0,exceptions,17
+hoiho_ctw_b0,hold_slack_ns,0.007065
+hoiho_ctw_b0,max_delays_ns,0.833
+hoiho_ctw_b0,period_ns,0.833
+hoiho_ctw_b0,power_mw,139.312
+hoiho_ctw_b0,setup_slack_ns,0.039602
+hoiho_ctw_b0,synth_cells,30761
+hoiho_ctw_b0,timed_endpoints,38625
+hoiho_ctw_b0,wire_length_um,426364
