@@ -8,23 +8,38 @@ are standard cells without taps, ties, fill and decap. DRC counts the router's
 violations left after detailed routing. Records of the runs that decided
 something are beside this file.
 
-=====  ========================  ==========  ======  ========  =====  =========  =====  ========  ===============================
-Run    Flow and RTL              Stage       WNS     TNS       Hold   Overflow   DRC    Cells     Source, record
-=====  ========================  ==========  ======  ========  =====  =========  =====  ========  ===============================
-P1     a6c908f, 16 contexts      placement   -181    -1,079    n/a    n/a        n/a    n/a       placement timer, placement_trial
-P2     a6c908f, 16 contexts      placement   +76.2   0         n/a    n/a        n/a    33,041    placement timer, placement_trial
-L1     early 8ada54f, 16 ctx     routed      -162.8  -3,467    -1.3   0          4      38,785    sign-off whole run 1, signoff_first
-L2     early 8ada54f, 24 ctx     routed      +43.6   0         +9.5   0          n/a    n/a       sign-off slack run 2, signoff_first
-L3     early 8ada54f, 24 ctx     routed      +31.3   0         +7.5   0          31     n/a       sign-off slack run 3, signoff_first
-L4     8ada54f, 24 contexts      routed      +23.0   0         +3.6   0          0      39,193    sign-off whole run 4, signoff_l4
-L5     09fafbe, 24 contexts      routed      +92.8   0         +2.5   0          0      38,741    sign-off whole run 5, signoff_l4
-L6     4:3 outline, first        routed      +5.5    0         +10.1  0          0      39,899    flow timing, closure_43
-L7     pins centred, margins     routed      +45.6   0         +13.7  0          0      39,880    flow timing, closure_43
-L8     18d4d39, hop reserve      routed      +78.9   0         +7.7   0          0      40,106    sign-off whole run 6, closure_43
-E1     L4 with the A1 change     routed      +23.8   0         +3.6   n/a        0      39,193    sign-off timing groups, a1_eco
-E2     ea7594e, A1 on L8         routed      +79.5   0         +7.7   n/a        0      40,106    sign-off whole run (record), a1_eco
-=====  ========================  ==========  ======  ========  =====  =========  =====  ========  ===============================
+=====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
+Run    Flow and RTL              Stage       WNS     TNS       Hold   Overflow   DRC    Cells     Die area      Cell area     Source, record
+=====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
+P1     a6c908f, 16 contexts      placement   -181    -1,079    n/a    n/a        n/a    n/a       not recorded  not recorded  placement timer, placement_trial
+P2     a6c908f, 16 contexts      placement   +76.2   0         n/a    n/a        n/a    33,041    not recorded  not recorded  placement timer, placement_trial
+L1     early 8ada54f, 16 ctx     routed      -162.8  -3,467    -1.3   0          4      38,785    108,802       5,798         sign-off whole run 1, signoff_first
+L2     early 8ada54f, 24 ctx     routed      +43.6   0         +9.5   0          n/a    n/a       not recorded  not recorded  sign-off slack run 2, signoff_first
+L3     early 8ada54f, 24 ctx     routed      +31.3   0         +7.5   0          31     n/a       not recorded  not recorded  sign-off slack run 3, signoff_first
+L4     8ada54f, 24 contexts      routed      +23.0   0         +3.6   0          0      39,193    108,802       5,939         sign-off whole run 4, signoff_l4
+L5     09fafbe, 24 contexts      routed      +92.8   0         +2.5   0          0      38,741    108,802       5,915         sign-off whole run 5, signoff_l4
+L6     4:3 outline, first        routed      +5.5    0         +10.1  0          0      39,899    103,315       not recorded  flow timing, closure_43
+L7     pins centred, margins     routed      +45.6   0         +13.7  0          0      39,880    103,315       not recorded  flow timing, closure_43
+L8     18d4d39, hop reserve      routed      +78.9   0         +7.7   0          0      40,106    103,315       6,024         sign-off whole run 6, closure_43
+E1     L4 with the A1 change     routed      +23.8   0         +3.6   n/a        0      39,193    108,802       5,939         sign-off timing groups, a1_eco
+E2     ea7594e, A1 on L8         routed      +79.5   0         +7.7   n/a        0      40,106    103,315       6,024         sign-off whole run (record), a1_eco
+BP1    B0, A1 RTL at 833 ps      placement   +42.5   0         n/a    n/a        n/a    35,141    103,315       not recorded  placement timer, b0_closure
+BL1    B0, A1 RTL, R edge        routed      -3.7    -9.5      +11.3  0          0      40,807    103,315       not recorded  flow timing, b0_closure
+BL2    500c2b5, B0 RTL           routed      +39.6   0         +7.1   0          0      41,395    103,315       6,258         sign-off whole run (record), b0_closure
+BS2    500c2b5, seed 2           routed      +48.2   0         +12.0  0          0      41,016    103,315       not recorded  flow timing, b0_closure
+=====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
-Cell area was 5,798 um2 in L1 and 5,939 um2 in L4, with the 18 macros at 40,454 um2.
-L5 adds the larger spare share of 3a644be and the halved M7 to M9 straps. L6 to L8 are on
-the 4:3 outline of 371.142 x 278.370 um. Cell area at sign-off was 6,024 um2 in L8.
+Die area is the bounding box of the L, as sign-off reads it, and cell area is the
+standard-cell area without fill, decap and taps that the sign-off command reports, both in
+um2. The 18 macros add 40,454 um2. The sign-off runs of L1, L4 and L5 read the first box
+of 380.16 x 286.2 um, and L6 to L8 are on the 4:3 outline of 371.142 x 278.370 um. E1 and
+E2 keep the outline and the cells of L4 and L8, as their frozen checks show (outline and
+placement unchanged, no cell added, removed or resized), and the sign-off run of E2
+reports the same areas as L8. The placement trial, L2 and L3 were judged by checks that
+report no area, although the flow's settings at a6c908f and at 8ada54f give the same
+380.16 x 286.2 um box. L6 and L7 were read by the flow's own timing only, so their cell
+area was not recorded. L5 adds the larger spare share of 3a644be and the halved M7 to M9
+straps.
+
+Rows BP1 to BS2 are the B0 stepping at 833 ps on A0's outline, with B0's
+constraints, so their slack is against that period.
