@@ -9,7 +9,10 @@ The plan was reviewed against the requirements by working concrete cases through
 following table lists every fault found, with its failing case, the fix and the test or
 run that covers it. Rows R come from the review of the plan, rows S settle further cases at
 the interface, rows D were found while the documents were written, and rows F come from
-the review of the first signed-off layout.
+the review of the first signed-off layout. Rows B come from the review of the B0 speed
+grade (specification section 12), and rows G are findings on release 1.0 of A0 and A1.
+Where the covering run has not been made yet, the cover names the run that will cover
+it.
 
 .. list-table::
    :header-rows: 1
@@ -273,4 +276,83 @@ the review of the first signed-off layout.
      - Low
      - Counted again on the 4:3 outline (40,106 cells in L8). The specification keeps the
        corrected size, and nothing is added or cut.
+     - The run table
+   * - B1
+     - The B0 plan counted no gate for A1's registered hop limit, but its output still
+       enters the stop term of the link enables. On the A1 spares that term cost 25 ps
+       (+139.9 to +114.9 ps in the flow's own extraction), and the enables' estimate at
+       833 ps falls from +61 ps to +36 to +46 ps.
+     - High
+     - The loop budget counts the A1 stop term, 15 to 25 ps when made by synthesis. The
+       loop is the tightest class of B0 and is closed in SLVT, placed for it, with no
+       reserve.
+     - make b0-paths at SS on every B0 layout, with the hop-loop enable paths reported
+       on their own
+   * - B2
+     - At 1.2 GHz 480 ns is 576 cycles and a context is held about 590, so 16 contexts
+       give 87% and 17 give 92%, short of the 95 of read_beats_pct.
+     - High
+     - At least 18 contexts at 1.2 GHz. B0 keeps the 24 of A0, which cover 640 ns.
+     - +test=workload of the B0 bench at 833 ps (FIGURE read_beats_pct), in the bench
+       check of B0's sign-off
+   * - B3
+     - The first B0 limits scaled the port budgets with the period (AXI4 458 ps,
+       compositor 294 ps), looser than the specification's 515 ps and 330 ps, on the
+       assumption that the neighbours' delays shrink too. At 515 ps the AXI4 input class
+       estimates -21 ps.
+     - Medium
+     - B0 keeps 515 ps and 330 ps, and every port is registered at its pins.
+     - The sdc and slack checks of B0's sign-off, and the port classes of make b0-paths
+   * - B4
+     - Gating the clock of the R beat registers from the R handshake moves the hold
+       buffers of R valid (0 ps minimum input delay) onto the gate's enable path with the
+       same 70 ps swing, and leaves R valid without an edge register.
+     - Medium
+     - Every R bit, valid included, lands in an edge register that loads every cycle, and
+       the handshake enable is applied one stage later, register to register. It costs
+       one cycle of read return and 265 flops.
+     - The AXI4 input class of make b0-paths at SS and FF on two B0 clock trees, and
+       FIGURE read_beats_pct of the B0 workload run
+   * - B5
+     - A die-area goal of at most 104,200 um2 passes a box 885 um2 larger than A0's, so
+       B0 would not be a drop-in.
+     - Low
+     - The goal is A0's bounding box (at most 103,320 um2), and the floorplan check
+       compares B0's outline and pin positions with A0's DEF.
+     - make b0-floorplan-check, and a run of it on a B0 DEF with one pin moved, which
+       must fail
+   * - G1
+     - A0's worst setup path runs from axi_rvalid through the enable tree to the AO32 in
+       front of each R beat register's D pin. Hold repair for axi_rdata, with 0 ps
+       minimum input delay, puts its buffers on that same D pin, so the class moved by
+       70 ps between the clock trees of L4 and L5, and hold at FF is +7.7 ps on those
+       registers. At
+       833 ps with the 515 ps budget the class estimates -21 ps.
+     - High
+     - In B0 every R bit, valid included, lands in an edge register (edge_valid, edge_id,
+       edge_data, edge_resp, edge_last) that loads every cycle with no enable and no clock
+       gate. The handshake enable is applied one stage later, register to register, into
+       the beat registers (specification section 12.10).
+     - The AXI4 input class of make b0-paths at SS and FF on two B0 clock trees, and its
+       record in runs/
+   * - G2
+     - A1's frozen table kept placement, base layers, pins, pin order and outline but not
+       the clock tree, while the spare flop of the sticky flag must stay on its A0 clock
+       leaf. A metal change that moved the flop's clock to another leaf would pass.
+     - Medium
+     - clock_tree is added to the keep list of A1's frozen table.
+     - The frozen check of A1's next whole sign-off run
+   * - G3
+     - The README gave 16 chains of 8,378 flops where the floorplan check and the scan
+       netlist count 8,377, and the A1 record gave 57 nets routed again where the frozen
+       check of A1's sign-off reports nets_rerouted = 62.
+     - Low
+     - Each README figure is taken from the run that it names, with its stage.
+     - The README table at release 1.1
+   * - G4
+     - The run table (runs/runs.rst) gave cells but no area, so a change of outline or
+       cell area between runs could not be read from it.
+     - Low
+     - The table gives the die area and the standard-cell area of every run, or says
+       that the run did not record them.
      - The run table
