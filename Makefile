@@ -476,9 +476,9 @@ xcheck:
 xcheck-bad:
 	@rm -rf $(CHECKS)/xcheck_bad
 	@mkdir -p $(CHECKS)/xcheck_bad
-	@cp -r rtl $(CHECKS)/xcheck_bad/rtl
+	@cp -r $(dir $(firstword $(RTL_FILES))) $(CHECKS)/xcheck_bad/rtl
 	@patch -s -d $(CHECKS)/xcheck_bad -p1 < tests/cases/xcheck_bad.patch
-	@printf '%s\n' $(addprefix $(CHECKS)/xcheck_bad/,$(RTL_FILES)) $(MACRO_MODELS) $(addprefix -v ,$(CELL_MODELS)) \
+	@printf '%s\n' $(addprefix $(CHECKS)/xcheck_bad/rtl/,$(notdir $(RTL_FILES))) $(MACRO_MODELS) $(addprefix -v ,$(CELL_MODELS)) \
 	    tests/xcheck_tb.sv > $(CHECKS)/xcheck_bad/files.f
 	@if $(call run_sim,$(CHECKS)/xcheck_bad/files.f,xcheck_tb,$(CHECKS)/xcheck_bad/sim.log); then \
 	    echo "the undriven output passed"; exit 1; fi
