@@ -286,15 +286,15 @@ it.
      - The loop budget counts the A1 stop term, 15 to 25 ps when made by synthesis. The
        loop is the tightest class of B0 and is closed in SLVT, placed for it, with no
        reserve.
-     - make b0-paths at SS on every B0 layout, with the hop-loop enable paths reported
-       on their own
+     - make b0-paths at SS on BL2: enables +106.5 ps, and the hop limit register's own
+       path to them +196.2 ps. BS2 (placement seed 2): enables +106.9 ps
    * - B2
      - At 1.2 GHz 480 ns is 576 cycles and a context is held about 590, so 16 contexts
        give 87% and 17 give 92%, short of the 95 of read_beats_pct.
      - High
      - At least 18 contexts at 1.2 GHz. B0 keeps the 24 of A0, which cover 640 ns.
-     - +test=workload of the B0 bench at 833 ps (FIGURE read_beats_pct), in the bench
-       check of B0's sign-off
+     - +test=workload in the bench check of B0's sign-off run on BL2: read_beats_pct
+       100 at 833 ps
    * - B3
      - The first B0 limits scaled the port budgets with the period (AXI4 458 ps,
        compositor 294 ps), looser than the specification's 515 ps and 330 ps, on the
@@ -302,7 +302,8 @@ it.
        estimates -21 ps.
      - Medium
      - B0 keeps 515 ps and 330 ps, and every port is registered at its pins.
-     - The sdc and slack checks of B0's sign-off, and the port classes of make b0-paths
+     - The sdc and slack checks of B0's sign-off run on BL2 passed with the 515 ps and
+       330 ps budgets. make b0-paths at SS: AXI4 inputs +43.4 ps, outputs +65.1 ps
    * - B4
      - Gating the clock of the R beat registers from the R handshake moves the hold
        buffers of R valid (0 ps minimum input delay) onto the gate's enable path with the
@@ -311,48 +312,49 @@ it.
      - Every R bit, valid included, lands in an edge register that loads every cycle, and
        the handshake enable is applied one stage later, register to register. It costs
        one cycle of read return and 265 flops.
-     - The AXI4 input class of make b0-paths at SS and FF on two B0 clock trees, and
-       FIGURE read_beats_pct of the B0 workload run
+     - The two clock trees of G1, and read_beats_pct 100 in B0's sign-off run on BL2
    * - B5
      - A die-area goal of at most 104,200 um2 passes a box 885 um2 larger than A0's, so
        B0 would not be a drop-in.
      - Low
      - The goal is A0's bounding box (at most 103,320 um2), and the floorplan check
        compares B0's outline and pin positions with A0's DEF.
-     - make b0-floorplan-check, and a run of it on a B0 DEF with one pin moved, which
-       must fail
+     - The floorplan check of B0's final DEF with A0's final DEF as reference (0
+       faults), and make b0-floorplan-check-moved-pin, which rejects a copy with
+       disp_req_valid moved by one site
    * - G1
      - A0's worst setup path runs from axi_rvalid through the enable tree to the AO32 in
        front of each R beat register's D pin. Hold repair for axi_rdata, with 0 ps
        minimum input delay, puts its buffers on that same D pin, so the class moved by
        70 ps between the clock trees of L4 and L5, and hold at FF is +7.7 ps on those
-       registers. At
-       833 ps with the 515 ps budget the class estimates -21 ps.
+       registers. At 833 ps with the 515 ps budget the class estimates -21 ps.
      - High
      - In B0 every R bit, valid included, lands in an edge register (edge_valid, edge_id,
        edge_data, edge_resp, edge_last) that loads every cycle with no enable and no clock
        gate. The handshake enable is applied one stage later, register to register, into
        the beat registers (specification section 12.10).
-     - The AXI4 input class of make b0-paths at SS and FF on two B0 clock trees, and its
-       record in runs/
+     - B0 closure at 833 ps, section 3: the R inputs on the trees of BL2 and BS2 give
+       +56.0 and +74.2 ps at SS and +14.9 and +12.0 ps at FF, against A0's 70 ps swing
    * - G2
      - A1's frozen table kept placement, base layers, pins, pin order and outline but not
        the clock tree, while the spare flop of the sticky flag must stay on its A0 clock
        leaf. A metal change that moved the flop's clock to another leaf would pass.
      - Medium
      - clock_tree is added to the keep list of A1's frozen table.
-     - The frozen check of A1's next whole sign-off run
+     - The frozen check (clock_tree) of A1's next whole sign-off run
    * - G3
      - The README gave 16 chains of 8,378 flops where the floorplan check and the scan
        netlist count 8,377, and the A1 record gave 57 nets routed again where the frozen
        check of A1's sign-off reports nets_rerouted = 62.
      - Low
      - Each README figure is taken from the run that it names, with its stage.
-     - The README table at release 1.1
+     - The README table at release 1.1, with 8,377 scan flops from the floorplan check
+       of L8 and the nets routed again from the frozen check of A1's sign-off
    * - G4
      - The run table (runs/runs.rst) gave cells but no area, so a change of outline or
        cell area between runs could not be read from it.
      - Low
      - The table gives the die area and the standard-cell area of every run, or says
        that the run did not record them.
-     - The run table
+     - The run table, which gives both areas for every run from P1 to BS2 or marks them
+       as not recorded

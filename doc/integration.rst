@@ -6,18 +6,18 @@ Hoiho-CTW is delivered as one hard block, hoiho_ctw, of 371.142 x 278.370 um (4:
 ASAP7. Its outline is an L, because the top-right 148.446 x 111.510 um is left to the
 compositor's line-buffer SRAMs. The block holds about 40,000 standard cells and 18 SRAM
 macros, uses M1 to M7 for signals and M8 and M9 for its supply, and runs on two
-asynchronous clocks. It is delivered in two steppings, A0 and A1, which share the outline,
-the pins, the cells and every layer up to V0.
+asynchronous clocks. It is delivered in three steppings. A0 and A1 share the outline, the
+pins, the cells and every layer up to V0. B0, the 1.2 GHz speed grade, is a layout of its
+own with the outline, pins, macros and supply pins of A0 (section 9).
 
-Unless a figure names another source, the layout figures below come from the whole
-sign-off run of the L8 layout of commit 18d4d39 (run L8 of the Run table, recorded in
-Closure on the 4:3 outline, L6 to L8, section 5), and the timing-model figures from the A0
-views written from that layout. That run passed every check but the comparison with the
-figures recorded on the previous outline. The run with ``--record`` on a clean checkout of
-the same layout ended in SIGNOFF PASS with the same figures, and A1 (run E2) passed its
-own whole run. The SRAM
-timing views are typical only, so every figure that rests on them is marked as an
-estimate.
+Unless a figure names another source, the layout figures of sections 1 to 8 come from
+the whole sign-off run of the L8 layout of commit 18d4d39 (run L8 of the Run table,
+recorded in Closure on the 4:3 outline, L6 to L8, section 5), and the timing-model figures
+from the A0 views written from that layout. That run passed every check but the comparison
+with the figures recorded on the previous outline. The run with ``--record`` on a clean
+checkout of the same layout ended in SIGNOFF PASS with the same figures, and A1 (run E2)
+passed its own whole run. Section 9 gives B0's own figures. The SRAM timing views are
+typical only, so every figure that rests on them is marked as an estimate.
 
 1 Clocks
 ========
@@ -142,7 +142,7 @@ delay.
 ======
 
 The pins are ordered by the pin-order file flow/hoiho_ctw_pins.csv, which the floorplan
-reads and which is the same for both steppings. It has one row for each port bit, with the
+reads and which is the same for every stepping. It has one row for each port bit, with the
 columns port, edge, group, order and layer. The order counts along the edge from its left
 end on the bottom, top and notch_bottom edges, and from its lower end on the left and
 notch_right edges. notch_right is the block's edge that faces the notch (x = 222.696 um),
@@ -270,8 +270,9 @@ sustained workload, 110 mW of it in the SRAM views.
 
 make views writes the views of A0 into build/views/a0/ and those of A1 into
 build/views/a1/ (make views-a0 and make views-a1 write one stepping). A0 comes from the
-routed database of the flow and A1 from the routed database of its ECO. Each stepping has
-the files in the following table.
+routed database of the flow and A1 from the routed database of its ECO. The views of B0
+are written by make views-b0 (section 9.5). Each stepping has the files in the following
+table.
 
 ==========================  ==============================================================
 File                        Content
@@ -392,3 +393,162 @@ ps of setup slack at SS (A1 metal-only change, first layout, section 5). The A1 
 views passed their check at SS, TT and FF with the same 8,520 readings a corner as A0, the
 largest difference 2.2 ps on a setup check and 1.0 ps on a delay. The SoC takes the A1
 views for the A1 die.
+
+9 B0 stepping
+=============
+
+B0 is the 1.2 GHz speed grade of the block for the SoC's faster bin. It is a full-mask
+layout of its own, built from the A1 RTL with two changes at the AXI4 port, and it is a
+drop-in for A0. Unless a figure names another source, the B0 figures below come from the
+whole sign-off run with ``--record`` of layout BL2 (run BL2 of the Run table, recorded in
+B0 closure at 833 ps, section 4), which ended in SIGNOFF PASS with 28 checks passed.
+Sections 2, 4, 5 and 6 hold for B0 except where this section gives other values.
+
+9.1 Clocks
+----------
+
+B0 takes the clocks in the following table. In shift mode both clock pins run at 10 ns,
+as in A0.
+
+==========  ================================  ==========  =========  ==============================
+Clock       Source                            Period      Shift      Relation
+==========  ================================  ==========  =========  ==============================
+core_clk    Fabric, LPDDR5X-9600 rate / 8     833 ps      10 ns      Asynchronous to dec_clk
+dec_clk     Video decoder                     1,250 ps    10 ns      Asynchronous to core_clk
+==========  ================================  ==========  =========  ==============================
+
+The clock trees of BL2 have the insertion delays in the following table, measured as in
+section 1. The skew over the port registers was at most 13.0 ps on core_clk (at FF, 10.7 ps
+at SS) and 2.7 ps on dec_clk (at SS), the skew of the whole core_clk tree was 24.6 ps at
+SS, and the worst clock slew at a register was 33.1 ps at TT. The pin capacitances and the
+minimum period are given in the B0 timing models.
+
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+core_clk    256 ps      194 ps      159 ps
+dec_clk     152 ps      116 ps      95 ps
+==========  ==========  ==========  ==========
+
+In the functional mode the reset paths to their synchronizers are bounded to 833 ps. The
+minimum reset lengths of section 2.1 still come to 20 ns at the nominal clocks, because
+16 dec_clk cycles are the longer part.
+
+9.2 Port budgets
+----------------
+
+The port budgets stay in ps, because the neighbours' clock-to-output and the SoC wiring do
+not shrink with the period. B0 was closed against the external delays in the following
+table, counted as in section 3, with the same driving cell and load.
+
+======================  ==========  ================  ================  =================
+Interface               Clock       External, func    External, shift   Left inside, func
+======================  ==========  ================  ================  =================
+AXI4 (axi\_)            core_clk    515 ps            515 ps            293 ps
+Compositor (disp\_)     core_clk    330 ps            330 ps            478 ps
+Decoder (vdec\_)        dec_clk     560 ps            560 ps            652 ps
+Scan chains 0 to 13     core_clk    333.2 ps          4,000 ps
+Scan chains 14 and 15   dec_clk     500 ps            4,000 ps
+======================  ==========  ================  ================  =================
+
+The budgets were met in both modes at SS, TT and FF in BL2, whose worst setup slack was
++39.6 ps (function, SS, from axi_wready) and worst hold slack +7.1 ps (FF) over the whole
+block. The worst output had +90.9 ps of setup at SS (axi_wdata[79]). The B0 timing models
+give each port its own figures.
+
+9.3 Outline, pins and macros
+----------------------------
+
+B0 has A0's outline (371.142 x 278.370 um, 103,314.8 um2 of bounding box), pin-order file,
+pin positions and layers, 18 macros in the same places and orientations, power grid and
+supply pins. Signals use M1 to M7 and the supply M8 and M9, as in A0. The floorplan check
+compares B0's final DEF with A0's final DEF: the outline, the placement and routing
+blockages, the layer, position and orientation of every pin, and the master, location and
+orientation of every macro. On BL2 it reported 0 faults, so section 4 and the supply pins
+of section 6 hold for B0 unchanged. BL2 holds 41,395 standard cells without taps, ties, fill and decap, and 6,257.7
+um2 of standard-cell area.
+
+9.4 Power
+---------
+
+The drop analysis of B0 takes 4.5 mW for each 2048x39 and 256x256 SRAM and 2.25 mW for
+each other SRAM, 63 mW in all, which are A0's figures scaled by the clock. The following
+table gives what BL2 measured against the block's share of 2.5% per rail. Both rails are
+worst at the same core_clk tree buffer.
+
+======  ==========  ==================  ============================================
+Rail    Share       Measured            Worst point
+======  ==========  ==================  ============================================
+VDD     2.5%        0.902% (6.31 mV)    clkbuf_5_11__f_core_clk (180.954, 146.61)
+VSS     2.5%        0.855% (5.99 mV)    clkbuf_5_11__f_core_clk (180.954, 146.34)
+======  ==========  ==================  ============================================
+
+The whole block drew an estimated 139.3 mW at TT in the testbench's sustained workload,
+123.4 mW of it in the SRAM views.
+
+9.5 Hand-off views
+------------------
+
+make views-b0 writes the views of B0 into build/views/b0/, from B0's routed database and
+GDS in build/b0/. They are the files of section 7.1 at the corners of section 7.2, and they
+are read as section 7.3 describes. Their SDC files are B0's, with core_clk at 833 ps and
+the crossings and resets bounded to 833 ps, and the setup arcs of core_rst_n and dec_rst_n
+stand for that bound.
+
+make liberty-check-b0 checks the B0 models against the routed B0 database at each corner,
+in the same way as section 7.3 describes for A0. It runs in make signoff-checks-b0, and its
+result is not yet in the run records.
+
+9.6 Differences from A0 and A1
+------------------------------
+
+The following table compares B0 with the two earlier steppings. The SoC takes the B0
+views for the B0 die. The B0 die takes the place of A0 without a change to the SoC
+floorplan, grid or pin routing, and the SoC closes its timing against the B0 models at
+833 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Item
+     - A0
+     - A1
+     - B0
+   * - core_clk
+     - 937 ps
+     - 937 ps
+     - 833 ps
+   * - RTL
+     - Frozen RTL
+     - Frozen RTL with the A1 changes
+     - A1 RTL with every R bit in an edge register and an AW port register that loads
+       only when empty
+   * - Layout
+     - L8
+     - L8 with a metal-only change (E2)
+     - Own full-mask layout (BL2)
+   * - Hop limit and parity flag of A1
+     - Not present
+     - On 16 and 8 spare cells
+     - Made by synthesis, no spare cell used
+   * - Spare cells
+     - 865, 2.16% of the routed cells
+     - Those of A0, 24 of them used
+     - B0's own, 2% of instances, for B0's later metal changes
+   * - Routed standard cells
+     - 40,106
+     - 40,106
+     - 41,395
+   * - Worst setup at SS, hold at FF
+     - +78.9 ps, +7.7 ps
+     - +79.5 ps, +7.7 ps
+     - +39.6 ps, +7.1 ps
+   * - Behaviour at the ports
+     - Hoiho-CTW Interface, section 4.4
+     - Hoiho-CTW Interface, section 4.4
+     - That of A1, with the R and AW timing of the Hoiho-CTW Interface, section 9
+   * - Views
+     - build/views/a0/
+     - build/views/a1/
+     - build/views/b0/

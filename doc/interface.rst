@@ -23,7 +23,7 @@ and decoder ports on dec_clk. W stands for the parameter WALK_CONTEXTS (24 as de
      - in
      - 1
      -
-     - Core clock, 937 ps
+     - Core clock, 937 ps (833 ps in B0)
    * - core_rst_n
      - in
      - 1
@@ -512,6 +512,9 @@ with status OK if it gets there.
 A header with a segment count of 0 or more than 8, which the block never writes, sets no
 limit in either stepping.
 
+The B0 stepping walks and reports as A1 in both items of the table. It differs from A1 only
+in the timing of two AXI4 channels (section 9).
+
 5 AXI4 master
 =============
 
@@ -567,7 +570,8 @@ with those of another. An AW can be sent before its data. B responses with the s
 return in order, and B responses of IDs 0 and 1 may return in any order. R beats of
 different IDs may be reordered and interleaved. At most one segment read per context and
 one header fill are outstanding. axi_rready and axi_bready are 1 whenever the block is out
-of reset and initialized.
+of reset and initialized. In B0 the AW addresses are spaced by at least one idle cycle
+(section 9).
 
 A segment is read only for a tile whose header was installed after the B responses of all
 its bursts had returned. A header fill waits for the B response of any write-back of the
@@ -698,3 +702,53 @@ resource.
    * - After a core reset alone
      - Words are discarded until the block is configured, and storing starts at the next
        tile start. A tile cut by the reset is lost.
+
+9 B0 stepping
+=============
+
+B0 is the 1.2 GHz speed grade of the block, a full-mask layout of the A1 RTL with two
+changes at the AXI4 port. Every port, width, encoding, outcome and order is that of A1. B0
+differs from A1 at the ports only in the ways of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - A0 and A1
+     - B0
+   * - core_clk period
+     - 937 ps
+     - 833 ps
+   * - Accepted R beat to its use
+     - The beat is registered at its handshake edge and used in the next cycle.
+     - The beat lands in an edge register at its handshake edge and is used one core_clk
+       cycle later than in A1. A segment beat leaves on the compositor port one cycle
+       later, and a header fill completes one cycle later.
+   * - AW handshakes
+     - axi_awvalid can stay 1 from one address to the next, one address per cycle.
+     - After each AW handshake axi_awvalid is 0 for at least one cycle, so at most one
+       address is sent every two cycles.
+
+axi_rready behaves as in A1 and is 1 whenever the block is out of reset and initialized.
+Every R beat is delayed alike, so read beats reach the compositor port in the order of
+their R handshakes, as in A1, and the beats of one response keep their order. An error
+beat still takes a cycle with no read beat (section 8), so its place among the read beats
+can move by a cycle. A request that waits for a header fill reaches AR one cycle later,
+and a context is free again one cycle later after its last R beat, so disp_req_ready can
+rise one cycle later. Requests that hit in the head cache reach AR as in A1.
+
+While axi_awvalid is 1 its address, length and ID stay unchanged until axi_awready, as in
+A1. A segment burst carries 32 W beats, so the spacing of the addresses does not slow the
+segment writes. The W channel is not changed and can carry a beat every cycle. W beats
+follow the order of their AW, and an AW can still be sent before its data. The W beat of a
+header write-back or a status report can also reach the port before its AW, because the
+AW can wait a cycle in the block while its beat goes ahead. AXI4 allows this, and A1 does
+the same when axi_awready is held low.
+
+A verifier of A1 checks B0 unchanged, except that a cycle-accurate check must allow the
+one extra cycle after each accepted R beat and must not expect two AW handshakes in
+consecutive cycles. The outcomes of section 8, the status codes of section 4.3, the order
+rules of section 5.2 and the behaviour at resets of section 7 are those of A1. A core reset
+discards an R beat held in an edge register together with every other outstanding
+transfer.
