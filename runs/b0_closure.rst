@@ -135,3 +135,29 @@ sign-off period, and the enables came out 60 ps better than estimated. The regis
 that were expected to need retiming (packer stages, walker request) met at placement
 without an RTL change. The link address class came out 41 ps worse than estimated, and is
 met with +67.2 ps.
+
+6 Own checks on BL2
+===================
+
+``make signoff-checks-b0`` ran every own check of B0 on the final layout of BL2, after a
+rebuild of B0 from synthesis that gave the same final DEF (SHA-256 c5db5a7b...). Each bad
+case was rejected as expected. The results are given in the following table.
+
+==================================  ========================================================
+Check                               Result
+==================================  ========================================================
+Floorplan, against A0's final DEF   0 faults: outline, 10 routing and 1 placement blockage,
+                                    1,073 pins (layer, position, orientation), 18 macros
+Moved pin (disp_req_valid, 1 site)  rejected: 1 pin positions differ
+Utilization over the L              53.59% placed, 54.26% final
+Scan                                16 chains of 8,654 flops, all shift with 0 mismatches on
+                                    the routed netlist
+Spares                              874 cells in 115 clusters, 2.11% of 41,395, worst site
+                                    18.97 um from a cluster
+SLVT share                          9.52% (3,940 of 41,395)
+Four-state run                      22 control outputs known over 2,608 cycles after reset
+Equivalence, routed netlist         EQUIVALENT with B0's RTL (make b0-equiv-final)
+Liberty views at SS, TT and FF      LIBERTY CHECK PASS, largest difference 1.65 ps (check)
+                                    and 0.95 ps (delay)
+Exhaustion run at 833 ps            passed, 2,054 tiles installed
+==================================  ========================================================
