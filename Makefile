@@ -258,6 +258,7 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-a0 signoff-a1 signoff-b0
 
 signoff-checks: final a1-final
+	$(MAKE) release-defs release-defs-bad
 	$(MAKE) paths a1-timing
 	$(MAKE) own-checks SCAN_DB=$(BUILD)/route/$(TOP).odb CHECK_DEF=$(FINAL)/$(TOP).def
 	$(MAKE) scan-shift SCAN_DB=$(A1_ROUTE)/$(TOP).odb CHECKS=$(BUILD)/a1/checks
@@ -265,6 +266,23 @@ signoff-checks: final a1-final
 	$(MAKE) a0-equiv-final a1-equiv
 	$(MAKE) views liberty-check liberty-check-bad
 	$(MAKE) bench-long pack-proof pack-proof-bad
+
+# A0 and A1 must rebuild to the final DEFs of release 1.0. The bad case
+# holds A1's DEF to A0's hash.
+.PHONY: release-defs release-defs-bad
+RELEASE_DEFS := runs/release_1_0_defs.sha256
+
+release-defs: $(FINAL)/$(TOP).def $(BUILD)/a1/final/$(TOP).def
+	sha256sum --strict -c $(RELEASE_DEFS)
+
+release-defs-bad: $(FINAL)/$(TOP).def $(BUILD)/a1/final/$(TOP).def
+	@mkdir -p $(CHECKS)
+	@sed 's| build/final/| build/a1/final/|' $(RELEASE_DEFS) > $(CHECKS)/release_defs_bad.sha256
+	@if sha256sum --strict -c $(CHECKS)/release_defs_bad.sha256 > $(CHECKS)/release_defs_bad.log 2>&1; then \
+	    echo "A1's DEF passed for A0's"; exit 1; fi
+	@grep -qx 'build/a1/final/hoiho_ctw.def: FAILED' $(CHECKS)/release_defs_bad.log \
+	    || { cat $(CHECKS)/release_defs_bad.log; exit 1; }
+	@echo "wrong DEF rejected as expected"
 
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
