@@ -10,7 +10,9 @@ following table lists every fault found, with its failing case, the fix and the 
 run that covers it. Rows R come from the review of the plan, rows S settle further cases at
 the interface, rows D were found while the documents were written, and rows F come from
 the review of the first signed-off layout. Rows B come from the review of the B0 speed
-grade (specification section 12), and rows G are findings on release 1.0 of A0 and A1.
+grade (specification section 12), B6 and B7 from the review of B0's AW port register
+(specification section 12.11), which was reviewed from the requirements, the plan and a
+description of the change, and rows G are findings on release 1.0 of A0 and A1.
 Where the covering run has not been made yet, the cover names the run that will cover
 it.
 
@@ -322,6 +324,28 @@ it.
      - The floorplan check of B0's final DEF with A0's final DEF as reference (0
        faults), and make b0-floorplan-check-moved-pin, which rejects a copy with
        disp_req_valid moved by one site
+   * - B6
+     - The W port register still loads on axi_wready, which reaches about 289 port and
+       289 skid enables, the structure that missed on AW by 3.7 ps in BL1. With the W
+       flops spread over the bottom edge the review estimated a miss of 50 to 60 ps,
+       and the same for AR if it were built like A1's AW.
+     - Medium
+     - No change. The W channel needs a beat every cycle, so its port register keeps
+       its skid. The AR port register already loads only when empty. Timing was
+       measured instead of estimated.
+     - B0 sign-off setup +39.6 ps on axi_wready to u_axi_write.w_skid_data[252];
+       make b0-paths AXI4 inputs +43.4 ps (BL2) and +49.0 ps (BS2), axi_arready
+       +76.3 ps (BL2)
+   * - B7
+     - The review's description of the arbiter gave no term that waits for a segment
+       burst's W beats. A header write-back granted at beat 5 of a burst would push its
+       W beat into the burst, so WLAST would come on the sixth beat of a 32-beat burst.
+     - Low
+     - No change. Every grant already requires the burst to have ended (in_burst low
+       after the segment's last W beat), so no single-beat write enters a burst.
+     - The bench's memory model fails any W burst whose length differs from its awlen
+       and any burst over 32 beats without WLAST; the B0 bench passes with write-backs
+       and reports in flight (+test=cache, +test=config)
    * - G1
      - A0's worst setup path runs from axi_rvalid through the enable tree to the AO32 in
        front of each R beat register's D pin. Hold repair for axi_rdata, with 0 ps
