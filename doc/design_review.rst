@@ -365,15 +365,17 @@ it.
        leaf. A metal change that moved the flop's clock to another leaf would pass.
      - Medium
      - clock_tree is added to the keep list of A1's frozen table.
-     - The frozen check (clock_tree) of A1's next whole sign-off run
+     - The frozen check of A1's whole sign-off run with --record on layout E2 (release
+       1.1 record): 6 of 6 kept items, clock_tree 0 changes
    * - G3
      - The README gave 16 chains of 8,378 flops where the floorplan check and the scan
        netlist count 8,377, and the A1 record gave 57 nets routed again where the frozen
        check of A1's sign-off reports nets_rerouted = 62.
      - Low
      - Each README figure is taken from the run that it names, with its stage.
-     - The README table at release 1.1, with 8,377 scan flops from the floorplan check
-       of L8 and the nets routed again from the frozen check of A1's sign-off
+     - The README table at release 1.1: 8,377 scan flops from the floorplan check of
+       L8's final DEF, and both counts on A1 with their sources (57 from the ECO
+       script's report, 62 from the sign-off frozen check)
    * - G4
      - The run table (runs/runs.rst) gave cells but no area, so a change of outline or
        cell area between runs could not be read from it.
