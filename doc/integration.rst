@@ -465,8 +465,8 @@ supply pins. Signals use M1 to M7 and the supply M8 and M9, as in A0. The floorp
 compares B0's final DEF with A0's final DEF: the outline, the placement and routing
 blockages, the layer, position and orientation of every pin, and the master, location and
 orientation of every macro. On BL2 it reported 0 faults, so section 4 and the supply pins
-of section 6 hold for B0 unchanged. BL2 holds 41,395 standard cells without taps, ties, fill and decap, and 6,257.7
-um2 of standard-cell area.
+of section 6 hold for B0 unchanged. BL2 holds 41,395 standard cells without taps, ties,
+fill and decap, and 6,257.7 um2 of standard-cell area.
 
 9.4 Power
 ---------
@@ -496,8 +496,9 @@ the crossings and resets bounded to 833 ps, and the setup arcs of core_rst_n and
 stand for that bound.
 
 make liberty-check-b0 checks the B0 models against the routed B0 database at each corner,
-in the same way as section 7.3 describes for A0. It runs in make signoff-checks-b0, and its
-result is not yet in the run records.
+in the same way as section 7.3 describes for A0. It runs in make signoff-checks-b0. On BL2
+it passed at SS, TT and FF, with the largest difference 1.65 ps on a check and 0.95 ps on a
+delay (B0 closure at 833 ps, section 6).
 
 9.6 Differences from A0 and A1
 ------------------------------
@@ -535,7 +536,7 @@ floorplan, grid or pin routing, and the SoC closes its timing against the B0 mod
    * - Spare cells
      - 865, 2.16% of the routed cells
      - Those of A0, 24 of them used
-     - B0's own, 2% of instances, for B0's later metal changes
+     - B0's own, 874 cells, 2.11% of the routed cells, for B0's later metal changes
    * - Routed standard cells
      - 40,106
      - 40,106
