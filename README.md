@@ -20,8 +20,13 @@ notch. The A1 stepping is a metal-only change on spare cells of that layout
 (run E2), proved equal to the patched RTL, with every layer up to V0 and the
 clock tree unchanged. B0 is a full-mask layout of the A1 RTL with two changes at
 the AXI4 port (`b0/b0_rtl.patch`), built in `build/b0` by the same flow at
-833 ps, on A0's outline, pins, macros and grid (run BL2). All three end their
-whole sign-off runs in SIGNOFF PASS.
+833 ps, on A0's outline, pins, macros and grid (run BL2).
+
+Release 1.1 is the build of commit 72e430d. `make release` from a clean
+checkout of it rebuilt A0 and A1 to the final DEFs of release 1.0, built B0,
+passed every own check and proof, and ended in SIGNOFF PASS with the release
+bars on all three configurations (A0 28 checks, A1 29, B0 29), each within its
+record (run R4 of `runs/release_1_1.rst`).
 
 ## Targets and results
 
@@ -65,8 +70,8 @@ given in the B0 column.
 | A1: nets rewired | none set | 57 nets rerouted by the ECO script (its report, run E2); 62 nets with changed wiring (nets_rerouted of the sign-off frozen check, run E2) | | recorded |
 | A1: equivalence to the changed RTL | proved | EQUIVALENT (`make a1-equiv`, run E2) | | met |
 | A1: hop loop after the change | enables keep their setup | +114.9 ps enables at SS (`make a1-timing`, run E2) | | met |
-| A1: sign-off | both modes, every corner, placement, base layers, pins, pin order, outline and clock tree frozen | SIGNOFF PASS, 29 checks, frozen check 6 of 6 with clock_tree 0 changes; setup +79.5 ps at SS, hold +7.7 ps at FF (whole run with `--record` of A1's present configuration on layout E2) | | met |
-| B0: sign-off | both modes, every corner | | SIGNOFF PASS, 28 checks (whole run with `--record`, BL2) | met |
+| A1: sign-off | both modes, every corner, placement, base layers, pins, pin order, outline and clock tree frozen | SIGNOFF PASS, 29 checks, frozen check 6 of 6 with clock_tree 0 changes; setup +79.5 ps at SS, hold +7.7 ps at FF (whole run with `--record` of A1's present configuration on layout E2, run S2 of `runs/release_1_1.rst`) | | met |
+| B0: sign-off | both modes, every corner | | SIGNOFF PASS, 28 checks (whole run with `--record`, BL2); 29 with the release bars and the lock (run R4) | met |
 
 Every target is met by A0, A1 and B0. The RTL of A0 is frozen at commit
 36bbd5e, A1's is that RTL with `eco/a1_rtl.patch`, and B0's adds
