@@ -87,8 +87,13 @@ and is caught only by the exhaustion run. Mutant 32 of B0's draw (the third
 slot of the deferred-free queue) is caught by B0's extra bench
 (`tests/b0_free_count_tb.sv`), which the release bars do not count. Mutant 108
 is proved equivalent by the project's own proof (`make pack-proof`), which the
-sign-off command does not read. SRAM timing and power rest on typical-only
-views.
+sign-off command does not read. Hold at FF keeps +7.7 ps on A0 and +7.1 ps on
+B0, and B0's worst setup path (+39.6 ps) is the W channel's ready into its skid
+register, which the review's row B6 names. The A0 and A1 release runs had no
+lock folder beside their clone, so their lock check was not applicable; the
+lock passed in B0's release run and in `signoff lock` on the same clone. B0's
+extra bench repeats the locked bench's port wiring, because an extra bench is a
+top of its own. SRAM timing and power rest on typical-only views.
 
 ## Layout of the repository
 
