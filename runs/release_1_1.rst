@@ -18,6 +18,7 @@ S2     979b00b, session build      whole sign-off of A1 (E2) with ``--record``, 
                                    clock_tree now kept
 C1     62dce83, clean clone        ``.ci/run`` with an empty HOME                  10 passed, 0 failed
 R4     72e430d, clean clone        ``make release SIGNOFF_FLAGS=-j 12``            three SIGNOFF PASS
+C2     ced605d, clean clone        ``.ci/run`` with an empty HOME                  10 passed, 0 failed
 =====  ==========================  ==============================================  ==================
 
 2 A0 and A1 rebuilt
@@ -78,6 +79,9 @@ while S2 ran beside it. B0's steps add 221 s to the run::
   PASS  b0-early          155s
 
   10 passed, 0 failed    (16.6 minutes)
+
+The same run on a clean clone of the release record's commit ced605d (C2), on an idle
+machine, passed every step in 15.0 minutes.
 
 5 Release build
 ===============
