@@ -22,6 +22,10 @@ SETTINGS  := flow/settings.tcl
 FLOW_SDC  := flow/hoiho_ctw_func_flow.sdc
 FUNC_SDC  ?= constraints/$(TOP)_func.sdc
 
+# C0's rectangle has a floorplan script and a pin order of its own.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PIN_FILE         ?= flow/hoiho_ctw_pins.csv
+
 # A faster grade's settings file, read by every layout script after the
 # settings above
 ifdef GRADE_SETTINGS
@@ -72,11 +76,11 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/hoiho_ctw_pins.csv $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOORPLAN_SCRIPT) $(PIN_FILE) $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
-	$(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log) || { tail -20 $(@D)/floorplan.log; exit 1; }
+	$(call run_layout,$(FLOORPLAN_SCRIPT),$(@D)/floorplan.log) || { tail -20 $(@D)/floorplan.log; exit 1; }
 
 $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb flow/scan_swap.tcl $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
@@ -136,11 +140,19 @@ final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png paths
 # Worst path of each class, setup at the slow corner and hold at the fast
 # one, each corner in its own session
 .PHONY: paths
-paths: $(BUILD)/route/reports/paths_slow.rpt $(BUILD)/route/reports/paths_fast.rpt
+paths: $(BUILD)/route/reports/paths_slow.rpt $(BUILD)/route/reports/paths_fast.rpt $(BUILD)/route/reports/paths_slow_flow.rpt
 
 $(BUILD)/route/reports/paths_%.rpt: $(BUILD)/route/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES)
 	$(call run_layout,flow/report_paths.tcl,$(@D)/paths_$*.log,PATH_CORNER=$* PATH_DB=$< PATH_REPORT=$@) \
 	    || { tail -20 $(@D)/paths_$*.log; exit 1; }
+	@cat $@
+
+# The same classes at the slow corner under the flow's function mode, whose
+# bound on the hop loop's stop paths keeps a reserve for later metal changes
+$(BUILD)/route/reports/paths_slow_flow.rpt: $(BUILD)/route/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(GRADE_SETTINGS) \
+                                            $(SDC_FILES) $(FLOW_SDC)
+	$(call run_layout,flow/report_paths.tcl,$(@D)/paths_slow_flow.log,PATH_CORNER=slow PATH_SDC=flow PATH_DB=$< \
+	    PATH_REPORT=$@) || { tail -20 $(@D)/paths_slow_flow.log; exit 1; }
 	@cat $@
 
 $(FINAL)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
@@ -181,8 +193,12 @@ VIEW_GDS_a1  := $(BUILD)/a1/final/$(TOP).gds
 VIEW_DB_b0   := $(BUILD)/b0/route/$(TOP).odb
 VIEW_GDS_b0  := $(BUILD)/b0/final/$(TOP).gds
 
-# B0 reads its own constraints through its settings.
+VIEW_DB_c0   := $(BUILD)/c0/route/$(TOP).odb
+VIEW_GDS_c0  := $(BUILD)/c0/final/$(TOP).gds
+
+# B0 reads its own constraints, and C0 its own outline, through their settings.
 VIEW_SETTINGS_b0 := flow/settings_b0.tcl
+VIEW_SETTINGS_c0 := flow/settings_c0.tcl
 
 views: views-a0 views-a1
 liberty-check: liberty-check-a0 liberty-check-a1
@@ -223,7 +239,7 @@ liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$
 	done; exit $$$$status
 endef
 
-$(foreach stepping,a0 a1 b0,$(eval $(call view_rules,$(stepping))))
+$(foreach stepping,a0 a1 b0 c0,$(eval $(call view_rules,$(stepping))))
 
 # The case holds a setup arc moved by 15 ps, a missing clock-to-output arc
 # and an unparsed line. The slow A0 model read against the typical report
@@ -254,8 +270,8 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # compares its figures with the record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-checks signoff-checks-b0 signoff-a0 signoff-a1 signoff-b0
-signoff: signoff-a0 signoff-a1 signoff-b0
+.PHONY: signoff-checks signoff-checks-b0 signoff-checks-c0 signoff-a0 signoff-a1 signoff-b0 signoff-c0
+signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0
 
 signoff-checks: final a1-final
 	$(MAKE) release-defs release-defs-bad
@@ -284,6 +300,23 @@ release-defs-bad: $(FINAL)/$(TOP).def $(BUILD)/a1/final/$(TOP).def
 	    || { cat $(CHECKS)/release_defs_bad.log; exit 1; }
 	@echo "wrong DEF rejected as expected"
 
+# B0 must rebuild to the final DEF of release 1.1. The bad case holds B0's
+# DEF to A0's hash.
+.PHONY: release-defs-b0 release-defs-b0-bad
+RELEASE_DEFS_B0 := runs/release_1_1_defs.sha256
+
+release-defs-b0: $(RELEASE_DEFS_B0)
+	sha256sum --strict -c $(RELEASE_DEFS_B0)
+
+release-defs-b0-bad: $(RELEASE_DEFS)
+	@mkdir -p $(CHECKS)
+	@sed -n 's| build/final/| build/b0/final/|p' $(RELEASE_DEFS) > $(CHECKS)/release_defs_b0_bad.sha256
+	@if sha256sum --strict -c $(CHECKS)/release_defs_b0_bad.sha256 > $(CHECKS)/release_defs_b0_bad.log 2>&1; then \
+	    echo "B0's DEF passed for A0's"; exit 1; fi
+	@grep -qx 'build/b0/final/hoiho_ctw.def: FAILED' $(CHECKS)/release_defs_b0_bad.log \
+	    || { cat $(CHECKS)/release_defs_b0_bad.log; exit 1; }
+	@echo "wrong B0 DEF rejected as expected"
+
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
@@ -293,6 +326,7 @@ signoff-a1: signoff-checks
 
 # B0 is built in its own folder and compared with A0's final floorplan.
 signoff-checks-b0: final b0-final
+	$(MAKE) release-defs-b0 release-defs-b0-bad
 	$(MAKE) b0-paths
 	$(MAKE) b0-own-checks b0-floorplan-check-moved-pin SCAN_DB=$(B0)/route/$(TOP).odb \
 	    CHECK_DEF=$(B0)/final/$(TOP).def SCAN_REPORT=$(B0)/place/place.log B0_REFERENCE_DEF=$(FINAL)/$(TOP).def
@@ -302,6 +336,18 @@ signoff-checks-b0: final b0-final
 
 signoff-b0: signoff-checks-b0
 	signoff run signoff/$(TOP)_b0.toml $(SIGNOFF_FLAGS)
+
+# C0 is held to its rectangle on the placed and on the final layout.
+signoff-checks-c0: c0-final
+	$(MAKE) c0-paths
+	$(MAKE) c0-floorplan-check floorplan-check-rectangle-bad
+	$(MAKE) c0-own-checks SCAN_DB=$(C0)/route/$(TOP).odb CHECK_DEF=$(C0)/final/$(TOP).def SCAN_REPORT=$(C0)/place/place.log
+	$(MAKE) c0-equiv-final
+	$(MAKE) views-c0 liberty-check-c0
+	$(MAKE) c0-bench-long
+
+signoff-c0: signoff-checks-c0
+	signoff run signoff/$(TOP)_c0.toml $(SIGNOFF_FLAGS)
 
 # The release: the same, with the release bars on both configurations
 .PHONY: release
@@ -324,8 +370,8 @@ $(BUILD)/place/check_%.ok: $(BUILD)/place/$(TOP).odb flow/check.tcl $(SDC_FILES)
 	@if grep -E '$(LAYOUT_UNMATCHED)' $(@D)/check_$*.log; then echo "$* constraints match nothing"; exit 1; fi
 	@touch $@
 
-floorplan-check: $(CHECK_DEF) flow/hoiho_ctw_pins.csv $(FLOORPLAN_REFERENCE)
-	python3 scripts/check_floorplan.py $< $(SETTINGS)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))
+floorplan-check: $(CHECK_DEF) $(PIN_FILE) $(FLOORPLAN_REFERENCE)
+	python3 scripts/check_floorplan.py $< $(SETTINGS) $(GRADE_SETTINGS)$(if $(FLOORPLAN_REFERENCE), --reference $(FLOORPLAN_REFERENCE))
 
 # A copy of the checked DEF with disp_req_valid moved up its edge by one
 # site (54 units at 1000 per um) must fail against the reference, on that
@@ -362,6 +408,12 @@ floorplan-check-bad:
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $<
+
+# C0's flow through placement, with its constraint checks and the checks of
+# its rectangle, run as c0-ci-flow-rectangle
+.PHONY: ci-flow-rectangle
+ci-flow-rectangle: $(BUILD)/place/check_func.ok $(BUILD)/place/check_shift.ok floorplan-check spare-check \
+                   floorplan-check-rectangle-bad
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -431,7 +483,7 @@ own-checks: floorplan-check spare-check spare-check-bad vt-check vt-check-bad sc
 
 # Spare count and cover
 spare-check: $(CHECK_DEF)
-	python3 scripts/check_spares.py $< $(SETTINGS)
+	python3 scripts/check_spares.py $< $(SETTINGS) $(GRADE_SETTINGS)
 
 spare-check-bad:
 	@mkdir -p $(CHECKS)
@@ -619,6 +671,17 @@ a1-timing: $(A1_ROUTE)/$(TOP).odb flow/eco_timing.tcl
 	@head -4 $(A1_ROUTE)/reports/timing_a0.rpt
 	@head -4 $(A1_ROUTE)/reports/timing_a1.rpt
 
+# Worst path of each class on the routed A1 layout, by the script and path
+# classes of 'make paths', with the hop limit's own class
+.PHONY: a1-paths
+a1-paths: $(A1_ROUTE)/reports/paths_slow.rpt $(A1_ROUTE)/reports/paths_fast.rpt
+
+$(A1_ROUTE)/reports/paths_%.rpt: $(A1_ROUTE)/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/report_paths.tcl,$(A1_ROUTE)/paths_$*.log,NUM_CORES=$(A1_THREADS) PATH_CORNER=$* PATH_DB=$< \
+	    PATH_REGISTERS=$(A1_ROUTE)/reports/registers.txt PATH_REPORT=$@) || { tail -20 $(A1_ROUTE)/paths_$*.log; exit 1; }
+	@cat $@
+
 # DEF, netlist and GDS of A1, by the A0 finishing script on the A1 folder
 A1_FINAL := $(A1)/final
 
@@ -775,3 +838,24 @@ B0_SEED ?= 2
 
 b0-seed-paths: $(B0_SRC)/applied
 	$(B0_MAKE) BUILD=$(B0)_seed$(B0_SEED) PLACE_SEED=$(B0_SEED) paths
+
+# ----------------------------------------------------------------------------
+# C0 rectangle
+# ----------------------------------------------------------------------------
+# C0 is a full layout at 1.067 GHz of B0's sources on a rectangle at 65%
+# utilization, with A0's constraints and its own floorplan, pins and
+# settings. Any target of this file runs for C0 as c0-TARGET in C0's own
+# build folder.
+C0 := $(BUILD)/c0
+
+C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0) DESIGN_JSON=c0/hoiho_ctw_c0.json \
+	GRADE_SETTINGS=flow/settings_c0.tcl FLOORPLAN_SCRIPT=flow/floorplan_c0.tcl PIN_FILE=flow/hoiho_ctw_c0_pins.csv \
+	DOC_PICTURE=doc/$(TOP)_c0_layout.png
+
+c0-%: $(B0_SRC)/applied
+	$(C0_MAKE) $*
+
+# The C0 pin order, rewritten from the top RTL's ports
+.PHONY: pin-order-c0
+pin-order-c0:
+	python3 scripts/pin_order.py rtl/$(TOP).sv flow/hoiho_ctw_c0_pins.csv --rectangle

@@ -16,7 +16,12 @@ set delay [expr {$corner eq "slow" ? "max" : "min"}]
 foreach lib $libs { read_liberty $lib }
 read_db $routed
 set ::clock_tree_built 1
-read_sdc $func_sdc
+
+# With PATH_SDC=flow the flow's function mode is read instead, so that the
+# hop loop's stop paths are reported against the flow's tighter bound.
+set sdc $func_sdc
+if {[info exists ::env(PATH_SDC)] && $::env(PATH_SDC) eq "flow"} { set sdc $flow_sdc }
+read_sdc $sdc
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_res { set_layer_rc -layer $layer -resistance $resistance }
 extract_parasitics -for_timing -ext_model_file $extraction_rules
@@ -48,6 +53,17 @@ set fifo_outputs  [get_pins -quiet {u_in_fifo.fifo_*/D}]
 # A1 and B0 netlists hold.
 set hop_limit     [get_pins -quiet {u_hop.hop_limit*/CLK}]
 
+# On A1 a spare flop holds the hop limit, named in the change's register list.
+if {![llength $hop_limit] && [info exists ::env(PATH_REGISTERS)]} {
+    set channel [open $::env(PATH_REGISTERS)]
+    foreach line [split [read $channel] \n] {
+        lassign $line register cell
+        if {$register eq "u_hop.hop_limit"} { set hop_limit [get_pins $cell/CLK] }
+    }
+    close $channel
+    if {![llength $hop_limit]} { error "no hop limit register in $::env(PATH_REGISTERS)" }
+}
+
 set classes [list \
     "hop loop, link enables"  [list -from $link_data -to $link_enables] \
     "hop limit, link enables" [expr {[llength $hop_limit] ? [list -from $hop_limit -to $link_enables] : "none"}] \
@@ -68,6 +84,7 @@ set classes [list \
 # Report
 # ----------------------------------------------------------------------------
 set channel [open $report w]
+puts $channel "constraints: $sdc"
 puts $channel [format "%-24s %10s  %s" "class ($corner, $delay)" "slack ps" "endpoint"]
 foreach {label arguments} $classes {
     if {$arguments eq "none"} {

@@ -86,14 +86,47 @@ foreach cell [get_cells -filter "ref_name == fakeram7_2048x39" *] {
 }
 set banks [lsort -integer -index 1 $banks]
 
-set centres {}
-set channel_clusters 0
+set channels {}
 foreach {left right} $banks {
     set left_box  [[lindex $left 0] getBBox]
     set right_box [[lindex $right 0] getBBox]
-    set x [expr {([$left_box xMax] + [$right_box xMin]) / 2.0}]
-    set low  [$left_box yMin]
-    set high [$left_box yMax]
+    lappend channels [list [$left_box xMax] [$right_box xMin] [$left_box yMin] [$left_box yMax]]
+}
+
+# On C0 every gap between two macros side by side that is narrow enough to
+# be a pin channel gets its column, over the height that both macros share.
+if {[info exists spare_channels] && $spare_channels eq "all"} {
+    set channels {}
+    set boxes [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    foreach first $boxes {
+        lassign $first ax0 ay0 ax1 ay1
+        foreach second $boxes {
+            lassign $second bx0 by0 bx1 by1
+            set gap [expr {$bx0 - $ax1}]
+            if {$gap < 4.0 * $dbu || $gap > 20.0 * $dbu} continue
+            set low  [expr {max($ay0, $by0)}]
+            set high [expr {min($ay1, $by1)}]
+            if {$high - $low < $dbu} continue
+            # A third macro standing in the gap leaves no channel there.
+            set between 0
+            foreach third $boxes {
+                lassign $third cx0 cy0 cx1 cy1
+                if {$cx0 < $bx0 && $cx1 > $ax1 && $cy0 < $high && $cy1 > $low} { set between 1 }
+            }
+            if {!$between} { lappend channels [list $ax1 $bx0 $low $high] }
+        }
+    }
+}
+
+set centres {}
+set channel_clusters 0
+foreach channel $channels {
+    lassign $channel channel_left channel_right low high
+    set x [expr {($channel_left + $channel_right) / 2.0}]
     set count [expr {int(ceil(($high - $low) / ($spare_channel_pitch * $dbu)))}]
     set step [expr {($high - $low) / double($count)}]
     for {set index 0} {$index < $count} {incr index} {

@@ -66,29 +66,34 @@ write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 
 # The abstract blocks the whole bounding box on every layer. The notch is
 # the compositor's, so each such blockage is cut back to the L: the left
-# part at full height and the right part under the notch.
-set notch_x [expr {$core_width - $notch_width}]
-set notch_y [expr {$core_height - $notch_height}]
-set channel [open $view_dir/$design_top.lef]
-set lines [split [read $channel] \n]
-close $channel
-set cut 0
-set kept {}
-foreach line $lines {
-    if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]
-            && $x0 <= 0.0 && $x1 >= $core_width - 0.001 && $y1 >= $core_height - 0.001} {
-        lappend kept [format "%sRECT %s %s %.3f %s ;" $indent $x0 $y0 $notch_x $y1]
-        lappend kept [format "%sRECT %.3f %s %s %.3f ;" $indent $notch_x $y0 $x1 $notch_y]
-        incr cut
-        continue
+# part at full height and the right part under the notch. C0's rectangle
+# keeps the blockages whole.
+if {$notch_width == 0.0} {
+    puts "abstract: rectangle, blockages kept"
+} else {
+    set notch_x [expr {$core_width - $notch_width}]
+    set notch_y [expr {$core_height - $notch_height}]
+    set channel [open $view_dir/$design_top.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set cut 0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]
+                && $x0 <= 0.0 && $x1 >= $core_width - 0.001 && $y1 >= $core_height - 0.001} {
+            lappend kept [format "%sRECT %s %s %.3f %s ;" $indent $x0 $y0 $notch_x $y1]
+            lappend kept [format "%sRECT %.3f %s %s %.3f ;" $indent $notch_x $y0 $x1 $notch_y]
+            incr cut
+            continue
+        }
+        lappend kept $line
     }
-    lappend kept $line
+    if {!$cut} { error "the abstract has no blockage over the whole box to cut back to the L" }
+    set channel [open $view_dir/$design_top.lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    puts "abstract: $cut blockages cut back to the L"
 }
-if {!$cut} { error "the abstract has no blockage over the whole box to cut back to the L" }
-set channel [open $view_dir/$design_top.lef w]
-puts -nonewline $channel [join $kept \n]
-close $channel
-puts "abstract: $cut blockages cut back to the L"
 
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {

@@ -4,7 +4,11 @@
 # ============================================================================
 """Spare count and cover of a placed DEF of hoiho_ctw.
 
-Usage: check_spares.py DEF SETTINGS [--platform DIR]
+Usage: check_spares.py DEF SETTINGS [SETTINGS ...] [--platform DIR]
+
+Later settings files override earlier ones. Where the settings set
+spare_channels to all, every pin channel between macros side by side must
+hold a cluster centre.
 """
 
 import argparse
@@ -131,22 +135,61 @@ def cover(design, settings, sizes, clusters):
 
 
 # ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+# A channel is the gap of 4 to 20 um between two macros side by side, over
+# the height that both share, as the flow finds it.
+def channels(design, settings, sizes, clusters):
+    boxes = []
+    for name, (master, x, y, orient, status) in design.components.items():
+        if master.startswith("fakeram"):
+            macro_width, macro_height = sizes[master]
+            boxes.append((x, y, x + macro_width, y + macro_height, name))
+    centres = [((min(box[0] for box in members) + max(box[2] for box in members)) / 2.0,
+                (min(box[1] for box in members) + max(box[3] for box in members)) / 2.0)
+               for members in clusters.values()]
+    faults = []
+    found = 0
+    for ax0, ay0, ax1, ay1, left in boxes:
+        for bx0, by0, bx1, by1, right in boxes:
+            gap = bx0 - ax1
+            low, high = max(ay0, by0), min(ay1, by1)
+            if gap < 4.0 or gap > 20.0 or high - low < 1.0:
+                continue
+            if any(cx0 < bx0 and cx1 > ax1 and cy0 < high and cy1 > low for cx0, cy0, cx1, cy1, other in boxes):
+                continue
+            found += 1
+            inside = [centre for centre in centres if ax1 < centre[0] < bx0 and low < centre[1] < high]
+            print("channel %.2f to %.2f um, y %.2f to %.2f um, %.2f um wide: %d clusters"
+                  % (ax1, bx0, low, high, gap, len(inside)))
+            if not inside:
+                faults.append("channel between %s and %s (x %.2f to %.2f um) holds no cluster" % (left, right, ax1, bx0))
+    if not found:
+        faults.append("no channels found between the macros")
+    return faults
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file")
-    parser.add_argument("settings")
+    parser.add_argument("settings", nargs="+")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     arguments = parser.parse_args()
     if not arguments.platform:
         parser.error("give --platform or set PLATFORM_DIR")
 
     design = Def(arguments.def_file)
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     sizes = read_lef_sizes(arguments.platform)
     clusters, faults = count(design, sizes)
     faults += cover(design, settings, sizes, clusters)
+    if settings.get("spare_channels") == "all":
+        faults += channels(design, settings, sizes, clusters)
     for fault in faults:
         print("FAIL  " + fault)
     print("spare check: %d faults" % len(faults))

@@ -97,6 +97,25 @@ b0_early() {
 }
 step b0-early b0_early
 
+# ----------------------------------------------------------------------------
+# C0: lock and design, the flow through placement with the rectangle's
+# checks, and early sign-off on the synthesized netlist
+# ----------------------------------------------------------------------------
+c0_function() {
+    make b0-src || return 1
+    signoff_step build/ci/c0_function.out signoff/hoiho_ctw_c0.toml --only lock,design \
+        -j 4 --out build/ci/signoff_c0_function
+}
+step c0-function c0_function
+step c0-flow make c0-ci-flow-rectangle
+
+c0_early() {
+    make c0-synth || return 1
+    signoff_step build/ci/c0_early.out signoff/hoiho_ctw_c0.toml --early build/c0/synth/hoiho_ctw.v \
+        -j 4 --out build/ci/signoff_c0_early
+}
+step c0-early c0_early
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

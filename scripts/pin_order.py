@@ -2,9 +2,12 @@
 # ============================================================================
 # pin_order.py  Writes the pin-order file from the top RTL's ports
 # ============================================================================
-"""Writes flow/hoiho_ctw_pins.csv from the port list of rtl/hoiho_ctw.sv.
+"""Writes a pin-order file from the port list of rtl/hoiho_ctw.sv.
 
-Usage: pin_order.py RTL OUTPUT
+Usage: pin_order.py RTL OUTPUT [--rectangle]
+
+With --rectangle the compositor's pins go on the right edge, as on C0's
+outline, with its responses below its requests.
 """
 
 import re
@@ -21,7 +24,17 @@ GROUPS = [
     ("response",  "notch_bottom", r"disp_rsp_"),
     ("test",      "top",    r"(scan_|test_mode$)"),
 ]
-LAYER = {"bottom": "M5", "top": "M5", "notch_bottom": "M5", "left": "M4", "notch_right": "M4"}
+# The rectangle keeps every interface's own order. Only the compositor moves.
+GROUPS_RECTANGLE = [
+    ("axi_write", "bottom", r"axi_(aw|w|b)"),
+    ("clock",     "bottom", r"core_(clk|rst_n)$"),
+    ("axi_read",  "bottom", r"axi_(ar|r)"),
+    ("decoder",   "left",   r"(dec_clk|dec_rst_n|vdec_)"),
+    ("response",  "right",  r"disp_rsp_"),
+    ("request",   "right",  r"disp_req_"),
+    ("test",      "top",    r"(scan_|test_mode$)"),
+]
+LAYER = {"bottom": "M5", "top": "M5", "notch_bottom": "M5", "left": "M4", "notch_right": "M4", "right": "M4"}
 
 
 def ports_of(path):
@@ -61,15 +74,18 @@ def centre_controls(group, members):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = [argument for argument in sys.argv[1:] if argument != "--rectangle"]
+    if len(arguments) != 2 or len(sys.argv) > 4:
         sys.exit(__doc__)
-    ports = ports_of(sys.argv[1])
+    groups = GROUPS_RECTANGLE if "--rectangle" in sys.argv else GROUPS
+    rtl, target = arguments
+    ports = ports_of(rtl)
     if not ports:
-        sys.exit("no ports found in " + sys.argv[1])
+        sys.exit("no ports found in " + rtl)
 
     rows = []
     placed = set()
-    for group, edge, pattern in GROUPS:
+    for group, edge, pattern in groups:
         members = [port for port in ports if re.match(pattern, port) and port not in placed]
         if not members:
             sys.exit("no ports for group " + group)
@@ -79,9 +95,11 @@ def main():
     if missing:
         sys.exit("ports of no group: " + " ".join(missing[:8]))
 
-    with open(sys.argv[2], "w") as output:
+    name = target.split("/")[-1]
+    title = "Pin order of hoiho_ctw" + (" on the rectangle" if groups is GROUPS_RECTANGLE else "")
+    with open(target, "w") as output:
         output.write("# " + "=" * 76 + "\n")
-        output.write("# hoiho_ctw_pins.csv  Pin order of hoiho_ctw\n")
+        output.write("# %s  %s\n" % (name, title))
         output.write("# " + "=" * 76 + "\n")
         output.write("# Written by scripts/pin_order.py from the top RTL's port list.\n")
         output.write("# order counts along the edge from its left or lower end.\n")
