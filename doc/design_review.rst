@@ -12,7 +12,8 @@ the interface, rows D were found while the documents were written, and rows F co
 the review of the first signed-off layout. Rows B come from the review of the B0 speed
 grade (specification section 12), B6 and B7 from the review of B0's AW port register
 (specification section 12.11), which was reviewed from the requirements, the plan and a
-description of the change, and rows G are findings on release 1.0 of A0 and A1.
+description of the change, rows G are findings on releases 1.0 and 1.1, and rows C come
+from the review of the C0 rectangle (specification section 13).
 Where the covering run has not been made yet, the cover names the run that will cover
 it.
 
@@ -384,3 +385,78 @@ it.
        that the run did not record them.
      - The run table, which gives both areas for every run from P1 to BS2 or marks them
        as not recorded
+   * - G5
+     - The README and the integration notes put 110 mW of A0's 123.9 mW (123.4 mW of B0's
+       139.3 mW) in the SRAM views. That figure is macro_power_mw, which holds the views'
+       54.0 mW (3.0 mW a macro, nearly all clock-pin energy charged on every cycle
+       whatever the chip enable) and the 56 mW of the macro power table, which the power
+       check adds. The logic draws 13.9 mW.
+     - Medium
+     - The power is given as logic, SRAM views and macro power table for each stepping,
+       from the sign-off reports of release run R4, and the documents state that the
+       total counts the SRAMs twice. B0 gives 15.9, 60.4 and 63 mW.
+     - The power table of the integration notes (section 6), from the sign-off runs of
+       release run R4
+   * - G6
+     - make signoff compared A0's and A1's final DEFs with the hashes of release 1.0 but
+       not B0's (c5db5a7b75860f0f..., layout BL2), so a later change to a shared script
+       or setting could move B0 unseen.
+     - Medium
+     - B0's full SHA-256 stands in the release 1.1 list, which make signoff checks after
+       B0's layout, with a bad case that holds B0's DEF to A0's hash. C0's hash joins
+       the list at its release.
+     - make release-defs-b0 and release-defs-b0-bad in make signoff
+   * - G7
+     - The README gave A0's enables as +161.9 ps from make paths (paths from the link
+       read data) and A1's as +114.9 ps from make a1-timing (every path into the
+       enables), which suggests a cost of 47 ps for the A1 change. On A0 make a1-timing
+       gives +139.9 ps, a cost of 25.0 ps. From the link read data A1 gives +122.7 ps, a
+       cost of 39.2 ps.
+     - Low
+     - Each stepping's hop loop is given by the same script and path set with the set
+       named: the link read data to the enables for A0, A1 and B0, every path into the
+       enables for A0 and A1, and the hop limit register's own path for A1 and B0.
+     - The README rows and Review findings on release 1.1, section 2: make a1-paths
+       +122.7 ps and +227.8 ps for the hop limit, which a spare flop holds on A1, make
+       a1-timing +139.9 and +114.9 ps
+   * - C1
+     - With three 5.5 um pin channels, the flow's 2 um halos and the row end caps leave
+       about 1.2 um of row, less than a scan flop, so no spare cluster fits, most of a
+       170 um channel lies beyond the 20 um cover, and the 660 to 740 nets of a stacked
+       pair meet about 250 vertical tracks.
+     - High
+     - Every channel is sized from its pins and none is under 8 um (12 um for the
+       head-cache data), with one halo between stacked macros. The band is 331 um wide
+       and the rectangle 331.02 x 212.22 um.
+     - make c0-floorplan-check (row length in every pin channel), make c0-spare-check
+       (clusters in every channel, cover) on the placed and final C0 layouts, and the
+       global route of CL2 with no overflow
+   * - C2
+     - The outline was sized from B0's routed area at 833 ps. C0 at 937 ps places about
+       46,300 um2, which reads 64.0% on a 72,480 um2 box, and a routed floor of 64.5%
+       would pass a layout that misses 65%.
+     - High
+     - At least 65.0% on the placed and on the routed layout, the rectangle fixed from a
+       C0 trial placement, and a die-area goal of at most 71,000 um2.
+     - make c0-floorplan-check on the placed DEF in CI and on the final DEF at sign-off,
+       and make c0-floorplan-check-bad, which fails a 72,480 um2 box
+   * - C3
+     - A0's +161.9 ps on the hop enables came from the flow's 877 ps bound on the stop
+       paths, and +79.5 ps without it. C0 keeps spares for its own metal changes, which
+       land on this loop, but named no reserve.
+     - Medium
+     - C0's flow bounds the loop's stop paths at 877 ps in a function mode of its own.
+       Sign-off reads the plain mode.
+     - make c0-paths on every C0 layout, whose paths_slow_flow report gives the enable
+       class against the 877 ps bound
+   * - C4
+     - Below a 174 um tag and free-ID stack the right edge keeps about 53 um for the
+       compositor's 314 pins (0.17 um a pin against A0's 0.44 um), shared with the
+       return path's turn and the end of the AXI4 read group.
+     - Medium
+     - The tag SRAMs (mirrored) and the free-ID SRAMs stand as a facing pair at the
+       top-right corner, each column 86 um tall around one 8 um channel, which leaves
+       about 120 um of the right edge for the compositor.
+     - make c0-floorplan-check (pin span and pitch of each interface), the global route
+       of CL2 in the bottom-right corner, and the compositor classes of make c0-paths at
+       SS and FF

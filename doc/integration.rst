@@ -259,8 +259,29 @@ VSS     2.5%        0.806% (5.64 mV)    clkbuf_6_2__f_core_clk (173.34, 90.72)
 ======  ==========  ==================  ============================================
 
 The analysis takes 4 mW for each 2048x39 and 256x256 SRAM and 2 mW for each other SRAM,
-56 mW in all. The whole block drew an estimated 123.9 mW at TT in the testbench's
-sustained workload, 110 mW of it in the SRAM views.
+56 mW in all. The sign-off power check adds these macro powers to the power of the SRAM
+views, so its total holds the SRAMs twice, once from the views and once from this table.
+The following table splits the power of the testbench's sustained workload at TT as the
+sign-off runs of release run R4 report it (Release 1.1: A0, A1 and the B0 speed grade,
+section 5).
+
+==================================  ========  ========  ========
+Part (mW)                           A0        A1        B0
+==================================  ========  ========  ========
+Clock tree                          4.8       4.8       5.4
+Sequential cells                    7.6       7.6       8.8
+Combinational cells                 1.6       1.6       1.7
+Logic                               13.9      13.9      15.9
+SRAM views                          54.0      54.0      60.4
+Macro power table                   56.0      56.0      63.0
+SRAMs (macro_power_mw)              110.0     110.0     123.4
+Total (power_mw)                    123.9     123.9     139.3
+==================================  ========  ========  ========
+
+The views give each SRAM 3.0 mW at 937 ps and 3.4 mW at 833 ps, nearly all of it the
+energy of the clock pin, which the views charge on every cycle whatever the chip enable.
+That share does not follow the workload, and only the 13.9 mW of logic (15.9 mW in B0)
+does. Every SRAM figure rests on the typical-only views and is an estimate.
 
 7 Hand-off views
 ================
@@ -388,11 +409,12 @@ CHAIN_END (status 2)           The walk met the end      Also when the hop count
 
 A1 has its own views, written the same way from the ECO's routed database (run E2 of the
 Run table, made from the L8 layout). The change uses 16 spare cells for the hop limit and
-8 for the parity flag, reroutes 57 nets and leaves the bank enables of the hop loop 114.9
-ps of setup slack at SS (A1 metal-only change, first layout, section 5). The A1 Liberty
-views passed their check at SS, TT and FF with the same 8,520 readings a corner as A0, the
-largest difference 2.2 ps on a setup check and 1.0 ps on a delay. The SoC takes the A1
-views for the A1 die.
+8 for the parity flag and reroutes 57 nets. At SS it leaves 114.9 ps of setup slack on
+every path into the bank enables (A1 metal-only change, first layout, section 5) and
+122.7 ps on the hop loop from the link read data (Review findings on release 1.1). The
+A1 Liberty views passed their check at SS, TT and FF with the same 8,520 readings a
+corner as A0, the largest difference 2.2 ps on a setup check and 1.0 ps on a delay. The
+SoC takes the A1 views for the A1 die.
 
 9 B0 stepping
 =============
@@ -483,8 +505,9 @@ VDD     2.5%        0.902% (6.31 mV)    clkbuf_5_11__f_core_clk (180.954, 146.61
 VSS     2.5%        0.855% (5.99 mV)    clkbuf_5_11__f_core_clk (180.954, 146.34)
 ======  ==========  ==================  ============================================
 
-The whole block drew an estimated 139.3 mW at TT in the testbench's sustained workload,
-123.4 mW of it in the SRAM views.
+In the testbench's sustained workload at TT B0 drew an estimated 139.3 mW in release run
+R4, of which the logic draws 15.9 mW, the SRAM views 60.4 mW and the macro powers above
+63 mW. Section 6 splits it beside A0 and A1.
 
 9.5 Hand-off views
 ------------------

@@ -45,7 +45,7 @@ given in the B0 column.
 | core_clk setup at SS, func | 937 ps (B0 833 ps), 3% uncertainty, 5% OCV | +78.9 ps | +39.6 ps, axi_wready to the W skid register | met |
 | Setup at SS, shift (both clocks 10 ns) | 10 ns | +382.5 ps | +363.5 ps | met |
 | Hold at FF, both modes | 8 ps uncertainty | +7.7 ps | +7.1 ps | met |
-| Hop loop | one cycle; 60 ps kept for A1 in A0, none in B0 | enables +161.9 ps, addresses +209.1 ps at SS (`make paths`) | enables +106.5 ps, hop limit to enables +196.2 ps, addresses +67.2 ps at SS (`make b0-paths`) | met |
+| Hop loop | one cycle; 60 ps kept for A1 in A0, none in B0 | from the link read data at SS, enables +161.9 ps, addresses +209.1 ps (`make paths`); every path into the enables +139.9 ps (`make a1-timing`) | from the link read data at SS, enables +106.5 ps, addresses +67.2 ps; from the hop limit register to the enables +196.2 ps (`make b0-paths`) | met |
 | dec_clk | 800 MHz, asynchronous, crossings bounded to 937 ps (B0 833 ps) | timed in both modes | timed in both modes | met |
 | Port budgets | AXI4 515 ps, compositor 330 ps, decoder 560 ps (the same in B0) | sdc and clocks checks pass, port skew 11.8 ps | sdc and clocks checks pass, port skew 13.0 ps at FF | met |
 | Clock tree | none beyond sign-off's | core_clk latency 270 ps, skew 19.0 ps, slew 24.9 ps | latency 256 ps, skew 24.6 ps, slew 33.1 ps | met |
@@ -63,13 +63,13 @@ given in the B0 column.
 | DRC, LVS | no error beyond a stock block | pass | pass | met |
 | Mutants, coverage | 85% and 70%, 90% lines and branches | 96.7%, 95%, 98.3% lines, 95.7% branches | 93.3%, 95%, 98.4% lines, 95.8% branches | met |
 | Equivalence of the routed netlist | proved | EQUIVALENT (`make a0-equiv-final`) | EQUIVALENT (`make b0-equiv-final`) | met |
-| Power (workload, TT) | none | 123.9 mW, 110 mW of it in the SRAMs | 139.3 mW, 123.4 mW of it in the SRAMs | recorded |
+| Power (workload, TT) | none | 123.9 mW: logic 13.9 mW, SRAM views 54.0 mW, macro power table 56 mW (sign-off, run R4) | 139.3 mW: logic 15.9 mW, SRAM views 60.4 mW, macro power table 63 mW (sign-off, run R4) | recorded |
 | A1: spare cells per change | at most 30 | 16 for the hop limit, 8 for the parity flag (ECO spare check, run E2) | not used: built by synthesis | met |
 | A1: cells added, removed, moved, resized | none | 0, 0, 0, 0 (ECO spare check; sign-off frozen check) | | met |
 | A1: layers up to V0 | identical to A0, by XOR | 15 layer purposes, 0 differences (XOR check, run E2) | | met |
 | A1: nets rewired | none set | 57 nets rerouted by the ECO script (its report, run E2); 62 nets with changed wiring (nets_rerouted of the sign-off frozen check, run E2) | | recorded |
 | A1: equivalence to the changed RTL | proved | EQUIVALENT (`make a1-equiv`, run E2) | | met |
-| A1: hop loop after the change | enables keep their setup | +114.9 ps enables at SS (`make a1-timing`, run E2) | | met |
+| A1: hop loop after the change | enables keep their setup | at SS on E2, from the link read data to the enables +122.7 ps, 39.2 ps below A0 (`make a1-paths`); from the hop limit register (a spare flop) to the enables +227.8 ps (`make a1-paths`); every path into the enables +114.9 ps, 25.0 ps below A0 (`make a1-timing`) | | met |
 | A1: sign-off | both modes, every corner, placement, base layers, pins, pin order, outline and clock tree frozen | SIGNOFF PASS, 29 checks, frozen check 6 of 6 with clock_tree 0 changes; setup +79.5 ps at SS, hold +7.7 ps at FF (whole run with `--record` of A1's present configuration on layout E2, run S2 of `runs/release_1_1.rst`) | | met |
 | B0: sign-off | both modes, every corner | | SIGNOFF PASS, 28 checks (whole run with `--record`, BL2); 29 with the release bars and the lock (run R4) | met |
 
@@ -93,7 +93,11 @@ register, which the review's row B6 names. The A0 and A1 release runs had no
 lock folder beside their clone, so their lock check was not applicable; the
 lock passed in B0's release run and in `signoff lock` on the same clone. B0's
 extra bench repeats the locked bench's port wiring, because an extra bench is a
-top of its own. SRAM timing and power rest on typical-only views.
+top of its own. SRAM timing and power rest on typical-only views. The power total
+counts the SRAMs twice, once from their views and once from the macro power table
+of the limits, which the sign-off command adds to each SRAM. The views' share is
+nearly all clock-pin energy, charged on every cycle whatever the chip enable, so
+only the logic's share follows the workload.
 
 ## Layout of the repository
 
@@ -136,5 +140,5 @@ cache folder.
 | `make pack-proof` | The proof that the packer's end-flag mutant changes no output, and its bad case |
 | `make release` | `make signoff` with the release bars on the three configurations, which compare every figure with `runs/signoff.csv` (written by `make signoff SIGNOFF_FLAGS=--record`) |
 | `make views` | Hand-off views of A0 and A1 (`views-b0` for B0): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, and their Liberty check (`liberty-check`, `liberty-check-b0`) |
-| `make paths` | Worst path of each class at SS and FF on the routed layout |
+| `make paths` | Worst path of each class at SS and FF on the routed layout (`a1-paths` for A1, `b0-paths` for B0) |
 | `make pin-order` | Writes the pin-order file from the top RTL's ports |
