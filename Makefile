@@ -340,7 +340,7 @@ signoff-b0: signoff-checks-b0
 # C0 is held to its rectangle on the placed and on the final layout.
 signoff-checks-c0: c0-final
 	$(MAKE) c0-paths
-	$(MAKE) c0-floorplan-check floorplan-check-rectangle-bad
+	$(MAKE) c0-floorplan-check floorplan-check-rectangle-bad spare-check-rectangle-bad
 	$(MAKE) c0-own-checks SCAN_DB=$(C0)/route/$(TOP).odb CHECK_DEF=$(C0)/final/$(TOP).def SCAN_REPORT=$(C0)/place/place.log
 	$(MAKE) c0-equiv-final
 	$(MAKE) views-c0 liberty-check-c0
@@ -406,6 +406,61 @@ floorplan-check-bad:
 	done
 	@echo "bad floorplan rejected as expected"
 
+# Each bad C0 floorplan must fail, and for its own faults. C0 is checked
+# with A0's settings followed by its own.
+.PHONY: floorplan-check-rectangle-bad
+C0_SETTINGS := $(SETTINGS) flow/settings_c0.tcl
+
+floorplan-check-rectangle-bad:
+	@mkdir -p $(BUILD)
+	@for case in utilization outline macros pins; do \
+	    if python3 scripts/check_floorplan.py tests/cases/floorplan_c0_bad_$$case.def $(C0_SETTINGS) \
+	        > $(BUILD)/floorplan_c0_bad_$$case.log; then echo "the bad C0 floorplan $$case passed"; exit 1; fi; \
+	done
+	@for fault in 'die area 72483 um2, over the 71000 um2 limit' \
+	             'core_height 212.220 in the settings, 218.970 in the layout' \
+	             'utilization 63.99% (at least 65.0%): cells 5928 um2, macros 40454 um2, die 72483 um2'; do \
+	    grep -qxF "FAIL  $$fault" $(BUILD)/floorplan_c0_bad_utilization.log \
+	        || { echo "missed: $$fault"; cat $(BUILD)/floorplan_c0_bad_utilization.log; exit 1; }; \
+	done
+	@for fault in 'outline: 6 points, not a rectangle' 'outline: corner (371.142, 278.370) blocked: placement M1' \
+	             'die 371.142 x 278.370 um, aspect 1.3333, outside 1.40 to 1.60' 'channels: no macro faces a channel' \
+	             '0 staging SRAMs, not 2' '0 head data SRAMs, not 4' '0 tag SRAMs, not 2' '0 free-ID SRAMs, not 2' \
+	             'compositor: no pins or no macros of the tag and free-ID pair to check them against'; do \
+	    grep -qxF "FAIL  $$fault" $(BUILD)/floorplan_c0_bad_outline.log \
+	        || { echo "missed: $$fault"; cat $(BUILD)/floorplan_c0_bad_outline.log; exit 1; }; \
+	done
+	@for fault in \
+	    'channel at x 35.250 to 41.250 (fakeram7_256x256 | fakeram7_2048x39): 6.000 um wide, rows 3.942 um longest, 3.942 um shortest, under 8.0 um' \
+	    'channel at x 61.580 to 73.580 (fakeram7_2048x39 | fakeram7_2048x39): 12.000 um wide, rows 2.160 um longest, 2.160 um shortest, no row piece of 2.7 um' \
+	    'channel at x 146.570 to 146.570 (fakeram7_2048x39 | fakeram7_2048x39): 0.000 um wide, no rows, under 8.0 um, no row piece of 2.7 um' \
+	    'staging SRAMs stacked 1.000 um apart, not one halo of 2.0 um' 'staging SRAMs 2.000 um from the left edge' \
+	    'staging channel 6.000 um to the link banks, 8.0 in the settings' \
+	    'link pair 2 not facing: u_link_banks.u_link_bank4.u_macro N, u_link_banks.u_link_bank5.u_macro N' \
+	    'head data left column not facing right: u_head_cache.u_head_data0.u_macro N' \
+	    'head data channel 9.000 um, not 10 to 12 um' \
+	    'tag SRAMs not facing right: u_head_cache.u_head_tag0.u_macro N u_head_cache.u_head_tag1.u_macro N' \
+	    'tag SRAMs 1.012 um below the top edge' 'free-ID SRAMs not in one column' \
+	    'tag and free-ID channel 6.740 um, 8.0 in the settings' 'free-ID SRAMs 1.000 um from the right edge' \
+	    'logic strip below 42.220 um: 1 of 19 macros, such as u_spare_ram.u_macro at (250.000, 10.260)'; do \
+	    grep -qxF "FAIL  $$fault" $(BUILD)/floorplan_c0_bad_macros.log \
+	        || { echo "missed: $$fault"; cat $(BUILD)/floorplan_c0_bad_macros.log; exit 1; }; \
+	done
+	@for fault in \
+	    'AXI4 write: 1 of 3 pins outside the span 4.0 to 176.0 um, such as axi_wdata[255] at 185.004' \
+	    'decoder: 1 of 3 pins off the left edge, such as dec_clk at (50.028, 0.200)' \
+	    'compositor responses: 6 pins on the right edge from 10.020 to 10.980 um, span 0.960 um, 0.192 um per pin, under 0.30 um' \
+	    'compositor requests: 1 of 3 pins outside the span 106.0 to 122.0 um, such as disp_req_tag[7] at 130.020' \
+	    'test: 1 of 3 pins outside the macro channels, such as test_mode at 20.028' \
+	    'pins of no interface: spare_in' 'bottom edge: AXI4 write reaches past core clock and reset' \
+	    'compositor: 1 of 9 pins above the bottom of the tag and free-ID pair at 126.240 um, such as disp_req_tag[7] at 130.020' \
+	    'decoder: 1 of 2 pins above the bottom of the staging stack at 42.240 um, such as vdec_data[63] at 45.036' \
+	    'pin order: axi_arvalid on M4, listed on M5' 'pin order: bottom edge out of order at axi_wdata[255]'; do \
+	    grep -qxF "FAIL  $$fault" $(BUILD)/floorplan_c0_bad_pins.log \
+	        || { echo "missed: $$fault"; cat $(BUILD)/floorplan_c0_bad_pins.log; exit 1; }; \
+	done
+	@echo "bad C0 floorplans rejected as expected"
+
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $<
 
@@ -413,7 +468,7 @@ early: $(BUILD)/place/$(TOP).def
 # its rectangle, run as c0-ci-flow-rectangle
 .PHONY: ci-flow-rectangle
 ci-flow-rectangle: $(BUILD)/place/check_func.ok $(BUILD)/place/check_shift.ok floorplan-check spare-check \
-                   floorplan-check-rectangle-bad
+                   floorplan-check-rectangle-bad spare-check-rectangle-bad
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -493,6 +548,17 @@ spare-check-bad:
 	    grep -q "$$fault" $(CHECKS)/spares_bad.log || { echo "missed: $$fault"; cat $(CHECKS)/spares_bad.log; exit 1; }; \
 	done
 	@echo "bad spares rejected as expected"
+
+# A channel between two facing macros with no cluster in it must fail on
+# C0's settings.
+.PHONY: spare-check-rectangle-bad
+spare-check-rectangle-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_spares.py tests/cases/spares_c0_bad.def $(SETTINGS) flow/settings_c0.tcl \
+	    > $(CHECKS)/spares_c0_bad.log; then echo "the empty channel passed"; exit 1; fi
+	@fault='FAIL  channel between u_head_cache.u_head_tag0.u_macro and u_head_cache.u_head_tag1.u_macro (x 8.93 to 20.93 um) holds no cluster'; \
+	    grep -qxF "$$fault" $(CHECKS)/spares_c0_bad.log || { echo "missed: $$fault"; cat $(CHECKS)/spares_c0_bad.log; exit 1; }
+	@echo "empty channel rejected as expected"
 
 # SLVT share
 vt-check: $(CHECK_DEF)

@@ -7,7 +7,11 @@
 With --reference, the outline, blockages, pins and blocks must also match
 those of a released DEF to the database unit.
 
-Usage: check_floorplan.py DEF SETTINGS [--platform DIR] [--reference DEF]
+Later settings files override earlier ones. Settings that hold
+'set outline rectangle' (C0) are checked against the rectangle with its
+macro band, not the L.
+
+Usage: check_floorplan.py DEF SETTINGS [SETTINGS ...] [--platform DIR] [--reference DEF]
 """
 
 import argparse
@@ -32,20 +36,72 @@ NOT_COUNTED = ("FILLER", "DECAP")
 FACING_LEFT = {"N", "FS"}
 FACING_RIGHT = {"FN", "S"}
 
+# Rectangle limits
+RECTANGLE_UTILIZATION_MIN = 65.0
+RECTANGLE_ASPECT = (1.4, 1.6)
+DIE_AREA_MAX = 71000.0
+CHANNEL_MIN = 8.0
+CHANNEL_ROW_MIN = 2.7
+HEAD_CHANNEL = (10.0, 12.0)
+PIN_PITCH_MIN = 0.30
+FLUSH_TOLERANCE = 0.3
+HALO_TOLERANCE = 0.1
+CHANNEL_TOLERANCE = 0.5
+RECTANGLE_SETTINGS = ("core_width", "core_height", "row_height", "macro_halo", "stage_channel", "link_channel",
+                      "head_channel", "corner_channel")
+
+# Rectangle interfaces: span name in the settings, label, ports and edge
+RECTANGLE_PINS = [
+    ("axi_write", "AXI4 write", r"axi_(aw|w|b)", "bottom"),
+    ("clock", "core clock and reset", r"core_(clk|rst_n)$", "bottom"),
+    ("axi_read", "AXI4 read", r"axi_(ar|r)", "bottom"),
+    ("decoder", "decoder", r"(vdec_|dec_clk$|dec_rst_n$)", "left"),
+    ("response", "compositor responses", r"disp_rsp_", "right"),
+    ("request", "compositor requests", r"disp_req_", "right"),
+    ("test", "test", r"(scan_|test_mode$)", "top"),
+]
+EDGE_ORDER = [("bottom", ("axi_write", "clock", "axi_read")), ("right", ("response", "request"))]
+
+Macro = collections.namedtuple("Macro", "name master x0 y0 x1 y1 orient facing")
+
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-def read_settings(path):
-    """Plain 'set name value' lines of the Tcl settings file."""
+def read_settings(paths):
+    """Plain 'set name value' and 'set name(key) {list}' lines of the Tcl
+    settings files, the later file overriding the earlier."""
     values = {}
-    pattern = re.compile(r"^\s*set\s+(\w+)\s+([^\s$\[{]\S*)\s*$")
-    with open(path) as settings:
-        for line in settings:
-            found = pattern.match(line.split("#")[0].rstrip())
-            if found:
-                values[found.group(1)] = found.group(2)
+    plain = re.compile(r"^\s*set\s+(\w+)\s+([^\s$\[{]\S*)\s*$")
+    array = re.compile(r"^\s*set\s+(\w+\(\w+\))\s+\{([^{}]*)\}\s*$")
+    for path in paths:
+        with open(path) as settings:
+            for line in settings:
+                text = line.split("#")[0].rstrip()
+                found = plain.match(text) or array.match(text)
+                if found:
+                    values[found.group(1)] = found.group(2).strip()
     return values
+
+
+def pin_file_of(settings, paths):
+    """The pin-order file, by default the A0 one beside the settings."""
+    listed = settings.get("pin_file")
+    if not listed:
+        return os.path.join(os.path.dirname(paths[0]), "hoiho_ctw_pins.csv")
+    if os.path.isabs(listed) or os.path.exists(listed):
+        return listed
+    # The flow names the file from the top of the project, one folder above
+    # the settings.
+    return os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(paths[0]))), listed)
+
+
+def is_number(text):
+    try:
+        float(text)
+    except (TypeError, ValueError):
+        return False
+    return True
 
 
 def read_lef(platform):
@@ -222,7 +278,7 @@ class Checker:
     def in_notch(self, x, y):
         return x > self.notch_x + 1e-6 and y > self.notch_y + 1e-6
 
-    def utilization(self):
+    def placed_area(self):
         cell_area = 0.0
         macro_area = 0.0
         for name, (master, x, y, orient, status) in self.design.components.items():
@@ -236,6 +292,10 @@ class Checker:
                 macro_area += width * height
             else:
                 cell_area += width * height
+        return cell_area, macro_area
+
+    def utilization(self):
+        cell_area, macro_area = self.placed_area()
         l_area = self.width * self.height - (self.width - self.notch_x) * (self.height - self.notch_y)
         percent = 100.0 * (cell_area + macro_area) / l_area
         summary = ("utilization over the L %.2f%% (at least %.0f%%): cells %.0f um2, macros %.0f um2, L %.0f um2"
@@ -328,6 +388,9 @@ class Checker:
     def pin_order(self, path):
         """Pins stand along each edge in the order of the pin-order file."""
         rows = []
+        if not os.path.isfile(path):
+            self.fault("pin order: no file %s" % path)
+            return
         with open(path) as listing:
             for line in listing:
                 if line.startswith("#") or line.startswith("port,") or not line.strip():
@@ -358,15 +421,13 @@ class Checker:
         if unlisted:
             self.fault("pin order: %d pins not listed, such as %s" % (len(unlisted), unlisted[0]))
 
-    def macros(self):
-        components = self.design.components
+    def of_master(self, master):
+        return sorted(((x, y, orient, name) for name, (m, x, y, orient, status) in self.design.components.items()
+                       if m == master))
 
-        def of_master(master):
-            return sorted(((x, y, orient, name) for name, (m, x, y, orient, status) in components.items()
-                           if m == master))
-
+    def link_banks(self):
         link_width, link_height = self.sizes["fakeram7_2048x39"]
-        banks = of_master("fakeram7_2048x39")
+        banks = self.of_master("fakeram7_2048x39")
         if len(banks) != 8:
             self.fault("%d link banks, not 8" % len(banks))
         else:
@@ -390,10 +451,13 @@ class Checker:
             if not faults:
                 self.passed("link banks: four facing pairs, back to back, flush with the top edge")
 
+    def macros(self):
+        self.link_banks()
+
         # Head cache: two facing pairs of data SRAMs in one row flush with the
         # right edge, and the tags beside them facing the walker
-        data = of_master("fakeram_256x128")
-        tags = of_master("fakeram7_256x34")
+        data = self.of_master("fakeram_256x128")
+        tags = self.of_master("fakeram7_256x34")
         data_width, data_height = self.sizes["fakeram_256x128"]
         tag_width = self.sizes["fakeram7_256x34"][0]
         faults = 0
@@ -561,12 +625,366 @@ class Checker:
 
 
 # ----------------------------------------------------------------------------
+# Rectangle
+# ----------------------------------------------------------------------------
+class RectangleChecker(Checker):
+    # The inherited notch corner is put at the die's top-right corner, so
+    # that no point lies in the notch.
+    def __init__(self, design, settings, sizes):
+        self.design = design
+        self.settings = settings
+        self.sizes = sizes
+        self.faults = []
+        xs = [point[0] for point in design.outline]
+        ys = [point[1] for point in design.outline]
+        self.width = max(xs) - min(xs)
+        self.height = max(ys) - min(ys)
+        self.notch_x, self.notch_y = self.width, self.height
+        self.macros = self.placed_macros()
+        self.found_channels = self.find_channels()
+        self.interfaces = {}
+
+    def number(self, key):
+        return float(self.settings[key])
+
+    def complete(self):
+        missing = [key for key in RECTANGLE_SETTINGS if not is_number(self.settings.get(key))]
+        if missing:
+            self.fault("settings: no value for " + " ".join(missing))
+        return not missing
+
+    def placed_macros(self):
+        macros = []
+        for name, (master, x, y, orient, status) in sorted(self.design.components.items()):
+            if not master.startswith("fakeram") or master not in self.sizes:
+                continue
+            width, height = self.sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            facing = "left" if orient in FACING_LEFT else "right" if orient in FACING_RIGHT else None
+            macros.append(Macro(name, master, x, y, x + width, y + height, orient, facing))
+        return macros
+
+    # ------------------------------------------------------------------------
+    # Outline and utilization
+    # ------------------------------------------------------------------------
+    def outline(self):
+        points = self.design.outline
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        corners = set((x, y) for x in (min(xs), max(xs)) for y in (min(ys), max(ys)))
+        if len(points) == 2 or (len(points) == 4 and set(points) == corners):
+            self.passed("outline: rectangle of %d points" % len(points))
+        else:
+            self.fault("outline: %d points, not a rectangle" % len(points))
+
+        blocked = collections.OrderedDict()
+        blockages = [("placement", rect) for rect in self.design.placement_blockages] + \
+                    list(self.design.layer_blockages)
+        for corner in sorted(corners):
+            for kind, (x0, y0, x1, y1) in blockages:
+                if x0 <= corner[0] + 1e-6 and y0 <= corner[1] + 1e-6 and x1 >= corner[0] - 1e-6 \
+                        and y1 >= corner[1] - 1e-6:
+                    blocked.setdefault(corner, []).append(kind)
+        for corner, kinds in blocked.items():
+            self.fault("outline: corner %s blocked: %s" % (point_text(corner), " ".join(kinds)))
+        if not blocked:
+            self.passed("outline: no blocked corner")
+
+        aspect = self.width / self.height
+        low, high = RECTANGLE_ASPECT
+        summary = "die %.3f x %.3f um, aspect %.4f" % (self.width, self.height, aspect)
+        if low <= aspect <= high:
+            self.passed(summary + " (%.2f to %.2f)" % (low, high))
+        else:
+            self.fault(summary + ", outside %.2f to %.2f" % (low, high))
+
+        area = self.width * self.height
+        if area <= DIE_AREA_MAX:
+            self.passed("die area %.0f um2 (at most %.0f um2)" % (area, DIE_AREA_MAX))
+        else:
+            self.fault("die area %.0f um2, over the %.0f um2 limit" % (area, DIE_AREA_MAX))
+
+        for key, value in (("core_width", self.width), ("core_height", self.height)):
+            if abs(self.number(key) - value) > 0.001:
+                self.fault("%s %.3f in the settings, %.3f in the layout" % (key, self.number(key), value))
+
+    def utilization(self):
+        cell_area, macro_area = self.placed_area()
+        die_area = self.width * self.height
+        percent = 100.0 * (cell_area + macro_area) / die_area
+        summary = ("utilization %.2f%% (at least %.1f%%): cells %.0f um2, macros %.0f um2, die %.0f um2"
+                   % (percent, RECTANGLE_UTILIZATION_MIN, cell_area, macro_area, die_area))
+        if percent >= RECTANGLE_UTILIZATION_MIN:
+            self.passed(summary)
+        else:
+            self.fault(summary)
+
+    # ------------------------------------------------------------------------
+    # Pin channels
+    # ------------------------------------------------------------------------
+    def find_channels(self):
+        """Gaps that macro pins face, to the next macro beside them or to the
+        die edge, over the height that both sides share."""
+        channels = collections.OrderedDict()
+        for macro in self.macros:
+            if macro.facing is None:
+                continue
+            beside = [other for other in self.macros
+                      if other is not macro and other.y0 < macro.y1 - 1e-6 and other.y1 > macro.y0 + 1e-6]
+            if macro.facing == "right":
+                across = [other for other in beside if other.x0 >= macro.x1 - 1e-6]
+                neighbour = min(across, key=lambda other: other.x0) if across else None
+                low, high = macro.x1, neighbour.x0 if neighbour else self.width
+                sides = (macro.master, neighbour.master if neighbour else "die edge")
+            else:
+                across = [other for other in beside if other.x1 <= macro.x0 + 1e-6]
+                neighbour = max(across, key=lambda other: other.x1) if across else None
+                low, high = neighbour.x1 if neighbour else 0.0, macro.x0
+                sides = (neighbour.master if neighbour else "die edge", macro.master)
+            bottom, top = macro.y0, macro.y1
+            if neighbour:
+                bottom, top = max(bottom, neighbour.y0), min(top, neighbour.y1)
+            channel = channels.setdefault((round(low, 3), round(high, 3)),
+                                          {"low": low, "high": high, "spans": [], "sides": []})
+            channel["spans"].append((bottom, top))
+            if sides not in channel["sides"]:
+                channel["sides"].append(sides)
+        return sorted(channels.values(), key=lambda channel: (channel["low"], channel["high"]))
+
+    def channels(self):
+        row_height = self.number("row_height")
+        if not self.found_channels:
+            self.fault("channels: no macro faces a channel")
+        for channel in self.found_channels:
+            low, high = channel["low"], channel["high"]
+            pieces = []
+            for x0, y, x1 in self.design.rows:
+                inside = any(y >= bottom - 1e-6 and y + row_height <= top + 1e-6 for bottom, top in channel["spans"])
+                piece = min(x1, high) - max(x0, low)
+                if inside and piece > 1e-6:
+                    pieces.append(piece)
+            sides = ", ".join("%s | %s" % pair for pair in channel["sides"])
+            summary = "channel at x %.3f to %.3f (%s): %.3f um wide, " % (low, high, sides, high - low)
+            summary += "rows %.3f um longest, %.3f um shortest" % (max(pieces), min(pieces)) if pieces else "no rows"
+            problems = []
+            if high - low < CHANNEL_MIN:
+                problems.append("under %.1f um" % CHANNEL_MIN)
+            if not pieces or max(pieces) < CHANNEL_ROW_MIN:
+                problems.append("no row piece of %.1f um" % CHANNEL_ROW_MIN)
+            if problems:
+                self.fault(summary + ", " + ", ".join(problems))
+            else:
+                self.passed(summary)
+
+    # ------------------------------------------------------------------------
+    # Macro band
+    # ------------------------------------------------------------------------
+    def column(self, label, macros, facing):
+        """A stack downwards from the top edge, one halo apart, pins facing
+        one way. Returns the number of faults."""
+        halo = self.number("macro_halo")
+        faults = 0
+        aligned = len(set(round(macro.x0, 3) for macro in macros)) == 1
+        if not aligned:
+            self.fault("%s not in one column" % label)
+            faults += 1
+        wrong = [macro for macro in macros if macro.facing != facing]
+        if wrong:
+            self.fault("%s not facing %s: %s" % (label, facing,
+                                                 " ".join("%s %s" % (macro.name, macro.orient) for macro in wrong)))
+            faults += 1
+        ordered = sorted(macros, key=lambda macro: -macro.y1)
+        if self.height - ordered[0].y1 > FLUSH_TOLERANCE:
+            self.fault("%s %.3f um below the top edge" % (label, self.height - ordered[0].y1))
+            faults += 1
+        if not aligned:
+            return faults
+        for upper, lower in zip(ordered, ordered[1:]):
+            gap = upper.y0 - lower.y1
+            if abs(gap - halo) > HALO_TOLERANCE:
+                self.fault("%s stacked %.3f um apart, not one halo of %.1f um" % (label, gap, halo))
+                faults += 1
+        return faults
+
+    def of_masters(self, label, master, count):
+        macros = [macro for macro in self.macros if macro.master == master]
+        if len(macros) != count:
+            self.fault("%d %s, not %d" % (len(macros), label, count))
+            return None
+        return macros
+
+    def arrangement(self):
+        halo = self.number("macro_halo")
+        links = [macro for macro in self.macros if macro.master == "fakeram7_2048x39"]
+
+        # Staging stack at the left edge
+        stage = self.of_masters("staging SRAMs", "fakeram7_256x256", 2)
+        if stage:
+            faults = self.column("staging SRAMs", stage, "right")
+            left = min(macro.x0 for macro in stage)
+            if left > FLUSH_TOLERANCE:
+                self.fault("staging SRAMs %.3f um from the left edge" % left)
+                faults += 1
+            right = max(macro.x1 for macro in stage)
+            beyond = [macro.x0 for macro in links if macro.x0 >= right - 1e-6]
+            channel = min(beyond) - right if beyond else None
+            if channel is None or abs(channel - self.number("stage_channel")) > CHANNEL_TOLERANCE:
+                self.fault("staging channel %s um to the link banks, %.1f in the settings"
+                           % ("%.3f" % channel if channel is not None else "no", self.number("stage_channel")))
+                faults += 1
+            if not faults:
+                self.passed("staging SRAMs: stacked at the left edge facing right, channel %.3f um" % channel)
+
+        self.link_banks()
+
+        # Head-cache data, two columns facing one channel
+        data = self.of_masters("head data SRAMs", "fakeram_256x128", 4)
+        if data:
+            data.sort(key=lambda macro: (macro.x0, -macro.y1))
+            left, right = data[:2], data[2:]
+            faults = self.column("head data left column", left, "right")
+            faults += self.column("head data right column", right, "left")
+            channel = min(macro.x0 for macro in right) - max(macro.x1 for macro in left)
+            low, high = HEAD_CHANNEL
+            if not low - 0.001 <= channel <= high + 0.001:
+                self.fault("head data channel %.3f um, not %.0f to %.0f um" % (channel, low, high))
+                faults += 1
+            if not faults:
+                self.passed("head data SRAMs: two stacked columns facing a channel of %.3f um" % channel)
+
+        # Tag and free-ID stacks at the top-right corner
+        tags = self.of_masters("tag SRAMs", "fakeram7_256x34", 2)
+        free = self.of_masters("free-ID SRAMs", "fakeram_256x64", 2)
+        if tags and free:
+            faults = self.column("tag SRAMs", tags, "right")
+            faults += self.column("free-ID SRAMs", free, "left")
+            channel = min(macro.x0 for macro in free) - max(macro.x1 for macro in tags)
+            if abs(channel - self.number("corner_channel")) > CHANNEL_TOLERANCE:
+                self.fault("tag and free-ID channel %.3f um, %.1f in the settings"
+                           % (channel, self.number("corner_channel")))
+                faults += 1
+            margin = self.width - max(macro.x1 for macro in free)
+            if margin > FLUSH_TOLERANCE:
+                self.fault("free-ID SRAMs %.3f um from the right edge" % margin)
+                faults += 1
+            if not faults:
+                self.passed("tag and free-ID SRAMs: stacked pairs facing a channel of %.3f um at the right edge"
+                            % channel)
+
+        # Logic strip below the band, as deep as the deepest column
+        depth = 0.0
+        for master, count in (("fakeram7_256x256", 2), ("fakeram7_2048x39", 1), ("fakeram_256x128", 2),
+                              ("fakeram7_256x34", 2), ("fakeram_256x64", 2)):
+            if master in self.sizes:
+                depth = max(depth, count * self.sizes[master][1] + (count - 1) * halo)
+        band_bottom = self.height - depth
+        inside = [macro for macro in self.macros if macro.y0 < band_bottom - FLUSH_TOLERANCE]
+        if inside:
+            self.fault("logic strip below %.3f um: %d of %d macros, such as %s at %s"
+                       % (band_bottom, len(inside), len(self.macros), inside[0].name,
+                          point_text((inside[0].x0, inside[0].y0))))
+        else:
+            self.passed("macro band: %d macros within %.3f um of the top edge" % (len(self.macros), depth))
+
+    # ------------------------------------------------------------------------
+    # Pins
+    # ------------------------------------------------------------------------
+    def pins(self):
+        on_edge = {
+            "bottom": lambda x, y: y < EDGE_TOLERANCE,
+            "top": lambda x, y: y > self.height - EDGE_TOLERANCE,
+            "left": lambda x, y: x < EDGE_TOLERANCE,
+            "right": lambda x, y: x > self.width - EDGE_TOLERANCE,
+        }
+        labels = dict((key, label) for key, label, pattern, edge in RECTANGLE_PINS)
+        placed = dict(self.design.pins)
+        for key, label, pattern, edge in RECTANGLE_PINS:
+            names = [name for name in placed if re.match(pattern, name)]
+            for name in names:
+                del placed[name]
+            if not names:
+                self.fault("%s: no pins" % label)
+                continue
+
+            off = [name for name in names if not on_edge[edge](*self.design.pins[name][:2])]
+            if off:
+                x, y, layer = self.design.pins[off[0]]
+                self.fault("%s: %d of %d pins off the %s edge, such as %s at (%.3f, %.3f)"
+                           % (label, len(off), len(names), edge, off[0], x, y))
+            along = sorted((self.design.pins[name][0 if edge in ("bottom", "top") else 1], name)
+                           for name in names if name not in off)
+            self.interfaces[key] = along
+            if not along:
+                continue
+
+            if key == "test":
+                windows = [(channel["low"], channel["high"]) for channel in self.found_channels]
+                outside = [(at, name) for at, name in along
+                           if not any(low - 1e-6 <= at <= high + 1e-6 for low, high in windows)]
+                if outside:
+                    self.fault("test: %d of %d pins outside the macro channels, such as %s at %.3f"
+                               % (len(outside), len(along), outside[0][1], outside[0][0]))
+            else:
+                span = self.settings.get("pin_span(%s)" % key, "").split()
+                if len(span) != 2 or not all(is_number(value) for value in span):
+                    self.fault("%s: no pin_span(%s) in the settings" % (label, key))
+                else:
+                    low, high = (float(value) for value in span)
+                    outside = [(at, name) for at, name in along if at < low - 0.001 or at > high + 0.001]
+                    if outside:
+                        self.fault("%s: %d of %d pins outside the span %.1f to %.1f um, such as %s at %.3f"
+                                   % (label, len(outside), len(along), low, high, outside[0][1], outside[0][0]))
+
+            first, last = along[0][0], along[-1][0]
+            if len(along) == 1:
+                self.passed("%s: 1 pin on the %s edge at %.3f um" % (label, edge, first))
+                continue
+            pitch = (last - first) / (len(along) - 1)
+            summary = ("%s: %d pins on the %s edge from %.3f to %.3f um, span %.3f um, %.3f um per pin"
+                       % (label, len(along), edge, first, last, last - first, pitch))
+            if pitch < PIN_PITCH_MIN:
+                self.fault(summary + ", under %.2f um" % PIN_PITCH_MIN)
+            else:
+                self.passed(summary)
+        if placed:
+            self.fault("pins of no interface: " + " ".join(sorted(placed)[:5]))
+
+        # Interfaces that share an edge
+        for edge, keys in EDGE_ORDER:
+            groups = [(key, self.interfaces[key]) for key in keys if self.interfaces.get(key)]
+            crossed = [(first, second) for (first, along), (second, beyond) in zip(groups, groups[1:])
+                       if along[-1][0] >= beyond[0][0]]
+            for first, second in crossed:
+                self.fault("%s edge: %s reaches past %s" % (edge, labels[first], labels[second]))
+            if not crossed and len(groups) == len(keys):
+                self.passed("%s edge: %s in order" % (edge, ", ".join(labels[key] for key in keys)))
+
+        # Side pins stay below the macro stacks above them
+        for label, keys, masters, stack in (
+                ("compositor", ("response", "request"), ("fakeram7_256x34", "fakeram_256x64"),
+                 "the tag and free-ID pair"),
+                ("decoder", ("decoder",), ("fakeram7_256x256",), "the staging stack")):
+            bottoms = [macro.y0 for macro in self.macros if macro.master in masters]
+            side = sorted(pin for key in keys for pin in self.interfaces.get(key, []))
+            if not bottoms or not side:
+                self.fault("%s: no pins or no macros of %s to check them against" % (label, stack))
+                continue
+            above = [(at, name) for at, name in side if at > min(bottoms)]
+            if above:
+                self.fault("%s: %d of %d pins above the bottom of %s at %.3f um, such as %s at %.3f"
+                           % (label, len(above), len(side), stack, min(bottoms), above[0][1], above[0][0]))
+            else:
+                self.passed("%s: pins end at %.3f um, below %s at %.3f um" % (label, side[-1][0], stack, min(bottoms)))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file")
-    parser.add_argument("settings")
+    parser.add_argument("settings", nargs="+")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--reference", metavar="DEF")
     arguments = parser.parse_args()
@@ -575,15 +993,29 @@ def main():
 
     reference = Def(arguments.reference, ("COMPONENTS", "PINS", "BLOCKAGES")) if arguments.reference else None
     sizes, blocks = read_lef(arguments.platform)
-    checker = Checker(Def(arguments.def_file), read_settings(arguments.settings), sizes)
-    checker.outline()
-    checker.utilization()
-    checker.notch()
-    checker.pins()
-    checker.pin_order(os.path.join(os.path.dirname(arguments.settings), "hoiho_ctw_pins.csv"))
-    checker.macros()
-    checker.scan()
-    checker.layers()
+    settings = read_settings(arguments.settings)
+    pin_file = pin_file_of(settings, arguments.settings)
+    if settings.get("outline") == "rectangle":
+        checker = RectangleChecker(Def(arguments.def_file), settings, sizes)
+        if checker.complete():
+            checker.outline()
+            checker.utilization()
+            checker.channels()
+            checker.arrangement()
+            checker.pins()
+            checker.pin_order(pin_file)
+            checker.scan()
+            checker.layers()
+    else:
+        checker = Checker(Def(arguments.def_file), settings, sizes)
+        checker.outline()
+        checker.utilization()
+        checker.notch()
+        checker.pins()
+        checker.pin_order(pin_file)
+        checker.macros()
+        checker.scan()
+        checker.layers()
     if reference:
         checker.against(reference, blocks)
     print("floorplan check: %d faults" % len(checker.faults))

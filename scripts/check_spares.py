@@ -182,9 +182,7 @@ def main():
         parser.error("give --platform or set PLATFORM_DIR")
 
     design = Def(arguments.def_file)
-    settings = {}
-    for path in arguments.settings:
-        settings.update(read_settings(path))
+    settings = read_settings(arguments.settings)
     sizes = read_lef_sizes(arguments.platform)
     clusters, faults = count(design, sizes)
     faults += cover(design, settings, sizes, clusters)
