@@ -155,6 +155,17 @@ $(BUILD)/route/reports/paths_slow_flow.rpt: $(BUILD)/route/$(TOP).odb flow/repor
 	    PATH_REPORT=$@) || { tail -20 $(@D)/paths_slow_flow.log; exit 1; }
 	@cat $@
 
+# Demand of the global route by layer and its tightest area, from the
+# router's own log, on the clock tree's database
+.PHONY: congestion
+congestion: $(BUILD)/route/reports/congestion.log
+
+$(BUILD)/route/reports/congestion.log: $(BUILD)/cts/$(TOP).odb flow/congestion.tcl $(SETTINGS) $(GRADE_SETTINGS)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/congestion.tcl,$@.new) || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@sed -n '/Final congestion report/,/Total wirelength/p' $@
+
 $(FINAL)/inputs.sha: $(BUILD)/route/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) $(GRADE_SETTINGS) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
