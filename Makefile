@@ -281,6 +281,10 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # compares its figures with the record.
 SIGNOFF_FLAGS ?=
 
+# With make -j the four steppings build and check side by side, and their
+# sign-off runs take a lock, so that one whole run goes at a time.
+SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock signoff run
+
 .PHONY: signoff-checks signoff-checks-b0 signoff-checks-c0 signoff-a0 signoff-a1 signoff-b0 signoff-c0
 signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0
 
@@ -330,10 +334,10 @@ release-defs-b0-bad: $(RELEASE_DEFS)
 
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 signoff-a1: signoff-checks
-	signoff run signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS)
 
 # B0 is built in its own folder and compared with A0's final floorplan.
 signoff-checks-b0: final b0-final
@@ -346,7 +350,7 @@ signoff-checks-b0: final b0-final
 	$(MAKE) b0-bench-long
 
 signoff-b0: signoff-checks-b0
-	signoff run signoff/$(TOP)_b0.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(TOP)_b0.toml $(SIGNOFF_FLAGS)
 
 # C0 is held to its rectangle on the placed and on the final layout.
 signoff-checks-c0: c0-final
@@ -358,7 +362,7 @@ signoff-checks-c0: c0-final
 	$(MAKE) c0-bench-long
 
 signoff-c0: signoff-checks-c0
-	signoff run signoff/$(TOP)_c0.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(TOP)_c0.toml $(SIGNOFF_FLAGS)
 
 # The release: the same, with the release bars on both configurations
 .PHONY: release
