@@ -332,6 +332,13 @@ release-defs-b0-bad: $(RELEASE_DEFS)
 	    || { cat $(CHECKS)/release_defs_b0_bad.log; exit 1; }
 	@echo "wrong B0 DEF rejected as expected"
 
+# C0 must rebuild to the final DEF of layout CL2, which release 1.2 takes.
+.PHONY: release-defs-c0
+RELEASE_DEFS_C0 := runs/release_1_2_defs.sha256
+
+release-defs-c0: $(RELEASE_DEFS_C0)
+	sha256sum --strict -c $(RELEASE_DEFS_C0)
+
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
 	$(SIGNOFF_RUN) signoff/$(TOP).toml $(SIGNOFF_FLAGS)
@@ -354,6 +361,7 @@ signoff-b0: signoff-checks-b0
 
 # C0 is held to its rectangle on the placed and on the final layout.
 signoff-checks-c0: c0-final
+	$(MAKE) release-defs-c0
 	$(MAKE) c0-paths
 	$(MAKE) c0-floorplan-check floorplan-check-rectangle-bad spare-check-rectangle-bad
 	$(MAKE) c0-own-checks SCAN_DB=$(C0)/route/$(TOP).odb CHECK_DEF=$(C0)/final/$(TOP).def SCAN_REPORT=$(C0)/place/place.log
