@@ -27,6 +27,9 @@ BP1    B0, A1 RTL at 833 ps      placement   +42.5   0         n/a    n/a       
 BL1    B0, A1 RTL, R edge        routed      -3.7    -9.5      +11.3  0          0      40,807    103,315       not recorded  flow timing, b0_closure
 BL2    500c2b5, B0 RTL           routed      +39.6   0         +7.1   0          0      41,395    103,315       6,258         sign-off whole run (record), b0_closure
 BS2    500c2b5, seed 2           routed      +48.2   0         +12.0  0          0      41,016    103,315       not recorded  flow timing, b0_closure
+CP1    C0 draft, uncommitted     placement   -2.3    -2.3      n/a    n/a        n/a    35,199    70,249        not recorded  placement timer, c0_closure
+CL1    C0 draft, uncommitted     routed      +65.4   0         +15.4  0          3      40,995    70,249        not recorded  flow timing, c0_closure
+CL2    afc99ec, tags abutted     routed      +67.1   0         +14.2  0          0      40,213    70,249        6,120         sign-off whole run (record), c0_closure
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
 Die area is the bounding box of the L, as sign-off reads it, and cell area is the
@@ -43,3 +46,10 @@ straps.
 
 Rows BP1 to BS2 are the B0 stepping at 833 ps on A0's outline, with B0's
 constraints, so their slack is against that period.
+
+Rows CP1 to CL2 are C0, B0's RTL at 937 ps on the 331.020 x 212.220 um rectangle, whose
+die area is the whole box. CP1 and CL1 are one run, before the tag SRAMs were moved onto
+the head-cache data column. CP1's slack is the hop loop's enables against the flow's
+877 ps bound with ideal clocks. They ran a draft of the C0 scripts of afc99ec that differed
+in the tag placement and the spare channel search. CL2's layout is that of afc99ec, and
+its sign-off record run CS2 ran at 6444f11.

@@ -47,3 +47,19 @@ hoiho_ctw_b0,setup_slack_ns,0.039602
 hoiho_ctw_b0,synth_cells,30761
 hoiho_ctw_b0,timed_endpoints,38625
 hoiho_ctw_b0,wire_length_um,426364
+hoiho_ctw_c0,bench_eighth_segment_cycles,12
+hoiho_ctw_c0,bench_read_beats_pct,100
+hoiho_ctw_c0,bench_tile_cycles,1024
+hoiho_ctw_c0,cell_area_um2,6120.09
+hoiho_ctw_c0,core_area_um2,70249.1
+hoiho_ctw_c0,die_area_um2,70249.1
+hoiho_ctw_c0,excepted_endpoints,326
+hoiho_ctw_c0,exceptions,17
+hoiho_ctw_c0,hold_slack_ns,0.014221
+hoiho_ctw_c0,max_delays_ns,0.937
+hoiho_ctw_c0,period_ns,0.937
+hoiho_ctw_c0,power_mw,124.309
+hoiho_ctw_c0,setup_slack_ns,0.067091
+hoiho_ctw_c0,synth_cells,30645
+hoiho_ctw_c0,timed_endpoints,38653
+hoiho_ctw_c0,wire_length_um,466856
