@@ -8,7 +8,9 @@ compositor's line-buffer SRAMs. The block holds about 40,000 standard cells and 
 macros, uses M1 to M7 for signals and M8 and M9 for its supply, and runs on two
 asynchronous clocks. It is delivered in three steppings. A0 and A1 share the outline, the
 pins, the cells and every layer up to V0. B0, the 1.2 GHz speed grade, is a layout of its
-own with the outline, pins, macros and supply pins of A0 (section 9).
+own with the outline, pins, macros and supply pins of A0 (section 9). C0, for a second SoC,
+is a layout of the B0 RTL at A0's clock on a rectangle of its own, with A0's ports and
+budgets at other pin positions (section 10).
 
 Unless a figure names another source, the layout figures of sections 1 to 8 come from
 the whole sign-off run of the L8 layout of commit 18d4d39 (run L8 of the Run table,
@@ -576,3 +578,204 @@ floorplan, grid or pin routing, and the SoC closes its timing against the B0 mod
      - build/views/a0/
      - build/views/a1/
      - build/views/b0/
+
+10 C0 rectangular derivative
+============================
+
+C0 is the block for the SoC family's second member, whose floorplan places the
+compositor's line-buffer SRAMs elsewhere and gives the block a plain rectangle at 65%
+utilization. It is a full-mask layout of the B0 RTL at 937 ps, with A0's ports, clocks,
+port budgets, macros and supply scheme on an outline of its own. C0 is not a drop-in for
+A0. Its outline, its pin positions and the edge that carries the compositor's pins differ,
+and the SoC floorplan, grid and pin routing must be made for it. Unless a figure names
+another source, the C0 figures below come from the whole sign-off run CS2 of the routed
+layout CL2, which the Hoiho-CTW Specification describes in section 13. Sections 2 and 5
+hold for C0, with 8,668 scan flops in the CL2 netlist, and sections 1, 3, 4 and 6 hold
+except where this section gives other values.
+
+10.1 Clocks
+-----------
+
+C0 takes the clocks of section 1, core_clk at 937 ps and dec_clk at 1,250 ps, both at
+10 ns in shift mode, and its reset paths are bounded to 937 ps as in A0. The clock trees
+of CL2 have the insertion delays in the following table, measured as in section 1. The
+skew over the port registers was at most 14.9 ps on core_clk (at SS) and 1.7 ps on dec_clk
+(at FF), the skew of the whole core_clk tree was 38.0 ps at SS, and the worst clock slew at
+a register was 27.2 ps at TT. The pin capacitances and the minimum period are given in the
+C0 timing models.
+
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+core_clk    262 ps      197 ps      162 ps
+dec_clk     137 ps      104 ps      85 ps
+==========  ==========  ==========  ==========
+
+10.2 Port budgets
+-----------------
+
+C0 was closed against the external delays of section 3, with the same driving cell and
+load, in both modes. The budgets were met in both modes at SS, TT and FF in CS2, whose
+worst setup slack was +67.1 ps (function, SS, from axi_wready) and worst hold slack
++14.2 ps (FF, into the R edge register of axi_rdata[38]) over the whole block. The worst
+output had +96.6 ps of setup at SS (axi_awaddr[13]).
+
+The following table gives the worst port timing of each interface, read as in section 3
+from the routed CL2 database by make liberty-check-c0. The R inputs land in edge registers
+that load every cycle (Hoiho-CTW Interface, section 9), so their setup time is negative.
+
+===========================  ========  ==========  ==========  ==========  ==========
+Interface                    Clock     Setup, SS   Hold, FF    Late, SS    Early, FF
+===========================  ========  ==========  ==========  ==========  ==========
+AXI4 write (AW, W, B)        core_clk  57 ps       114 ps      530 ps      222 ps
+AXI4 read (AR, R)            core_clk  -27 ps      117 ps      504 ps      222 ps
+Compositor                   core_clk  183 ps      109 ps      610 ps      222 ps
+Decoder                      dec_clk   65 ps       49 ps       357 ps      176 ps
+Scan chains 0 to 13          core_clk  26 ps       119 ps      583 ps      218 ps
+Scan chains 14 and 15        dec_clk   112 ps      11 ps       461 ps      214 ps
+===========================  ========  ==========  ==========  ==========  ==========
+
+10.3 Outline, pins and macros
+-----------------------------
+
+The block is a rectangle of 331.020 x 212.220 um (70,249 um2), with no notch and no
+blocked corner. All 18 macros stand in one band along the top edge, with the bottom
+42.22 um of the block left to standard cells. Signals use M1 to M7 and the supply M8 and
+M9, as in A0, and no SoC signal may be routed over the block.
+
+The pins are ordered by the pin-order file flow/hoiho_ctw_c0_pins.csv, with the columns
+of section 4. It keeps A0's order within each interface, so only the positions, and for
+the compositor the edge and layer, differ from A0. The order counts along the edge from
+its left end on the bottom and top edges and from its lower end on the left and right
+edges. The following table gives the groups, with the placed span from the first to the
+last pin centre in CL2.
+
+===============  ============  ======  =================  ======================  ======
+Edge             Group         Pins    Allowed span (um)  Placed span (um)        Layer
+===============  ============  ======  =================  ======================  ======
+bottom           axi_write     339     4 to 176           4.236 to 175.740        M5
+bottom           clock         2       180 to 192         182.988 and 188.988     M5
+bottom           axi_read      313     196 to 327         196.188 to 326.796      M5
+left             decoder       69      4 to 38            4.236 to 37.740         M4
+right            response      285     4 to 104           4.188 to 103.836        M4
+right            request       29      106 to 122         106.284 to 121.740      M4
+top              test          34      Five windows       64.140 to 277.932       M5
+===============  ============  ======  =================  ======================  ======
+
+The test pins stand seven to a window (six in the last) over the channel of each
+link-bank pair and over the head-cache channel, because the macros reach the top edge.
+The compositor's responses and requests, which A0 has on the notch's two edges, both
+stand on the right edge of C0, below the tag and free-ID SRAMs at 126.24 um. Every pin is
+0.024 um wide and reaches 0.4 um into the block. The floorplan check reported 0 faults on
+the placed and on the final DEF of CL2, with the pins of every edge in the order of the
+file.
+
+10.4 Power
+----------
+
+The supply pins are VDD and VSS, on the grid of section 6. The M9 straps, 1.6 um wide at
+a pitch of 14.4 um, run over the full height, and the pins also carry the ends of the
+block's M1 and M2 rails, M6 mesh and M8 straps at the left and right edges. The following
+table counts the shapes of each pin in the final DEF of CL2. Every M9 strap must be
+connected, as in A0.
+
+======  ==========  ==========  ==============================
+Layer   VDD         VSS         Shapes
+======  ==========  ==========  ==============================
+M9      23          23          Straps over the full height
+M8      30          30          Strap ends
+M6      80          80          Mesh ends
+M2      305         306         Rail ends
+M1      305         306         Rail ends
+======  ==========  ==========  ==============================
+
+The drop analysis takes A0's macro powers, 56 mW in all (section 6). The following table
+gives what CS2 measured against the block's share of 2.5% per rail.
+
+======  ==========  ==================  ============================================
+Rail    Share       Measured            Worst point
+======  ==========  ==================  ============================================
+VDD     2.5%        0.910% (6.37 mV)    u_head_tag0.u_macro (301.795, 191.376)
+VSS     2.5%        0.899% (6.29 mV)    u_head_tag0.u_macro (301.795, 190.992)
+======  ==========  ==================  ============================================
+
+Both rails are worst on the upper tag SRAM in the top-right corner of the band. The
+following table splits the power of the testbench's sustained workload at TT as CS2
+reports it, beside A0's of section 6. As there, the total holds the SRAMs twice, and
+every SRAM figure rests on the typical-only views and is an estimate.
+
+==================================  ========  ========
+Part (mW)                           A0        C0
+==================================  ========  ========
+Clock tree                          4.8       4.7
+Sequential cells                    7.6       8.1
+Combinational cells                 1.6       1.5
+Logic                               13.9      14.2
+SRAM views                          54.0      54.1
+Macro power table                   56.0      56.0
+SRAMs (macro_power_mw)              110.0     110.1
+Total (power_mw)                    123.9     124.3
+==================================  ========  ========
+
+10.5 Hand-off views
+-------------------
+
+make views-c0 writes the views of C0 into build/views/c0/, from C0's routed database and
+GDS in build/c0/. They are the files of section 7.1 at the corners of section 7.2, and they
+are read as section 7.3 describes. The abstract is a plain rectangle, and its obstructions
+cover the whole box on every layer. The SDC files are A0's constraints, with core_clk at
+937 ps.
+
+make liberty-check-c0 checks the C0 models against the routed C0 database at each corner,
+as section 7.3 describes for A0, and runs in make signoff-checks-c0. On CL2 it passed at
+SS, TT and FF with the same 8,520 readings a corner as A0. The largest difference was
+1.95 ps on a check (setup of scan_in[12] at FF) and 0.99 ps on a delay (disp_rsp_head[4]
+at SS).
+
+10.6 Differences from A0
+------------------------
+
+The following table compares C0 with A0. The SoC takes the C0 views for the C0 die, and
+closes its timing against the C0 models at 937 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - A0
+     - C0
+   * - Outline
+     - L of 371.142 x 278.370 um with a 148.446 x 111.510 um notch
+     - Rectangle of 331.020 x 212.220 um
+   * - RTL
+     - Frozen RTL
+     - B0's RTL: the A1 changes, every R bit in an edge register and an AW port
+       register that loads only when empty
+   * - Layout
+     - L8
+     - Own full-mask layout (CL2)
+   * - Compositor pins
+     - Requests on the notch's vertical edge, responses on its horizontal edge (M5)
+     - Both on the right edge on M4, responses below requests
+   * - Other pins
+     - Positions of section 4
+     - The same order and layers at the positions of section 10.3
+   * - Supply straps
+     - 26 M9 straps of each net
+     - 23 M9 straps of each net
+   * - Spare cells
+     - 865, 2.16% of the routed cells
+     - C0's own, 874 cells, 2.17% of the routed cells, for C0's later metal changes
+   * - Routed standard cells
+     - 40,106
+     - 40,213
+   * - Worst setup at SS, hold at FF
+     - +78.9 ps, +7.7 ps
+     - +67.1 ps, +14.2 ps
+   * - Behaviour at the ports
+     - Hoiho-CTW Interface, section 4.4
+     - That of A1, with the R and AW timing of the Hoiho-CTW Interface, section 9
+   * - Views
+     - build/views/a0/
+     - build/views/c0/

@@ -70,11 +70,12 @@ column. A gap now counts as a channel only where no third macro stands in it.
 4 CL2 and its sign-off
 ======================
 
-CL2 routed with 0 violations and met setup and hold in the flow. The global route had no
-overflow after three extra iterations (``make c0-congestion``). Its tightest gcells lie in
-the head-cache data channel at the halo between the two stacks, at (273.6, 126.5) to
-(275.9, 128.8) um, 102% of what detailed routing can fill, with no part of the die above
-100%. M4 is the fullest layer at 22.4% of its tracks, and 12.5% of all tracks are used.
+CL2 routed with 0 violations and met setup and hold in the flow. The global route
+(``make c0-congestion``) had no overflow after four extra iterations, one track being left
+after the third. Its tightest gcells lie in the head-cache data channel at the halo
+between the two stacks, at (273.6, 126.5) to (275.9, 128.8) um, 102% of what detailed
+routing can fill, with no part of the die above 100%. M4 is the fullest layer at 22.4% of
+its tracks, and 12.5% of all tracks are used.
 
 Its own checks all passed (``make signoff-checks-c0``): floorplan check on the placed and
 final DEF with 0 faults (66.03% and 66.73%, aspect 1.560, channels 8.00 to 12.00 um with
