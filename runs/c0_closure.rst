@@ -1,6 +1,6 @@
-==========================
+===========================
 C0 closure on the rectangle
-==========================
+===========================
 
 1 Runs
 ======
