@@ -47,11 +47,13 @@ all: place
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each stamp holds a hash over the inputs and the text given, and is
-# rewritten, and so made newer, only when that hash changes.
+# rewritten, and so made newer, only when that hash changes. The new hash
+# goes to a file of the shell's own, because with make -j two makes can
+# check the same stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
