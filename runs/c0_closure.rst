@@ -133,7 +133,36 @@ Mutants 29 and 108 survive the short bench runs, as on B0. Mutant 32 is caught b
 extra bench, which C0's configuration runs. The exhaustion run catches 29 and the packer
 proof covers 108.
 
-6 Not checked
+6 Extra bench for mutant 29
+===========================
+
+Mutant 29 drops the core reset of the free list's count (u_allocator.list_count), so the
+count keeps its value over a reset while the list itself is rewritten. An extra bench of
+C0's own, tests/c0_free_list_tb.sv, draws IDs from the list, resets the core alone at the
+minimum length and then stores 2,112 segments, which must be segments 0 to 2,111 in list
+order. It passes on C0's RTL in about 5 s and fails on a copy of the RTL without the whole
+reset branch of the list (head, state and count), from zero and from random power-up
+states::
+
+  ERROR past the cache: free segments 0, expected 14272
+  ERROR segment 0 of tile b923 (live chain) reallocated to tile ba23
+  BENCH FAIL
+
+Run CM1 (``signoff run signoff/hoiho_ctw_c0.toml --only bench,mutants,coverage,gatesim``
+with the bench added) passed its four checks, but mutant 29 still survived: with the
+count alone kept, the bench's 2,112 segments never reach the list's end, and the mutant's
+run passed::
+
+  [352705000] past the cache: segments 0 to 2111 stored, in list order
+  BENCH PASS
+
+The count matters only when the pool runs out after 16,384 allocations, which the
+exhaustion run reaches in about 24 s, against the sign-off command's limit of 40 s for all
+of a bench's runs together. The bench stays in C0's configuration for the order that it
+checks, and mutant 29 stays a listed survivor, caught by ``make c0-bench-long``.
+
+
+7 Not checked
 =============
 
 SRAM timing and power rest on typical-only views and are estimates. No second placement

@@ -110,7 +110,11 @@ counts the SRAMs twice, once from their views and once from the macro power tabl
 of the limits, which the sign-off command adds to each SRAM. The views' share is
 nearly all clock-pin energy, charged on every cycle whatever the chip enable, so
 only the logic's share follows the workload. C0 shares B0's RTL and so its
-mutant survivors (29 and 108; 32 caught by the same extra bench). C0's worst IR
+mutant survivors (29 and 108; 32 caught by the same extra bench). C0's own
+extra bench (`tests/c0_free_list_tb.sv`) checks the free list's order after a
+core reset but does not catch mutant 29, whose lost reset of the list's count
+shows only when the pool runs out, so 29 stays a listed survivor of C0 as well
+(`runs/c0_closure.rst`, section 6). C0's worst IR
 point is the tag SRAM at the top-right corner (0.91%), and its tightest global
 route lies in the head-cache data channel at the halo between its two stacks
 (102% of what detailed routing can fill, no overflow). No second placement
@@ -130,7 +134,7 @@ seed was run for C0.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface, integration notes, protocol models and review table |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `tests/` | Own check benches, B0's extra bench and bad inputs (`tests/cases/`) |
+| `tests/` | Own check benches, the extra benches of B0 and C0, and bad inputs (`tests/cases/`) |
 
 ## Use
 
