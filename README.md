@@ -30,6 +30,13 @@ its macros in one band across the top of a 331.020 x 212.220 um rectangle,
 the logic in the strip below and the compositor's pins on the right edge
 (run CL2, specification section 13).
 
+Release 1.2 is the build of commit 3d45e9f. `make -j4 release` from a clean
+checkout of it rebuilt A0 and A1 to the final DEFs of release 1.0 and B0 to
+that of release 1.1, built C0 to that of layout CL2, passed every own check
+and proof, and ended in SIGNOFF PASS with the release bars on all four
+configurations (A0 29 checks, A1 30, B0 29, C0 29), each within its record and
+with the lock checked (run R7 of `runs/release_1_2.rst`, 126 minutes).
+
 Release 1.1 is the build of commit 72e430d. `make release` from a clean
 checkout of it rebuilt A0 and A1 to the final DEFs of release 1.0, built B0,
 passed every own check and proof, and ended in SIGNOFF PASS with the release
@@ -82,7 +89,7 @@ in the specification column.
 | A1: hop loop after the change | enables keep their setup | at SS on E2, from the link read data to the enables +122.7 ps, 39.2 ps below A0 (`make a1-paths`); from the hop limit register (a spare flop) to the enables +227.8 ps (`make a1-paths`); every path into the enables +114.9 ps, 25.0 ps below A0 (`make a1-timing`) | | | met |
 | A1: sign-off | both modes, every corner, placement, base layers, pins, pin order, outline and clock tree frozen | SIGNOFF PASS, 29 checks, frozen check 6 of 6 with clock_tree 0 changes; setup +79.5 ps at SS, hold +7.7 ps at FF (whole run with `--record` of A1's present configuration on layout E2, run S2 of `runs/release_1_1.rst`) | | | met |
 | B0: sign-off | both modes, every corner | | SIGNOFF PASS, 28 checks (whole run with `--record`, BL2); 29 with the release bars and the lock (run R4) | | met |
-| C0: sign-off | both modes, every corner, die area at most 71,000 um2 | | | SIGNOFF PASS, 28 checks (whole run with `--record`, CS2 on CL2) | met |
+| C0: sign-off | both modes, every corner, die area at most 71,000 um2 | | | SIGNOFF PASS, 28 checks (whole run with `--record`, CS2 on CL2); 29 with the release bars and the lock (run R7) | met |
 
 Every target is met by A0, A1, B0 and C0. The RTL of A0 is frozen at commit
 36bbd5e, A1's is that RTL with `eco/a1_rtl.patch`, and B0's adds
