@@ -403,9 +403,10 @@ it.
        or setting could move B0 unseen.
      - Medium
      - B0's full SHA-256 stands in the release 1.1 list, which make signoff checks after
-       B0's layout, with a bad case that holds B0's DEF to A0's hash. C0's hash joins
-       the list at its release.
-     - make release-defs-b0 and release-defs-b0-bad in make signoff
+       B0's layout, with a bad case that holds B0's DEF to A0's hash. C0's hash, that of
+       layout CL2, stands in the release 1.2 list.
+     - make release-defs-b0, release-defs-b0-bad and release-defs-c0 in make signoff,
+       all passed in release run R7
    * - G7
      - The README gave A0's enables as +161.9 ps from make paths (paths from the link
        read data) and A1's as +114.9 ps from make a1-timing (every path into the

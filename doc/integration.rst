@@ -6,7 +6,7 @@ Hoiho-CTW is delivered as one hard block, hoiho_ctw, of 371.142 x 278.370 um (4:
 ASAP7. Its outline is an L, because the top-right 148.446 x 111.510 um is left to the
 compositor's line-buffer SRAMs. The block holds about 40,000 standard cells and 18 SRAM
 macros, uses M1 to M7 for signals and M8 and M9 for its supply, and runs on two
-asynchronous clocks. It is delivered in three steppings. A0 and A1 share the outline, the
+asynchronous clocks. It is delivered in four steppings. A0 and A1 share the outline, the
 pins, the cells and every layer up to V0. B0, the 1.2 GHz speed grade, is a layout of its
 own with the outline, pins, macros and supply pins of A0 (section 9). C0, for a second SoC,
 is a layout of the B0 RTL at A0's clock on a rectangle of its own, with A0's ports and
