@@ -22,6 +22,7 @@ C3     96f083a, clean clone        ``.ci/run`` with an empty HOME               
 CM1    3d45e9f, session build      C0's bench, gate simulation, coverage and       4 passed, mutant
                                    mutants with its extra bench                    29 survives
 R7     3d45e9f, clean clone        ``make -j4 release SIGNOFF_FLAGS="-j 12"``      four SIGNOFF PASS
+C4     f2eadca, clean clone        ``.ci/run`` with an empty HOME                  13 passed, 0 failed
 =====  ==========================  ==============================================  ==================
 
 2 A0, A1 and B0 rebuilt
@@ -64,6 +65,10 @@ synthesized netlist::
   PASS  c0-early          130s
 
   13 passed, 0 failed    (20.4 minutes)
+
+The same run on a clean clone of f2eadca (C4), whose code differs from 96f083a in the
+content stamps' temporary files, C0's extra bench and the C0 release DEF check, passed
+every step in 15.1 minutes on an idle machine.
 
 4 Release build
 ===============
