@@ -1,0 +1,137 @@
+# ============================================================================
+# hoiho_ctw_d0.toml  Sign-off configuration of the D0 low-power stepping
+# ============================================================================
+include = "signoff/hoiho_ctw_d0.limits.toml"
+design  = "d0/hoiho_ctw_d0.json"
+
+[files]
+synth = "build/d0/synth/hoiho_ctw.v"
+def   = "build/d0/final/hoiho_ctw.def"
+gds   = "build/d0/final/hoiho_ctw.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hoiho_ctw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hoiho_ctw_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The bench's own models write plainly. The link bank's can flip read bits on
+# request, which is how the bench makes a parity error.
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets the limits leave open
+# ----------------------------------------------------------------------------
+# In func the scan ports are idle but still reach the chains' end flops, so
+# they get 40% of the core_clk period on each side to keep those flops timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3748]
+output_ns = [0.0, 0.3748]
+
+# In shift the functional ports keep their func budgets.
+[[timing.port]]
+name      = ["axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name      = ["disp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["vdec_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "dec_rst_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo.write_gray", "u_in_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo.dec_request", "u_in_fifo.dec_cleared", "u_in_fifo.core_clear"]
+reason = "reset handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_in_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# The deferred-free queue's third slot and the free count after a core reset
+# are checked against the status report, which the locked bench reads only
+# loosely. Mutant 32 of B0's draw (push_slot[2] stuck at 0) survived it.
+# C0 runs the same RTL, so it keeps B0's extra bench.
+[[extra_bench]]
+top      = "b0_free_count_tb"
+files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv",
+            "build/d0/src/tb/ctw_scoreboard_pkg.sv", "build/d0/src/tb/ctw_axi_memory.sv",
+            "build/d0/src/tb/ctw_decoder_driver.sv", "build/d0/src/tb/ctw_compositor.sv",
+            "tests/b0_free_count_tb.sv"]
+plusargs = ["+test=deferred_free", "+test=core_reset"]
+
+# After a core reset, new tiles must take segments 0 onwards in list order,
+# past the cache's 2,048 IDs. It fails on a copy of the RTL whose free list
+# keeps its head, state and count over a reset, but not on mutant 29 of C0's
+# draw, which keeps only the count and shows when the pool runs out (the
+# exhaustion run of make c0-bench-long).
+[[extra_bench]]
+top      = "c0_free_list_tb"
+files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv",
+            "build/d0/src/tb/ctw_scoreboard_pkg.sv", "build/d0/src/tb/ctw_axi_memory.sv",
+            "build/d0/src/tb/ctw_decoder_driver.sv", "build/d0/src/tb/ctw_compositor.sv",
+            "tests/c0_free_list_tb.sv"]
+plusargs = ["+test=core_reset_list"]
