@@ -188,6 +188,15 @@ DOC_PICTURE ?= doc/$(TOP)_layout.png
 doc-picture: $(FINAL)/$(TOP).png
 	convert $< -resize 640x -colors 256 $(DOC_PICTURE)
 
+# Clock gates with their sinks and enable slack, and the macros' clock
+# arrivals, one corner a session
+.PHONY: clock-gates
+clock-gates: $(BUILD)/route/reports/gates_slow.tsv $(BUILD)/route/reports/gates_fast.tsv
+
+$(BUILD)/route/reports/gates_%.tsv: $(BUILD)/route/$(TOP).odb flow/clock_gates.tcl $(SETTINGS) $(GRADE_SETTINGS) $(SDC_FILES)
+	$(call run_layout,flow/clock_gates.tcl,$(@D)/gates_$*.log,GATE_CORNER=$* GATE_DB=$< GATE_REPORT=$@) \
+	    || { tail -20 $(@D)/gates_$*.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -208,10 +217,14 @@ VIEW_GDS_b0  := $(BUILD)/b0/final/$(TOP).gds
 
 VIEW_DB_c0   := $(BUILD)/c0/route/$(TOP).odb
 VIEW_GDS_c0  := $(BUILD)/c0/final/$(TOP).gds
+VIEW_DB_d0   := $(BUILD)/d0/route/$(TOP).odb
+VIEW_GDS_d0  := $(BUILD)/d0/final/$(TOP).gds
 
-# B0 reads its own constraints, and C0 its own outline, through their settings.
+# B0 reads its own constraints, and C0 and D0 their own outline, through
+# their settings.
 VIEW_SETTINGS_b0 := flow/settings_b0.tcl
 VIEW_SETTINGS_c0 := flow/settings_c0.tcl
+VIEW_SETTINGS_d0 := flow/settings_c0.tcl flow/settings_d0.tcl
 
 views: views-a0 views-a1
 liberty-check: liberty-check-a0 liberty-check-a1
@@ -228,7 +241,7 @@ $(VIEWS)/$(1)/$(TOP).gds: $(VIEW_GDS_$(1))
 $(VIEWS)/$(1)/$(TOP)_%.lib: $(VIEW_DB_$(1)) flow/views.tcl $(SETTINGS) $(VIEW_SETTINGS_$(1)) $(SDC_FILES) tools/tools.mk
 	@mkdir -p $$(@D)/logs
 	@TIMEFORMAT='views $(1) $$* %0R s'; time $$(call run_layout,flow/views.tcl,$$(@D)/logs/views_$$*.log,\
-	    VIEW_CORNER=$$* VIEW_DB=$$< VIEW_DIR=$$(@D) $(if $(VIEW_SETTINGS_$(1)),GRADE_SETTINGS=$(VIEW_SETTINGS_$(1)))) \
+	    VIEW_CORNER=$$* VIEW_DB=$$< VIEW_DIR=$$(@D) $(if $(VIEW_SETTINGS_$(1)),GRADE_SETTINGS="$(VIEW_SETTINGS_$(1))")) \
 	    || { tail -20 $$(@D)/logs/views_$$*.log; exit 1; }
 
 $(VIEWS)/$(1)/$(TOP)_%.spef: $(VIEWS)/$(1)/$(TOP)_%.lib ;
@@ -239,7 +252,7 @@ $(VIEWS)/$(1)/check/ports_%.rpt: $(VIEWS)/$(1)/$(TOP)_%.lib flow/port_timing.tcl
 	@mkdir -p $$(@D)
 	@TIMEFORMAT='port timing $(1) $$* %0R s'; time $$(call run_layout,flow/port_timing.tcl,$$(@D)/ports_$$*.log,\
 	    VIEW_CORNER=$$* VIEW_DB=$(VIEW_DB_$(1)) VIEW_DIR=$(VIEWS)/$(1) PORT_REPORT=$$@ \
-	    $(if $(VIEW_SETTINGS_$(1)),GRADE_SETTINGS=$(VIEW_SETTINGS_$(1)))) \
+	    $(if $(VIEW_SETTINGS_$(1)),GRADE_SETTINGS="$(VIEW_SETTINGS_$(1))")) \
 	    || { tail -20 $$(@D)/ports_$$*.log; exit 1; }
 
 liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$(corner).rpt) scripts/check_liberty.py
@@ -252,7 +265,7 @@ liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$
 	done; exit $$$$status
 endef
 
-$(foreach stepping,a0 a1 b0 c0,$(eval $(call view_rules,$(stepping))))
+$(foreach stepping,a0 a1 b0 c0 d0,$(eval $(call view_rules,$(stepping))))
 
 # The case holds a setup arc moved by 15 ps, a missing clock-to-output arc
 # and an unparsed line. The slow A0 model read against the typical report
@@ -283,12 +296,13 @@ liberty-check-bad: $(VIEWS)/a0/check/ports_tt.rpt
 # compares its figures with the record.
 SIGNOFF_FLAGS ?=
 
-# With make -j the four steppings build and check side by side, and their
+# With make -j the five steppings build and check side by side, and their
 # sign-off runs take a lock, so that one whole run goes at a time.
 SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock signoff run
 
-.PHONY: signoff-checks signoff-checks-b0 signoff-checks-c0 signoff-a0 signoff-a1 signoff-b0 signoff-c0
-signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0
+.PHONY: signoff-checks signoff-checks-b0 signoff-checks-c0 signoff-checks-d0 signoff-a0 signoff-a1 signoff-b0 signoff-c0 \
+        signoff-d0
+signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-d0
 
 signoff-checks: final a1-final
 	$(MAKE) release-defs release-defs-bad
@@ -341,6 +355,13 @@ RELEASE_DEFS_C0 := runs/release_1_2_defs.sha256
 release-defs-c0: $(RELEASE_DEFS_C0)
 	sha256sum --strict -c $(RELEASE_DEFS_C0)
 
+# D0 must rebuild to the final DEF that release 1.3 takes.
+.PHONY: release-defs-d0
+RELEASE_DEFS_D0 := runs/release_1_3_defs.sha256
+
+release-defs-d0: $(RELEASE_DEFS_D0)
+	sha256sum --strict -c $(RELEASE_DEFS_D0)
+
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
 	$(SIGNOFF_RUN) signoff/$(TOP).toml $(SIGNOFF_FLAGS)
@@ -373,6 +394,22 @@ signoff-checks-c0: c0-final
 
 signoff-c0: signoff-checks-c0
 	$(SIGNOFF_RUN) signoff/$(TOP)_c0.toml $(SIGNOFF_FLAGS)
+
+# D0 is held to C0's final floorplan, its clock gates are listed against
+# C0's macro clocks, and it runs the lockstep bench against C0's RTL.
+signoff-checks-d0: c0-final d0-final
+	$(MAKE) release-defs-d0
+	$(MAKE) d0-paths clock-gate-table
+	$(MAKE) d0-floorplan-check d0-floorplan-check-moved-pin D0_REFERENCE_DEF=$(C0)/final/$(TOP).def \
+	    CHECK_DEF=$(D0)/final/$(TOP).def
+	$(MAKE) d0-own-checks SCAN_DB=$(D0)/route/$(TOP).odb CHECK_DEF=$(D0)/final/$(TOP).def SCAN_REPORT=$(D0)/place/place.log
+	$(MAKE) d0-lockstep d0-lockstep-bad
+	$(MAKE) d0-equiv-final
+	$(MAKE) views-d0 liberty-check-d0
+	$(MAKE) d0-bench-long
+
+signoff-d0: signoff-checks-d0
+	$(SIGNOFF_RUN) signoff/$(TOP)_d0.toml $(SIGNOFF_FLAGS)
 
 # The release: the same, with the release bars on both configurations
 .PHONY: release
@@ -950,3 +987,50 @@ c0-%: $(B0_SRC)/applied
 .PHONY: pin-order-c0
 pin-order-c0:
 	python3 scripts/pin_order.py rtl/$(TOP).sv flow/hoiho_ctw_c0_pins.csv --rectangle
+
+# ----------------------------------------------------------------------------
+# D0 low-power stepping
+# ----------------------------------------------------------------------------
+# D0 is C0 with gated SRAM and register clocks. Its sources are B0's with the
+# patches in d0/ applied in name order, and it keeps C0's floorplan, pin
+# order and settings. Any target of this file runs for D0 as d0-TARGET in
+# D0's own build folder.
+.PHONY: d0-src
+
+D0         := $(BUILD)/d0
+D0_SRC     := $(D0)/src
+D0_PATCHES := $(B0_PATCHES) $(sort $(wildcard d0/*.patch))
+
+# D0's floorplan is compared with C0's: placed in CI, final at sign-off.
+D0_REFERENCE_DEF ?= $(C0)/place/$(TOP).def
+
+D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0) DESIGN_JSON=d0/hoiho_ctw_d0.json \
+	GRADE_SETTINGS="flow/settings_c0.tcl flow/settings_d0.tcl" FLOORPLAN_SCRIPT=flow/floorplan_c0.tcl PIN_FILE=flow/hoiho_ctw_c0_pins.csv \
+	FLOORPLAN_REFERENCE=$(D0_REFERENCE_DEF) DOC_PICTURE=doc/$(TOP)_d0_layout.png
+
+d0-src: $(D0_SRC)/applied
+
+$(D0)/src.sha: $(A1_INPUTS) $(D0_PATCHES) FORCE
+	$(call stamp,$(D0_PATCHES))
+
+$(D0_SRC)/applied: $(D0)/src.sha
+	@rm -rf $(D0_SRC)
+	@mkdir -p $(D0_SRC)
+	@cp -r rtl tb model $(D0_SRC)/
+	@for patch in $(D0_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -s -p1 -F 0 --no-backup-if-mismatch -d $(D0_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+d0-%: $(D0_SRC)/applied $(B0_SRC)/applied
+	$(D0_MAKE) $*
+
+# D0's clock gates, each SRAM's clock arrival beside C0's
+.PHONY: clock-gate-table
+clock-gate-table:
+	$(MAKE) c0-clock-gates d0-clock-gates
+	python3 scripts/clock_gate_table.py $(addprefix $(D0)/route/reports/gates_,slow.tsv fast.tsv) \
+	    $(addprefix $(C0)/route/reports/gates_,slow.tsv fast.tsv) > $(D0)/route/reports/clock_gates.rpt \
+	    || { cat $(D0)/route/reports/clock_gates.rpt; exit 1; }
+	@cat $(D0)/route/reports/clock_gates.rpt

@@ -33,11 +33,15 @@ detailed_placement
 # well ahead of the registers. Their clock pins are taken off the net here
 # and hung on leaves of the register tree once it is built.
 set sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    lappend sram_clock_pins [list [$inst getName] [[$clock_pin getNet] getName]]
-    $clock_pin disconnect
+if {$sram_clock_gates} {
+    source [file join [file dirname [info script]] sram_gates_off.tcl]
+} else {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock_pin [$inst findITerm clk]
+        lappend sram_clock_pins [list [$inst getName] [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+    }
 }
 puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
 
@@ -183,6 +187,11 @@ dict for {name attempt} $tried {
 set link_spread [expr {[tcl::mathfunc::max {*}$link_arrivals] - [tcl::mathfunc::min {*}$link_arrivals]}]
 puts [format "link bank clock spread %.1f ps" $link_spread]
 if {$link_spread > $link_bank_skew} { puts "WARNING: link bank clocks spread over $link_bank_skew ps" }
+
+# Gated SRAM clocks: each gate goes between the leaf and the buffer
+if {$sram_clock_gates} {
+    source [file join [file dirname [info script]] sram_gates_on.tcl]
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -46,6 +46,12 @@ set macro_inputs  {}
 foreach master $macro_masters {
     foreach pattern {addr_in* ce_in we_in wd_in*} { lappend macro_inputs {*}[macro_pins $master $pattern] }
 }
+set gate_enables  {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_enables {*}[get_pins [string map {[ \\[ ] \\]} [$inst getName]]/ENA]
+    }
+}
 set sync_inputs   [get_pins -quiet -hierarchical *sync_stage1*/D]
 set fifo_outputs  [get_pins -quiet {u_in_fifo.fifo_*/D}]
 
@@ -76,6 +82,7 @@ set classes [list \
     "decoder inputs"          [list -from [get_ports vdec_* -filter "direction == input"]] \
     "crossings"               [list -to [concat $sync_inputs $fifo_outputs]] \
     "macro inputs"            [list -to $macro_inputs] \
+    "clock gate enables"      [list -to $gate_enables] \
     "registers"               [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
     "all"                     {} \
 ]

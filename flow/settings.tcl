@@ -165,6 +165,10 @@ set sram_leaf_trials     12
 set sram_clock_buffer    BUFx4f_ASAP7_75t_L
 set link_bank_skew       15.0
 
+# SRAM clock gates in the wrappers, and the tree nets tried for each gate
+set sram_clock_gates     0
+set sram_gate_trials     16
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -194,7 +198,9 @@ set layer_technology     $platform_dir/KLayout/asap7.lyt
 # ----------------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------------
-# A faster grade's own file, named by make, replaces settings above.
+# A stepping's own files, named by make in order, replace settings above.
 if {[info exists ::env(GRADE_SETTINGS)]} {
-    source $::env(GRADE_SETTINGS)
+    foreach grade_file $::env(GRADE_SETTINGS) {
+        source $grade_file
+    }
 }
