@@ -82,3 +82,7 @@ SIM_GATE_OPTIONS := -nospecify
 
 # $(call run_sim,FILE_LIST,TOP,LOG[,OPTIONS])
 run_sim = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --seed 1 $(4) --top $(2) -f $(1) > $(3) 2>&1
+
+# Options for a value-change dump with arrays
+# $(call sim_dump,DUMP)
+sim_dump = -vcd $(1) +vcd_arrays
