@@ -733,6 +733,38 @@ bench-long:
 	@echo "exhaustion run passed"
 
 # ----------------------------------------------------------------------------
+# Activity counts of the workload run
+# ----------------------------------------------------------------------------
+# Macro enables, register bank changes, clock gate enables and the run's
+# phases, from a value-change dump of the locked bench's workload run.
+.PHONY: activity activity-bad
+
+ACTIVITY = $(BUILD)/activity
+
+activity:
+	@mkdir -p $(ACTIVITY)
+	@rm -f $(ACTIVITY)/workload.vcd $(ACTIVITY)/workload.log $(ACTIVITY)/counts.txt
+	@printf '%s\n' $(BENCH_FILES) $(BENCH_MODELS) $(RTL_FILES) > $(ACTIVITY)/files.f
+	$(call run_sim,$(ACTIVITY)/files.f,$(BENCH_TOP),$(ACTIVITY)/workload.log,\
+	    $(call sim_dump,$(ACTIVITY)/workload.vcd) +test=workload +period_ns=$(BENCH_PERIOD)) \
+	    || { tail -20 $(ACTIVITY)/workload.log; exit 1; }
+	python3 scripts/activity_counts.py $(DESIGN_JSON) $(ACTIVITY)/workload.vcd $(ACTIVITY)/workload.log \
+	    --out $(ACTIVITY)/counts.txt
+
+# The dump is cut at the last whole line before half its length, inside the
+# tile writing phase, so that only its end time shows the cut.
+activity-bad: activity
+	@head -c $$(( $$(stat -c %s $(ACTIVITY)/workload.vcd) / 2 )) $(ACTIVITY)/workload.vcd | sed '$$d' \
+	    > $(ACTIVITY)/truncated.vcd
+	@if python3 scripts/activity_counts.py $(DESIGN_JSON) $(ACTIVITY)/truncated.vcd $(ACTIVITY)/workload.log \
+	    --out $(ACTIVITY)/truncated.txt > $(ACTIVITY)/truncated.log; then echo "the truncated dump was counted"; exit 1; fi
+	@rm -f $(ACTIVITY)/truncated.vcd
+	@grep -q '^FAIL  activity counts: the dump ends at [0-9]*, before the bench' $(ACTIVITY)/truncated.log \
+	    || { cat $(ACTIVITY)/truncated.log; exit 1; }
+	@cat $(ACTIVITY)/truncated.log
+	@echo "truncated dump rejected as expected"
+
+# ----------------------------------------------------------------------------
 # A1 stepping
 # ----------------------------------------------------------------------------
 # A1 is a metal-only ECO on the routed A0 database. The patches in eco/ are
@@ -1034,3 +1066,88 @@ clock-gate-table:
 	    $(addprefix $(C0)/route/reports/gates_,slow.tsv fast.tsv) > $(D0)/route/reports/clock_gates.rpt \
 	    || { cat $(D0)/route/reports/clock_gates.rpt; exit 1; }
 	@cat $(D0)/route/reports/clock_gates.rpt
+
+# ----------------------------------------------------------------------------
+# D0 lockstep bench
+# ----------------------------------------------------------------------------
+# C0's RTL runs beside D0's on the same inputs, and every output is compared
+# in every cycle of both clocks. C0's modules are renamed with a prefix in a
+# copy, so that both sets compile together. Macros and cells are shared.
+# Each run prints one verdict line, and a run without one fails.
+.PHONY: d0-lockstep d0-lockstep-bad d0-lockstep-c0
+
+LOCKSTEP        := $(BUILD)/d0_lockstep
+LOCKSTEP_TOP    := d0_lockstep_tb
+LOCKSTEP_PERIOD := $(shell python3 -c 'import json; print(json.load(open("d0/hoiho_ctw_d0.json"))["clocks"][0]["period_ns"])')
+LOCKSTEP_D0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("d0/hoiho_ctw_d0.json"))["files"]))')
+LOCKSTEP_C0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("c0/hoiho_ctw_c0.json"))["files"]))')
+LOCKSTEP_BENCH  := $(filter-out %/hoiho_ctw_tb.sv,\
+                   $(shell python3 -c 'import json; print(" ".join(json.load(open("d0/hoiho_ctw_d0.json"))["bench"]["files"]))'))
+LOCKSTEP_MODELS := $(patsubst tb/%,$(D0_SRC)/tb/%,$(sort $(wildcard tb/models/*.sv)))
+LOCKSTEP_TESTS  := tests/d0_lockstep_pair.sv tests/d0_lockstep_memory.sv tests/d0_lockstep_requester.sv \
+                   tests/d0_lockstep_tb.sv
+
+# Runs as TEST:SEED
+LOCKSTEP_RUNS := locked_traffic:1 random:1 random:2 random:3 random:4 random:5 random:6 random:7 random:8 \
+                 reset_sweep:1 reset_sweep:2 pool_wrap:1 pool_wrap:2
+
+# $(call lockstep_files,LIST,D0_RTL)
+lockstep_files = printf '%s\n' $(LOCKSTEP_BENCH) $(LOCKSTEP_MODELS) $(2) \
+	$(addprefix $(LOCKSTEP)/c0_rtl/,$(notdir $(LOCKSTEP_C0_RTL))) $(LOCKSTEP_TESTS) > $(1)
+
+# $(call lockstep_run,LIST,LOG,TEST,SEED)
+# Leaves the simulator's exit status in status and the run's verdict line,
+# or a line of its own when the run left none, in line, and prints the line
+# with the wall time.
+lockstep_run = start=$$(date +%s%N); \
+	if $(call run_sim,$(1),$(LOCKSTEP_TOP),$(2),+test=$(3) +seed=$(4) +period_ns=$(LOCKSTEP_PERIOD)); \
+	    then status=0; else status=$$?; fi; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	line=$$(grep -E '^LOCKSTEP (PASS|FAIL) ' $(2) | tail -1 || true); \
+	line=$${line:-LOCKSTEP NONE $(3) seed $(4): no verdict line}; \
+	printf '%s, exit %d, %d.%d s\n' "$$line" $$status $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100))
+
+d0-lockstep-c0: $(B0_SRC)/applied $(D0_SRC)/applied
+	@rm -rf $(LOCKSTEP)/c0_rtl
+	@python3 scripts/prefix_modules.py --prefix c0_ --out $(LOCKSTEP)/c0_rtl $(LOCKSTEP_C0_RTL)
+
+d0-lockstep: d0-lockstep-c0
+	@$(call lockstep_files,$(LOCKSTEP)/files.f,$(LOCKSTEP_D0_RTL))
+	@failed=0; \
+	for run in $(LOCKSTEP_RUNS); do \
+	    test=$${run%%:*}; seed=$${run##*:}; log=$(LOCKSTEP)/$${test}_$${seed}.log; \
+	    $(call lockstep_run,$(LOCKSTEP)/files.f,$$log,$$test,$$seed); \
+	    if [[ "$$line" != "LOCKSTEP PASS "* || $$status -ne 0 ]]; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "D0 lockstep bench failed, logs in $(LOCKSTEP)"; exit 1; fi
+
+# Each bad copy of D0 misses one term of one gate's enable and must fail
+# with its own mismatch. The link banks' gate without the writer's term
+# loses the writer's link writes. They show only once chains are built from
+# reused segments, where a walk then reads another segment than C0's. The
+# read address gate without its reset term keeps the last address through
+# a core reset, where C0's is cleared to 0.
+LOCKSTEP_BAD_ACCESS_RUN   := pool_wrap:1
+LOCKSTEP_BAD_ACCESS_FAULT := MISMATCH axi_araddr core_clk cycle [0-9]+: C0 [1-9a-f][0-9a-f]* D0 [1-9a-f][0-9a-f]*
+LOCKSTEP_BAD_RESET_RUN    := random:1
+LOCKSTEP_BAD_RESET_FAULT  := MISMATCH axi_araddr core_clk cycle [0-9]+: C0 0 D0 [0-9a-f]+
+
+# $(call lockstep_bad,CASE,RUN,FAULT)
+define lockstep_bad
+	@rm -rf $(LOCKSTEP)/bad_$(1)
+	@mkdir -p $(LOCKSTEP)/bad_$(1)
+	@cp -r $(D0_SRC)/rtl $(LOCKSTEP)/bad_$(1)/rtl
+	@patch -s -p1 -F 0 --no-backup-if-mismatch -d $(LOCKSTEP)/bad_$(1) < tests/cases/d0_gate_miss_$(1).patch \
+	    || { echo "tests/cases/d0_gate_miss_$(1).patch does not apply"; exit 1; }
+	@$(call lockstep_files,$(LOCKSTEP)/bad_$(1)/files.f,$(patsubst $(D0_SRC)/rtl/%,$(LOCKSTEP)/bad_$(1)/rtl/%,$(LOCKSTEP_D0_RTL)))
+	@echo "tests/cases/d0_gate_miss_$(1).patch:"
+	@log=$(LOCKSTEP)/bad_$(1)/sim.log; \
+	$(call lockstep_run,$(LOCKSTEP)/bad_$(1)/files.f,$$log,$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2)))); \
+	if [[ "$$line" != "LOCKSTEP FAIL "* || $$status -eq 0 ]]; then echo "the D0 copy of d0_gate_miss_$(1).patch passed"; exit 1; fi; \
+	grep -Em1 '$(3)' $$log || { echo "missed: $(3)"; grep -E 'MISMATCH|ERROR' $$log | head -20; exit 1; }
+endef
+
+d0-lockstep-bad: d0-lockstep-c0
+	$(call lockstep_bad,access,$(LOCKSTEP_BAD_ACCESS_RUN),$(LOCKSTEP_BAD_ACCESS_FAULT))
+	$(call lockstep_bad,reset,$(LOCKSTEP_BAD_RESET_RUN),$(LOCKSTEP_BAD_RESET_FAULT))
+	@echo "D0 copies with a gate that misses an access or a reset rejected as expected"

@@ -116,6 +116,27 @@ c0_early() {
 }
 step c0-early c0_early
 
+# ----------------------------------------------------------------------------
+# D0: lock, design and bench, the flow through placement with its floorplan
+# held to C0's, the lockstep bench against C0, and early sign-off on the
+# synthesized netlist
+# ----------------------------------------------------------------------------
+d0_function() {
+    make d0-src || return 1
+    signoff_step build/ci/d0_function.out signoff/hoiho_ctw_d0.toml --only lock,design,bench \
+        -j 4 --out build/ci/signoff_d0_function
+}
+step d0-function d0_function
+step d0-flow make d0-ci-flow-rectangle
+step d0-lockstep make d0-lockstep d0-lockstep-bad
+
+d0_early() {
+    make d0-synth || return 1
+    signoff_step build/ci/d0_early.out signoff/hoiho_ctw_d0.toml --early build/d0/synth/hoiho_ctw.v \
+        -j 4 --out build/ci/signoff_d0_early
+}
+step d0-early d0_early
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
