@@ -114,7 +114,7 @@ reason = "FIFO words, read only behind the synchronized Gray write pointer"
 # The deferred-free queue's third slot and the free count after a core reset
 # are checked against the status report, which the locked bench reads only
 # loosely. Mutant 32 of B0's draw (push_slot[2] stuck at 0) survived it.
-# C0 runs the same RTL, so it keeps B0's extra bench.
+# D0 runs C0's RTL with gated clocks, so it keeps C0's extra benches.
 [[extra_bench]]
 top      = "b0_free_count_tb"
 files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv",
@@ -126,8 +126,7 @@ plusargs = ["+test=deferred_free", "+test=core_reset"]
 # After a core reset, new tiles must take segments 0 onwards in list order,
 # past the cache's 2,048 IDs. It fails on a copy of the RTL whose free list
 # keeps its head, state and count over a reset, but not on mutant 29 of C0's
-# draw, which keeps only the count and shows when the pool runs out (the
-# exhaustion run of make c0-bench-long).
+# draw, whose list count has no reset and shows only when the pool runs out.
 [[extra_bench]]
 top      = "c0_free_list_tb"
 files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv",
@@ -135,3 +134,15 @@ files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv"
             "build/d0/src/tb/ctw_decoder_driver.sv", "build/d0/src/tb/ctw_compositor.sv",
             "tests/c0_free_list_tb.sv"]
 plusargs = ["+test=core_reset_list"]
+
+# After a core reset alone the pool is filled to its last segment, and the
+# segments stored and the report at exhaustion are checked. Mutant 29 of C0's
+# draw is caught here. The one run takes about 18 s of the 40 s that all runs
+# of a bench should stay under.
+[[extra_bench]]
+top      = "c0_exhaustion_reset_tb"
+files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv",
+            "build/d0/src/tb/ctw_scoreboard_pkg.sv", "build/d0/src/tb/ctw_axi_memory.sv",
+            "build/d0/src/tb/ctw_decoder_driver.sv", "build/d0/src/tb/ctw_compositor.sv",
+            "tests/c0_exhaustion_reset_tb.sv"]
+plusargs = ["+test=exhaustion_reset"]
