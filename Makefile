@@ -1151,3 +1151,14 @@ d0-lockstep-bad: d0-lockstep-c0
 	$(call lockstep_bad,access,$(LOCKSTEP_BAD_ACCESS_RUN),$(LOCKSTEP_BAD_ACCESS_FAULT))
 	$(call lockstep_bad,reset,$(LOCKSTEP_BAD_RESET_RUN),$(LOCKSTEP_BAD_RESET_FAULT))
 	@echo "D0 copies with a gate that misses an access or a reset rejected as expected"
+
+# D0's workload power by share, by macro and by phase, from a sign-off run's
+# power check and D0's activity counts
+.PHONY: power-shares-d0
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)_d0
+
+power-shares-d0:
+	$(MAKE) d0-activity
+	python3 scripts/power_shares.py $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv $(D0)/activity/counts.txt \
+	    signoff/$(TOP)_d0.limits.toml > $(D0)/activity/power_shares.txt || { cat $(D0)/activity/power_shares.txt; exit 1; }
+	@cat $(D0)/activity/power_shares.txt

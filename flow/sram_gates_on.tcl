@@ -2,20 +2,44 @@
 # sram_gates_on.tcl  SRAM clock gates hung on the register tree
 # ============================================================================
 # The step above has put a buffer beside each macro clock pin on a register
-# leaf, as in the ungated steppings. That arrival is the target. The buffer
-# now takes the gate's output, the gate moves beside the buffer, and the
-# gate's clock is tried on tree nets near it, leaves and the nets one and two
-# buffers up, because gate and buffer together arrive later than a buffer.
+# leaf, as in the ungated steppings. The buffer now takes the gate's output,
+# the gate moves beside the buffer, and the gate's clock is tried on tree
+# nets near it, leaves and the nets one and two buffers up, because gate and
+# buffer together arrive later than a buffer alone.
+#
+# Most registers near the macros sit behind gates of their own, so the
+# nearest free leaf can be far off, and the ungated step's arrival is then
+# no measure of C0's. Each macro's target is instead the mean arrival at the
+# core_clk registers plus the macro's offset from that mean on C0.
 
 # Targets
+set register_pins [all_registers -clock core_clk -clock_pins]
+set arrival_sum 0.0
+foreach pin $register_pins { set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}] }
+set register_arrival [expr {$arrival_sum / [llength $register_pins]}]
+puts [format "mean clock arrival at %d core_clk registers %.1f ps" [llength $register_pins] $register_arrival]
+
 set gate_targets {}
 dict for {name gate_entry} $sram_gates {
-    dict set gate_targets $name [clock_arrival $name]
+    if {![info exists sram_clock_offset($name)]} { error "no clock offset for $name" }
+    dict set gate_targets $name [expr {$register_arrival + $sram_clock_offset($name)}]
 }
 
-# Nearest leaves of a root, each with its parent and grandparent net
+# Nearest leaves of a root, each with its parent and grandparent net, and
+# the nearest tree nets of the root at any level
 proc gate_candidates {leaves root point count} {
     set nets {}
+    lassign $point x y
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[[clock_root $net] getName] ne $root} continue
+        lassign [pin_center $driver] driver_x driver_y
+        lappend found [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+    }
+    foreach pair [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]] { lappend nets [lindex $pair 1] }
     foreach net [nearest_leaves $leaves $root $point $count] {
         for {set level 0} {$level < 3} {incr level} {
             if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
@@ -60,18 +84,60 @@ dict for {name gate_entry} $sram_gates {
     set gate_clock [$gate findITerm CLK]
     set root       [lindex [lsearch -inline -index 0 $sram_clock_pins $name] 1]
     set target     [dict get $gate_targets $name]
-    set best {}
+    set trials {}
     foreach net [gate_candidates $leaves $root [pin_center $gate_clock] $sram_gate_trials] {
         if {[$gate_clock getNet] ne "NULL"} { $gate_clock disconnect }
         $gate_clock connect $net
-        set arrival [clock_arrival $name]
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-            set best [list $arrival $net]
-        }
+        lappend trials [list [clock_arrival $name] $net]
     }
-    if {$best eq ""} { error "no tree net for the gate of $name" }
+    if {![llength $trials]} { error "no tree net for the gate of $name" }
+    set best [nearest_trial $trials $target]
     $gate_clock disconnect
     $gate_clock connect [lindex $best 1]
+    dict set gate_choices $name [list $gate_clock $trials]
+}
+
+# The link banks read and write each other within one cycle, so they share
+# one target, the mean of theirs. Where that leaves them spread over the
+# allowance, every measured arrival is tried as the common target and the
+# one with the least spread is taken.
+set link_choices [dict filter $gate_choices key *link_bank*]
+set link_targets {}
+dict for {name choice} $link_choices { lappend link_targets [dict get $gate_targets $name] }
+set link_target [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$link_targets]] / [llength $link_targets]}]
+
+proc link_spread {choices target} {
+    set arrivals {}
+    dict for {name choice} $choices { lappend arrivals [lindex [nearest_trial [lindex $choice 1] $target] 0] }
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+set best_spread [link_spread $link_choices $link_target]
+if {$best_spread > $link_bank_skew} {
+    dict for {name choice} $link_choices {
+        foreach trial [lindex $choice 1] {
+            set spread [link_spread $link_choices [lindex $trial 0]]
+            if {$spread < $best_spread} { set best_spread $spread; set link_target [lindex $trial 0] }
+        }
+    }
+}
+dict for {name choice} $link_choices {
+    lassign $choice gate_clock trials
+    $gate_clock disconnect
+    $gate_clock connect [lindex [nearest_trial $trials $link_target] 1]
+}
+
+# The tree's levels lie 20 to 30 ps apart, so each link bank's buffer is then
+# sized towards the common target, a few ps a step.
+dict for {name choice} $link_choices {
+    set buffer [[lindex [dict get $tried $name] 0] getInst]
+    set sizes {}
+    foreach master $link_buffer_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        lappend sizes [list [clock_arrival $name] $master]
+    }
+    set best [nearest_trial $sizes $link_target]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
 }
 
 # Report beside the targets
@@ -79,7 +145,7 @@ set link_arrivals {}
 dict for {name gate_entry} $sram_gates {
     set arrival [clock_arrival $name]
     set gate    [$block findInst [lindex $gate_entry 0]]
-    puts [format "%-40s gate on %-28s clock at %6.1f ps, ungated target %6.1f ps" $name \
+    puts [format "%-40s gate on %-28s clock at %6.1f ps, target %6.1f ps" $name \
         [[[$gate findITerm CLK] getNet] getName] $arrival [dict get $gate_targets $name]]
     if {[string match *link_bank* $name]} { lappend link_arrivals $arrival }
 }

@@ -142,19 +142,20 @@ class Instance:
         self.connections = connections
 
 
-def resolve_clock(modules, instance, net, register, gated=False):
+def resolve_clock(modules, instance, net, register, gate=None):
     """Follows a register's clock through clock gates and ports to a domain,
-    and tells whether it passed a gate."""
+    and gives the gate nearest the register, or None."""
     module = modules[instance.module]
-    for kind, connections in module.instances.values():
+    for name, (kind, connections) in module.instances.items():
         if kind == GATE_MODULE and base_name(connections.get("gated_clk", "")) == net:
-            return resolve_clock(modules, instance, base_name(connections["clk"]), register, True)
+            path = instance.path + "." + name if instance.path else name
+            return resolve_clock(modules, instance, base_name(connections["clk"]), register, gate or path)
     if net in module.ports:
         if instance.parent is None:
             if net in DOMAINS:
-                return net, gated
+                return net, gate
         elif net in instance.connections:
-            return resolve_clock(modules, instance.parent, base_name(instance.connections[net]), register, gated)
+            return resolve_clock(modules, instance.parent, base_name(instance.connections[net]), register, gate)
     raise CountError("clock %s of register %s does not lead to %s" % (net, register, " or ".join(DOMAINS)))
 
 
@@ -206,6 +207,7 @@ class Design:
         self.bank_codes = defaultdict(list)
         self.bank_domain = {}
         self.bank_gated = {}
+        self.bank_gate = {}
         self.macros = {}
         self.gates = {}
 
@@ -255,8 +257,13 @@ class Design:
                 if variable.code not in self.bank_codes[key]:
                     self.bank_codes[key].append(variable.code)
                     self.banks[key] = self.banks.get(key, 0) + variable.width
-                self.bank_domain[key], self.bank_gated[key] = resolve_clock(self.modules, instance,
-                                                                            module.registers[register], key)
+                self.bank_domain[key], self.bank_gate[key] = resolve_clock(self.modules, instance,
+                                                                           module.registers[register], key)
+                self.bank_gated[key] = self.bank_gate[key] is not None
+                # A gate beside the register in a generate block carries the block's prefix.
+                gate = self.bank_gate[key]
+                if gate and gate.rsplit(".", 1)[0] == (instance.path or gate.rsplit(".", 1)[0]) and current_prefix:
+                    self.bank_gate[key] = current_prefix + gate.rsplit(".", 1)[-1]
         missing = sorted(set(module.registers) - found)
         if missing:
             raise CountError("register %s%s absent from the dump" % (prefix, missing[0]))
@@ -299,6 +306,8 @@ class Counts:
         self.cycles = dict.fromkeys(DOMAINS, 0)
         self.macro_enabled = {name: bytearray() for name in design.macros}
         self.macro_clocked = dict.fromkeys(design.macros, 0)
+        self.macro_edges = {name: [] for name in design.macros}
+        self.dec_cycle_core = []
         self.gate_open = {name: bytearray() for name in design.gates}
         self.bank_changes = dict.fromkeys(design.banks, 0)
         self.bank_last = dict.fromkeys(design.banks, -1)
@@ -367,12 +376,14 @@ class Counts:
                     self.gate_open[name].append(values.get(enable) == "1")
         if self.clock["dec_clk"] in rising:
             self.cycles["dec_clk"] += 1
+            self.dec_cycle_core.append(self.cycles["core_clk"])
             for name, (enable, domain) in self.design.gates.items():
                 if domain == "dec_clk":
                     self.gate_open[name].append(values.get(enable) == "1")
         for code in rising:
             for name in self.macro_clock_codes.get(code, ()):
                 self.macro_clocked[name] += 1
+                self.macro_edges[name].append(self.cycles["core_clk"])
 
         for code, value in changes:
             if values.get(code) == value:
@@ -453,6 +464,47 @@ def write_tables(counts, design, arguments, log_end):
         out("%-34s %6d %7d %7d %7d %7d %7d" % (name, *split, sum(enabled), counts.macro_clocked[name]))
     out("%-34s %6s %7s %7s %7s %7d %7d" % ("all macros", "", "", "", "", sum(map(sum, counts.macro_enabled.values())),
                                            sum(counts.macro_clocked.values())))
+    out("")
+
+    def in_phase(cycles, first, last):
+        return sum(1 for cycle in cycles if first < cycle <= last)
+
+    out("Macros: rising edges at the macro's clock pin by phase.")
+    out("")
+    out("%-34s %6s %7s %7s %7s %7s" % ("instance", "reset", "init", "write", "read", "clocked"))
+    for name in sorted(design.macros):
+        split = [in_phase(counts.macro_edges[name], first, last) for _, first, last in phases]
+        out("%-34s %6d %7d %7d %7d %7d" % (name, *split, len(counts.macro_edges[name])))
+    out("")
+
+    # Flop clock edges: an ungated flop takes every edge of its clock, a gated
+    # one the edges its nearest gate lets through.
+    dec_core = counts.dec_cycle_core
+    edges = [0.0] * len(phases)
+    for key, width in design.banks.items():
+        domain = design.bank_domain[key]
+        gate = design.bank_gate[key]
+        gates = [gate]
+        if gate and gate not in counts.gate_open:
+            # A register written in a generate loop has a gate for each equal slice.
+            parent, leaf = gate.rsplit(".", 1)
+            gates = sorted((name for name in counts.gate_open
+                            if name.startswith(parent + ".") and name.endswith("." + leaf)), key=natural)
+            if not gates or width % len(gates):
+                raise CountError("clock gate %s of register %s absent from the dump" % (gate, key))
+        for index, (_, first, last) in enumerate(phases):
+            cycles = range(first, last)
+            if domain != "core_clk":
+                cycles = [cycle for cycle, core_cycle in enumerate(dec_core) if first < core_cycle <= last]
+            for element_gate in gates:
+                opened = sum(counts.gate_open[element_gate][cycle] for cycle in cycles) if element_gate else len(cycles)
+                edges[index] += width / len(gates) * opened
+    out("Flop clock edges by phase, all flops of the RTL, and per core_clk cycle of the phase.")
+    out("")
+    out("%-16s %12s %10s" % ("phase", "edges", "per cycle"))
+    for (name, first, last), count in zip(phases, edges):
+        out("%-16s %12d %10.1f" % (name, count, count / max(last - first, 1)))
+    out("%-16s %12d %10.1f" % ("whole run", sum(edges), sum(edges) / max(core, 1)))
     out("")
 
     out("Register banks of at least %d flops: cycles of the bank's clock in which any bit changes, with" % BANK_FLOPS)
