@@ -439,6 +439,7 @@ floorplan-check: $(CHECK_DEF) $(PIN_FILE) $(FLOORPLAN_REFERENCE)
 # site (54 units at 1000 per um) must fail against the reference, on that
 # pin. Without a reference the copy is held to its own original.
 floorplan-check-moved-pin: FLOORPLAN_REFERENCE ?= $(CHECK_DEF)
+floorplan-check-moved-pin: MOVED_PIN ?= (222.400, 172.866), (222.400, 172.812)
 floorplan-check-moved-pin: $(CHECK_DEF)
 	@mkdir -p $(BUILD)
 	@python3 -c 'import re, sys; print(re.sub(r"(- disp_req_valid \+.*?FIXED \( -?\d+ )(-?\d+)", \
@@ -446,7 +447,7 @@ floorplan-check-moved-pin: $(CHECK_DEF)
 	    $< > $(BUILD)/floorplan_moved_pin.def
 	@if python3 scripts/check_floorplan.py $(BUILD)/floorplan_moved_pin.def $(SETTINGS) --reference $(FLOORPLAN_REFERENCE) \
 	    > $(BUILD)/floorplan_moved_pin.log; then echo "the moved pin passed"; exit 1; fi
-	@fault='FAIL  reference: 1 pin positions differ, such as disp_req_valid at (222.400, 172.866), (222.400, 172.812) in the reference'; \
+	@fault='FAIL  reference: 1 pin positions differ, such as disp_req_valid at $(MOVED_PIN) in the reference'; \
 	    grep -qxF "$$fault" $(BUILD)/floorplan_moved_pin.log || { echo "missed: $$fault"; cat $(BUILD)/floorplan_moved_pin.log; exit 1; }
 	@echo "moved pin rejected as expected"
 
@@ -1038,7 +1039,8 @@ D0_REFERENCE_DEF ?= $(C0)/place/$(TOP).def
 
 D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0) DESIGN_JSON=d0/hoiho_ctw_d0.json \
 	GRADE_SETTINGS="flow/settings_c0.tcl flow/settings_d0.tcl" FLOORPLAN_SCRIPT=flow/floorplan_c0.tcl PIN_FILE=flow/hoiho_ctw_c0_pins.csv \
-	FLOORPLAN_REFERENCE=$(D0_REFERENCE_DEF) DOC_PICTURE=doc/$(TOP)_d0_layout.png
+	FLOORPLAN_REFERENCE=$(D0_REFERENCE_DEF) DOC_PICTURE=doc/$(TOP)_d0_layout.png \
+	MOVED_PIN="(330.820, 106.338), (330.820, 106.284)"
 
 d0-src: $(D0_SRC)/applied
 

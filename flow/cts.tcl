@@ -208,7 +208,11 @@ define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 estimate_parasitics -placement
 
-repair_design
+if {$repair_slew_margin > 0} {
+    repair_design -slew_margin $repair_slew_margin
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -55,7 +55,11 @@ estimate_parasitics -global_routing
 report_stage global_before_repair $report_dir $block
 
 global_route -start_incremental
-repair_design
+if {$repair_slew_margin > 0} {
+    repair_design -slew_margin $repair_slew_margin
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -177,6 +177,9 @@ set sram_gate_trials     16
 set setup_margin         20.0
 set hold_margin          20.0
 
+# Slew repair aims this many percent under the limit; 0 keeps the stock aim.
+set repair_slew_margin   0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -46,3 +46,15 @@ array set sram_clock_offset {
 # against 8 ps on C0, so hold is repaired with a wider margin. At 40 ps the
 # hold buffers on the AXI4 W ready input cost that port its setup (DL4).
 set hold_margin          30.0
+
+# The scan enable now also reaches 83 clock gates, and its repair buffers
+# read 5% over the 320 ps slew limit at SS after routing (layout DL6), so
+# slew repair after the tree and after global routing aims 10% under it.
+set repair_slew_margin   10
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# The gated subtrees and repair add more cells after the spares are placed
+# than on C0, and 2.5% left 1.82% on DL6, so D0 plans 2.9%.
+set spare_share          0.029
