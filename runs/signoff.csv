@@ -63,3 +63,19 @@ hoiho_ctw_c0,setup_slack_ns,0.067091
 hoiho_ctw_c0,synth_cells,30645
 hoiho_ctw_c0,timed_endpoints,38653
 hoiho_ctw_c0,wire_length_um,466856
+hoiho_ctw_d0,bench_eighth_segment_cycles,12
+hoiho_ctw_d0,bench_read_beats_pct,100
+hoiho_ctw_d0,bench_tile_cycles,1024
+hoiho_ctw_d0,cell_area_um2,6985.82
+hoiho_ctw_d0,core_area_um2,70249.1
+hoiho_ctw_d0,die_area_um2,70249.1
+hoiho_ctw_d0,excepted_endpoints,326
+hoiho_ctw_d0,exceptions,17
+hoiho_ctw_d0,hold_slack_ns,0.013622
+hoiho_ctw_d0,max_delays_ns,0.937
+hoiho_ctw_d0,period_ns,0.937
+hoiho_ctw_d0,power_mw,69.4772
+hoiho_ctw_d0,setup_slack_ns,0.006644
+hoiho_ctw_d0,synth_cells,31042
+hoiho_ctw_d0,timed_endpoints,38883
+hoiho_ctw_d0,wire_length_um,473353

@@ -146,3 +146,91 @@ files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv"
             "build/d0/src/tb/ctw_decoder_driver.sv", "build/d0/src/tb/ctw_compositor.sv",
             "tests/c0_exhaustion_reset_tb.sv"]
 plusargs = ["+test=exhaustion_reset"]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# Each block below runs on a clock gate whose enable is the OR of the
+# block's conditions, so its clock ticks only when one of them holds, and the
+# final else of the chain, which assigns nothing, is never taken.
+[[coverage.exclude]]
+module = "ctw_allocator"
+text   = ["end else if (filling) begin",
+          "if (refill_push) begin",
+          "end else if (list_state == LIST_RELEASE && alloc_link_ready) begin",
+          "if (queue_pop) begin",
+          "end else if (slot_pop) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_axi_read"
+text   = ["end else if (fill_ar_valid && fill_ar_ready) begin",
+          "if (edge_valid) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_axi_write"
+text   = ["end else if (aw_out_load && aw_push) begin",
+          "if (!aw_out_load && aw_push) begin",
+          "if (order_push) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_config"
+text   = ["end else if (take_quad) begin",
+          "if (take_quad && store_quad) begin",
+          "end else if (take_packet && opcode == OP_REPORT_ADDR) begin",
+          "end else if (take_quad && storing && !fifo_start && tile_quads == 10'd1023) begin",
+          "end else if (take_word && fifo_config && packet_drop && drop_count != 8'd255) begin",
+          "if (take_packet && opcode == OP_REPORT) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_head_cache"
+text   = ["end else if (cache_state == CACHE_FILL_DATA && fill_valid) begin",
+          "end else if (cache_state == CACHE_CLEAR) begin",
+          "if (start_op && !replay) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_in_fifo"
+text   = ["if (storage_write && write_pointer[3:0] == 4'(entry)) begin",
+          "if (pop) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_pack"
+text   = ["if (tile_start) begin",
+          "end else if (s0_load && issuing && !issue_end) begin",
+          "end else if (advance && r6_valid) begin",
+          "if (advance && r6_valid && r6_end) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_response"
+text   = ["if (open_valid) begin",
+          "if (record_valid) begin",
+          "if (error_valid && error_ready) begin",
+          "end else if (error_sent) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_stage"
+text   = ["end else if (take_quad) begin",
+          "if (take_quad && quad_first) begin",
+          "if (take_quad && quad_count[1:0] == 2'd3) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_tile_writer"
+text   = ["if (w_load) begin",
+          "if (front_state == FRONT_ALLOC && alloc_valid) begin",
+          "if (front_state == FRONT_DATA && beat_take && beat_last) begin",
+          "end else if (back_state == BACK_COUNT) begin",
+          "if (back_state == BACK_OLD && install_done) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_walker"
+text   = ["if (accept) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
