@@ -12,8 +12,9 @@ the interface, rows D were found while the documents were written, and rows F co
 the review of the first signed-off layout. Rows B come from the review of the B0 speed
 grade (specification section 12), B6 and B7 from the review of B0's AW port register
 (specification section 12.11), which was reviewed from the requirements, the plan and a
-description of the change, rows G are findings on releases 1.0 and 1.1, and rows C come
-from the review of the C0 rectangle (specification section 13).
+description of the change, rows G are findings on releases 1.0 and 1.1, rows C come
+from the review of the C0 rectangle (specification section 13), and rows P from the review
+of the D0 low-power stepping (specification section 14).
 Where the covering run has not been made yet, the cover names the run that will cover
 it.
 
@@ -461,3 +462,48 @@ it.
      - make c0-floorplan-check (pin span and pitch of each interface), the global route
        of CL2 in the bottom-right corner, and the compositor classes of make c0-paths at
        SS and FF
+   * - P1
+     - Banks gated by their load enable get no clock edge in reset, because the resets are
+       synchronous. The AXI4 read address (45 flops) and compositor response registers
+       (27 flops) stay unknown after power-up. After a core reset alone they keep old
+       values where C0 drives 0, busy walker contexts stay busy and block deferred frees,
+       and after a decoder reset at quad 517 the stage's quad count is never cleared, so
+       the next tile starts at word 129.
+     - High
+     - A gate's enable is the OR of every condition under which its bank is assigned,
+       resets and clears included (core_reset, dec_reset, FIFO restart, stage abort, tile
+       start). The SRAM gates are open in reset and in the first cycle after it.
+     - make d0-xcheck and the locked bench's reset runs on the first D0 RTL, both passed,
+       and make d0-lockstep with each reset alone in mid-traffic and both together, which
+       fails on a copy whose AXI4 read address gate misses the core reset (make
+       d0-lockstep-bad). The four-state run and the locked bench both pass that copy,
+       because an unknown enable at power-up still clocks the bank, so only the lockstep
+       bench covers a missed reset term
+   * - P2
+     - C0's clock-tree step takes every macro clock pin off its net and hangs it through a
+       buffer on the nearest register leaf of that net. Behind a wrapper's gate that net is
+       the gate's output, which has no leaf, so the step stops, or, pointed at core_clk,
+       bypasses the gates and keeps about 54 mW of views. An ICGx1 driving the 25 fF macro
+       pin rises in about 210 ps at TT against the 60 ps clock-slew limit.
+     - High
+     - The gate drives the buffer beside the macro pin. D0's SRAM clock step, a branch
+       that the released steppings do not take, hangs each gate on the tree net that
+       keeps C0's macro clock arrival, with the link banks within 15 ps of each other. A
+       same-cycle enable closes about 60 ps before the chip enable.
+     - Released final DEFs byte-identical (make release-defs, release-defs-b0,
+       release-defs-c0), make clock-gate-table on DL8 (SRAM gate enables at least
+       114.5 ps at SS; macro offsets within 27 ps of C0's, the free-ID pair 21 to 33 ps
+       early; link banks spread 10.6 ps at SS and 15.8 ps at FF, over the 15 ps at FF),
+       the clocks check of sign-off run DS2, and the macro input class of make d0-paths
+       (+99.1 ps at SS, +10.5 ps at FF)
+   * - P3
+     - The deferred-free queue's snapshot bits are rewritten every cycle as contexts go
+       idle. Gated with the slot's push and pop, a snapshot freezes, a chain replaced under
+       a busy read is never released, and after four such rewrites the writer stalls and
+       vdec_ready falls.
+     - High
+     - Banks rewritten in every cycle stay ungated. The snapshot bits stay on an ungated
+       clock, and only the slots' head, tail and count are gated.
+     - The locked bench's rewrite_read run and make d0-lockstep on D0's RTL, both passed.
+       A copy with the snapshot bits on the queue's gated clock failed the lockstep bench
+       on the report word at axi_wdata

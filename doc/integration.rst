@@ -6,11 +6,12 @@ Hoiho-CTW is delivered as one hard block, hoiho_ctw, of 371.142 x 278.370 um (4:
 ASAP7. Its outline is an L, because the top-right 148.446 x 111.510 um is left to the
 compositor's line-buffer SRAMs. The block holds about 40,000 standard cells and 18 SRAM
 macros, uses M1 to M7 for signals and M8 and M9 for its supply, and runs on two
-asynchronous clocks. It is delivered in four steppings. A0 and A1 share the outline, the
+asynchronous clocks. It is delivered in five steppings. A0 and A1 share the outline, the
 pins, the cells and every layer up to V0. B0, the 1.2 GHz speed grade, is a layout of its
 own with the outline, pins, macros and supply pins of A0 (section 9). C0, for a second SoC,
 is a layout of the B0 RTL at A0's clock on a rectangle of its own, with A0's ports and
-budgets at other pin positions (section 10).
+budgets at other pin positions (section 10). D0 is the low-power stepping of C0 and a
+drop-in for it (section 11).
 
 Unless a figure names another source, the layout figures of sections 1 to 8 come from
 the whole sign-off run of the L8 layout of commit 18d4d39 (run L8 of the Run table,
@@ -735,47 +736,136 @@ at SS).
 10.6 Differences from A0
 ------------------------
 
-The following table compares C0 with A0. The SoC takes the C0 views for the C0 die, and
-closes its timing against the C0 models at 937 ps.
+The following table compares C0 and D0 with A0. The SoC takes the C0 views for the C0 die,
+and closes its timing against the C0 models at 937 ps. D0 takes the place of C0 without a
+change to the SoC floorplan, grid or pin routing (section 11).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 18 27 27 28
 
    * - Item
      - A0
      - C0
+     - D0
    * - Outline
      - L of 371.142 x 278.370 um with a 148.446 x 111.510 um notch
      - Rectangle of 331.020 x 212.220 um
+     - That of C0
    * - RTL
      - Frozen RTL
      - B0's RTL: the A1 changes, every R bit in an edge register and an AW port
        register that loads only when empty
+     - C0's RTL with a clock gate in each SRAM wrapper and on most register banks
    * - Layout
      - L8
      - Own full-mask layout (CL2)
+     - Own full-mask layout (DL8)
    * - Compositor pins
      - Requests on the notch's vertical edge, responses on its horizontal edge (M5)
      - Both on the right edge on M4, responses below requests
+     - Those of C0
    * - Other pins
      - Positions of section 4
      - The same order and layers at the positions of section 10.3
+     - Those of C0
    * - Supply straps
      - 26 M9 straps of each net
+     - 23 M9 straps of each net
      - 23 M9 straps of each net
    * - Spare cells
      - 865, 2.16% of the routed cells
      - C0's own, 874 cells, 2.17% of the routed cells, for C0's later metal changes
+     - D0's own, 1,016 cells, 2.04% of the 49,726 cells that the spare check counts
    * - Routed standard cells
      - 40,106
      - 40,213
+     - 49,726, of which 12,849 are hold buffers
    * - Worst setup at SS, hold at FF
      - +78.9 ps, +7.7 ps
      - +67.1 ps, +14.2 ps
+     - +6.6 ps, +13.6 ps
    * - Behaviour at the ports
      - Hoiho-CTW Interface, section 4.4
      - That of A1, with the R and AW timing of the Hoiho-CTW Interface, section 9
+     - That of C0, cycle for cycle
    * - Views
      - build/views/a0/
      - build/views/c0/
+     - build/views/d0/
+
+11 D0 low-power stepping
+========================
+
+D0 is a full-mask stepping of C0 that stops the clocks of idle SRAMs and register banks.
+Each SRAM wrapper holds a clock gate, which drives the clock buffer beside the macro's
+clock pin, and register banks that load in under half of the workload's cycles have gates
+of their own. The activity counts (make c0-activity and make d0-activity) find 7,735 of
+D0's 8,474 flops on gated clocks, against 2,863 of C0's 8,470. D0 has C0's outline, pins,
+pin order, layers, supply pins and 18 macros in C0's places, its clocks, modes, port
+budgets and WALK_CONTEXTS of 24, and it behaves as C0 at every port, cycle for cycle. It
+is a drop-in for C0. The lockstep bench (make d0-lockstep) runs C0's RTL and D0's on the
+same inputs and compares every output in every cycle of both clocks.
+
+Unless a figure names another source, the D0 figures below come from the whole sign-off
+run DS2 of the routed layout DL8, which ended in SIGNOFF PASS. Section 10.3 holds for D0,
+because the floorplan check found DL8's outline, blockages, 1,073 pins and 18 macros equal
+to C0's final DEF. The supply pins of DL8's final DEF have the shapes of section 10.4.
+
+11.1 Clocks and port timing
+---------------------------
+
+The clock trees of DL8 have the insertion delays in the following table, measured as in
+section 1. They are longer than C0's, 288 against 262 ps on core_clk at SS, because most
+registers now take their clock through a gate. The skew over the port registers was at
+most 27.2 ps on core_clk and 5.0 ps on dec_clk (both at SS), the skew of the whole
+core_clk tree was 45.2 ps, and the worst clock slew at a register was 25.9 ps at TT.
+
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+core_clk    288 ps      218 ps      180 ps
+dec_clk     215 ps      163 ps      134 ps
+==========  ==========  ==========  ==========
+
+The port budgets of section 3 were met in both modes at SS, TT and FF. The worst setup
+slack was +6.6 ps (function, SS, from axi_wready to the W data register) and the worst
+hold slack +13.6 ps (FF, from the head-cache write line register to a data SRAM's write
+data). Because the port budgets count from the mean clock arrival at the registers, the SoC
+must close its timing against D0's own timing models, which make views-d0 writes.
+
+11.2 Power
+----------
+
+The following table splits the power of the testbench's sustained workload at TT, beside
+C0's of section 10.4. D0's limits add a goal of at most 80 mW on this figure, which D0
+meets. The macro power table and the drop analysis are C0's.
+
+==================================  ==========  ==========
+Part (mW)                           C0, CS2     D0, DS2
+==================================  ==========  ==========
+Clock tree                          4.7         3.0
+Sequential cells                    8.1         2.7
+Combinational cells                 1.5         1.8
+Logic                               14.2        7.5
+SRAM views                          54.1        6.0
+Macro power table                   56.0        56.0
+SRAMs (macro_power_mw)              110.1       62.0
+Total (power_mw)                    124.3       69.5
+==================================  ==========  ==========
+
+The macros' clock pins see 32,489 rising edges in the workload run of D0 against 465,948
+in C0's (make d0-activity and make c0-activity). The SRAM views charge each clock edge
+with no condition on the chip enable. A real macro draws less on a disabled cycle than the
+views charge, so it would save less than the 48.1 mW that the views show. Every SRAM
+figure rests on the typical-only views and is an estimate.
+
+The drop analysis takes C0's macro powers, 56 mW in all. The following table gives what
+DS2 measured against the block's share of 2.5% per rail.
+
+======  ==========  ==================  ============================================
+Rail    Share       Measured            Worst point
+======  ==========  ==================  ============================================
+VDD     2.5%        0.726% (5.08 mV)    clkbuf_leaf_14_core_clk (70.956, 131.49)
+VSS     2.5%        0.726% (5.08 mV)    clkbuf_leaf_14_core_clk (70.956, 131.22)
+======  ==========  ==================  ============================================

@@ -752,3 +752,7 @@ consecutive cycles. The outcomes of section 8, the status codes of section 4.3, 
 rules of section 5.2 and the behaviour at resets of section 7 are those of A1. A core reset
 discards an R beat held in an edge register together with every other outstanding
 transfer.
+
+C0 is a layout of the B0 RTL at a core_clk period of 937 ps and behaves at every port as
+B0 does in this section. D0 has C0's interface and behaves as C0 at every port, cycle for
+cycle. Only the clocking inside the block differs, so a verifier of C0 checks D0 unchanged.

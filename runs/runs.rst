@@ -30,6 +30,13 @@ BS2    500c2b5, seed 2           routed      +48.2   0         +12.0  0         
 CP1    C0 draft, uncommitted     placement   -2.3    -2.3      n/a    n/a        n/a    35,199    70,249        not recorded  placement timer, c0_closure
 CL1    C0 draft, uncommitted     routed      +65.4   0         +15.4  0          3      40,995    70,249        not recorded  flow timing, c0_closure
 CL2    afc99ec, tags abutted     routed      +67.1   0         +14.2  0          0      40,213    70,249        6,120         sign-off whole run (record), c0_closure
+DL1    D0 draft, SRAM gates      routed      +82.9   n/a       +2.6   n/a        n/a    n/a       70,249        not recorded  make d0-paths, d0_closure
+DL3    D0 draft, register gates  routed      +39.2   n/a       -5.3   n/a        n/a    n/a       70,249        not recorded  make d0-paths, d0_closure
+DL4    D0 draft, C0 offsets      routed      -2.2    n/a       +25.5  n/a        n/a    n/a       70,249        not recorded  make d0-paths, d0_closure
+DL5    D0 draft, hold 30 ps      routed      +28.6   n/a       +22.1  n/a        n/a    n/a       70,249        not recorded  make d0-paths, d0_closure
+DL6    7eacd7f, buffers sized    routed      +12.8   0         +19.9  n/a        0      n/a       70,249        6,785         sign-off whole run DS1, d0_closure
+DL7    D0 draft, slew margin     routed      +52.6   n/a       +12.6  n/a        n/a    n/a       70,249        not recorded  make d0-paths, d0_closure
+DL8    6082fc3, packed FIFO      routed      +6.6    0         +13.6  0          0      49,726    70,249        6,986         sign-off whole run DS2 (record), d0_closure
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
 Die area is the bounding box of the L, as sign-off reads it, and cell area is the
@@ -53,3 +60,11 @@ the head-cache data column. CP1's slack is the hop loop's enables against the fl
 877 ps bound with ideal clocks. They ran a draft of the C0 scripts of afc99ec that differed
 in the tag placement and the spare channel search. CL2's layout is that of afc99ec, and
 its sign-off record run CS2 ran at 6444f11.
+
+Rows DL1 to DL8 are D0, C0's RTL with its clock gates on C0's rectangle. DL1 holds the SRAM
+gates alone, and DL3 on also the register gates. DL2, with the SRAM gates alone, was judged
+by its clock gate table only, and its paths report was not made. Their slack is that of
+``make d0-paths`` unless the row names a sign-off run. DL4 missed setup by 2.2 ps on one
+endpoint, the AXI4 W ready input. The draft rows ran the D0 scripts of the next commit
+before it was made, and DL7 ran in a folder of its own. The rows judged by ``make
+d0-paths`` give the worst slack of every class, without TNS, router violations or cells.

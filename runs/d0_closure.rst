@@ -1,0 +1,200 @@
+==========================
+D0 closure and power
+==========================
+
+1 Runs
+======
+
+D0 was taken from C0's RTL with its two clock-gate patches to a signed-off layout on C0's
+rectangle in eight layout runs, DL1 to DL8, each from synthesis on at 8 threads. DP1 is a
+run of the power check alone on DL1, DS1 and DS2 are whole sign-off runs with
+``--record``. The following table gives ``make d0-paths`` (one corner a session) and
+``make clock-gate-table`` (each SRAM's clock arrival less the mean arrival at the
+core_clk registers, against C0's CL2) for each layout. The link bank spread is the routed
+figure at SS, with the clock-tree step's own estimate in parentheses.
+
+=======  =========================================  ========  ========  ==========  ==============
+Layout   Change                                     Setup SS  Hold FF   Macro       Link banks
+                                                                        offsets     spread SS
+=======  =========================================  ========  ========  ==========  ==============
+DL1      SRAM gates only, 8 tree nets a gate        +82.9     +2.6      not run     not run
+DL2      16 tree nets a gate (commit df109a5)       not run   not run   21.1        14.2
+DL3      register gates added                       +39.2     -5.3      90.9        33.0
+DL4      targets from C0's offsets, hold 40 ps      -2.2      +25.5     18.5        23.6 (22.4)
+DL5      hold margin 30 ps, nets of any level       +28.6     +22.1     18.8        24.9 (22.4)
+DL6      link bank buffers sized (7eacd7f)          +8.0      +22.2     20.2        24.1 (17.1)
+DL7      slew repair margin, 2.9% spares            +52.6     +12.6     not run     not run (24.1)
+DL8      packed FIFO storage (6082fc3)              +3.5      +10.5     32.9        10.6 (14.2)
+=======  =========================================  ========  ========  ==========  ==============
+
+DL1 and DL2 hold C0's RTL with the SRAM gates alone. DL1 was built with the flow of
+df109a5 at 8 tree nets a gate, before that commit raised the number to 16. DL7 was built
+in a folder of its own from the working tree of 6082fc3 before the FIFO change, and its
+clock gate table was not made. DL8 is the layout that was signed off (section 6).
+
+2 First routed layout and the power check
+=========================================
+
+After DL1, the power check ran alone (DP1, ``signoff run signoff/hoiho_ctw_d0.toml
+--only power``): 76.1 mW, already under the 80 mW goal. The instance table showed the SRAM
+views down from 54.1 to 6.0 mW, each view at its 0.129 mW floor plus its clock-pin energy
+by duty (link banks 0.46 mW each at 11.6% of the cycles, staging SRAMs 0.47 and 0.43 mW at
+10.1%, the other eight at 0.16 to 0.21 mW). The logic stayed at C0's 14.1 mW (clock 4.5,
+sequential 8.0, combinational 1.6), so the register gates were the next share to take.
+
+3 Register gates and the macro clocks
+=====================================
+
+With the register gates (DL3), the nearest free leaf of most macros lay far off, because
+the registers around the macros now sit behind gates of their own. C0's buffer step, which
+gave the gates their target, measured long wires from distant leaves and set the link
+banks 40 to 50 ps late and the head-cache data up to 91 ps early against the registers.
+Each macro's target is now the mean register arrival plus its offset on C0's CL2
+(settings_d0.tcl), the link banks share one target, and from DL6 on each link bank's
+buffer is sized towards it. The macros then stay within about 20 ps of C0's offsets, and
+the link banks' spread moved between 10.6 and 24.9 ps at SS from run to run, against the
+plan's 15 ps. The tree's levels near the link row lie 20 to 30 ps apart, and the routed
+wires move the trimmed estimate by up to 7 ps.
+
+DL3 also read -5.3 ps of hold at FF on the AXI4 R edge registers, where the flow, with
+both corners in one session, read +13.5 ps. A 40 ps hold margin (DL4) mended that but put
+enough delay on the AXI4 W ready input to cost it its setup (-2.2 ps). At 30 ps (DL5 on)
+both hold. The W ready input is the worst setup path of every D0 layout, as it was on C0,
+and its slack varies between +3.5 and +52.6 ps from run to run with the hold buffers on it.
+
+4 Sign-off run DS1 and its three faults
+=======================================
+
+DS1 (``--record``, 12 jobs, on DL6 at 7eacd7f) passed 25 checks and power at 69.0 mW,
+and failed three::
+
+  FAIL  electrical   11 of 13 items passed
+        slew/func/SS: 18 pins over; worst rebuffer497/A 0.3364 ns (at most 0.32)
+  FAIL  rtl          read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+  FAIL  mutants      all 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The slew faults lie on the scan enable's repair buffers, which now also reach the 83 clock
+gates. D0's slew repair after the tree and after global routing aims 10% under the limit.
+The input FIFO's storage, which the register patch writes from sixteen gated processes,
+one for each entry, became a memory with sixteen write clocks that the reference
+synthesis could not map. That stopped the rtl check and also the mutant check's own
+equivalence prover, which therefore tried none of the five survivors. The entries are now
+one packed vector (DL8). The own spare check failed on DL6 too, with 1.82% of the
+instances against 2%: the gated subtrees and repair add more cells after the spares are
+placed than on C0, and D0 now plans 2.9%.
+
+5 Power
+=======
+
+DS2 measured 69.5 mW on the workload at TT, against C0's 124.3 mW and the goal of 80 mW.
+The following table gives the shares (``make power-shares-d0`` on DS2), beside C0's CS2 and
+the first layout's power check DP1.
+
+==================================  ==========  ==========  ==========
+Share (mW)                          C0, CS2     D0, DP1     D0, DS2
+==================================  ==========  ==========  ==========
+Macro power table (limits)          56.0        56.0        56.0
+SRAM views                          54.1        6.0         6.0
+Clock tree and gates                4.7         4.5         3.0
+Sequential cells                    8.1         8.0         2.7
+Combinational cells                 1.5         1.6         1.8
+Total                               124.3       76.1        69.5
+==================================  ==========  ==========  ==========
+
+The SRAM gates took 48.1 mW of the views and the register gates 7.1 mW of the clock tree
+and flops. The combinational share rose with the hold buffers (12,849 against C0's 3,798).
+The views are 18 times the 0.129 mW floor of a view plus 3.6 mW of clock-pin energy over
+32,489 macro clock edges, against 465,948 on C0. Specification section 14.7 gives the
+estimate by phase and by macro.
+
+6 Sign-off of DL8
+=================
+
+DS2 ran with ``--record`` on commit 6082fc3 (12 jobs, 26 minutes) and ended::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  power        4 of 4 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: ... power_mw=69.477 ... setup_slack_ns=0.006644 hold_slack_ns=0.013622
+  SIGNOFF PASS hoiho_ctw_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record
+
+The following table gives its main figures beside C0's record.
+
+==================================  ======================  ======================
+Figure                              C0, CL2 (CS2)           D0, DL8 (DS2)
+==================================  ======================  ======================
+Setup, func, SS                     +67.1 ps                +6.6 ps
+Setup, shift, SS                    +505.8 ps               +359.2 ps
+Hold, both modes, FF                +14.2 ps                +13.6 ps
+core_clk latency, skew, slew        262, 38.0, 27.2 ps      288, 45.2, 25.9 ps
+Port skew, core_clk, SS             14.9 ps                 27.2 ps
+IR drop VDD, VSS                    0.91%, 0.90%            0.73%, 0.73%
+Power, workload at TT               124.3 mW                69.5 mW
+Cell area (sign-off)                6,120 um2               6,986 um2
+Router violations, DRC              0, pass                 0, pass
+Mutants all, control                96.7%, 95%              100%, 95%
+Lines, branches                     98.4%, 95.8%            99.2%, 91.3%
+==================================  ======================  ======================
+
+The worst setup path (+6.6 ps) is the AXI4 W ready input into the W data register, whose
+slack moved between +3.5 and +52.6 ps over the layouts (section 3). The mutant figure
+counts D0's extra benches, which hold the new exhaustion bench; by the locked testbench
+alone it is 93.3% and 90%. The coverage exclusions for the gated blocks' final else
+branches came after DS2, so its branch figure holds them (specification section 14.8).
+
+D0's own checks passed on DL8 (``make signoff-checks-d0``)::
+
+  build/d0/final/hoiho_ctw.def: OK
+  floorplan check: 0 faults                (against C0's final DEF; moved pin rejected)
+  spares: 1016 cells in 66 clusters, 2.04% of 49726 counted cells (limit 2.0%)
+  vt check: SLVT share 1.70% within the 25.0% limit
+  SCAN SHIFT PASS: 16 chains
+  XCHECK PASS: 22 control outputs known over 2608 core_clk cycles after reset
+  LOCKSTEP PASS pool_wrap seed 1: 3214983 core_clk and 2412523 dec_clk cycles compared, 0 mismatches
+  D0 copies with a gate that misses an access or a reset rejected as expected
+  Verdict: EQUIVALENT (exit 0)
+  LIBERTY CHECK PASS                       (SS, TT and FF)
+  exhaustion run passed
+
+7 Mutant 29 and the one-run exhaustion bench
+============================================
+
+Mutant 29 of C0's draw removes the reset of the free list's count (u_allocator.list_count),
+so the count is never loaded and keeps its power-up value. tests/c0_exhaustion_reset_tb.sv
+holds one run: it stores 4 tiles of 8 segments, resets the core alone for 16 cycles,
+configures again, fills the pool with 2,048 tiles of 8 segments with two tiles always
+queued at the decoder port, and checks the report at exhaustion (free 0, lost 0), that
+exactly 16,384 segments were written since the reset, each once, and that one more tile
+is dropped. The following table gives its runs.
+
+==========================================  ===============================================
+Run                                         Result
+==========================================  ===============================================
+C0's RTL, sign-off's bench build            BENCH PASS, 17.4 to 21.4 s with machine load
+C0's RTL, simulator, 4 threads              BENCH PASS, 4.9 s with its build
+Copy without the count's reset, zeros       BENCH FAIL in 2 s, port stopped at 2,048 of
+                                            16,384 segments
+Copy loading the count at the first reset   BENCH FAIL, port stopped at 16,352
+Bench and mutants with the bench added      mutant 29 caught (30 of 30), its run 29.4 s
+(run CM2)                                   against a CPU limit of 115 s
+==========================================  ===============================================
+
+Its plain run and its repeat from an all-ones start took 38.9 s together, close to the
+40 s that all of a bench's runs should stay under. The bench is in C0's and D0's sign-off
+configurations. Extra benches do not count at a release.
+
+8 Not checked
+=============
+
+SRAM timing and power rest on typical-only views and are estimates. The views charge the
+clock-pin energy on every clock edge, so a real macro, which draws less on a disabled
+cycle, would save less than the views show. The power by phase is an estimate from the
+activity counts (section 5), not a measurement. No second placement seed was run for D0.
+DL1 to DL7 were not signed off, and DL2's and DL7's path reports were not made. The
+link banks' clock spread met the plan's 15 ps on DL8 at SS but not at FF (15.8 ps), and
+missed it at SS on DL3 to DL6, and no method that holds it from run to run was found. The
+12,849 hold buffers were not reduced.
