@@ -146,6 +146,18 @@ counts D0's extra benches, which hold the new exhaustion bench; by the locked te
 alone it is 93.3% and 90%. The coverage exclusions for the gated blocks' final else
 branches came after DS2, so its branch figure holds them (specification section 14.8).
 
+Four mutants of DS2's draw sit in a gate's enable. Mutants 33 (the fill gate's reset term
+stuck at 1) and 111 (a term of the tile gate stuck at 1) only open a gate more often, and
+the command proved both equivalent. Mutant 4 (the AW skid gate's enable stuck at 1) was
+set aside by the command's rule. Mutant 98 drops the release term of the free list's gate,
+so the list misses a released chain. It survives the locked testbench and the extra
+benches, which never release a chain while the pool wraps, and the lockstep bench catches
+it: a copy of D0 with the change failed its pool wrap run::
+
+  MISMATCH axi_awaddr core_clk cycle 405951: C0 19000000 D0 19242000
+
+It stays a listed survivor of the command's draw (control 19 of 20).
+
 D0's own checks passed on DL8 (``make signoff-checks-d0``)::
 
   build/d0/final/hoiho_ctw.def: OK

@@ -35,7 +35,7 @@ C0's floorplan, pins and settings (layout DL8 of commit 6082fc3, specification
 section 14). It behaves as C0 at every port, cycle for cycle, and is a drop-in
 for C0.
 
-Release 1.3 adds D0. It is the build of commit RELEASE_1_3_RUN.
+Release 1.3 adds D0. It is the build of commit da455b9 (run R8, 149 minutes).
 `make -j4 release` from a clean checkout of it rebuilds A0, A1, B0 and C0 to
 the final DEFs of release 1.2 and D0 to that of layout DL8, and runs every own
 check and the sign-off command with the release bars on all five
@@ -107,11 +107,11 @@ power goal.
 | A1: sign-off | both modes, every corner, placement, base layers, pins, pin order, outline and clock tree frozen | SIGNOFF PASS, 29 checks, frozen check 6 of 6 with clock_tree 0 changes; setup +79.5 ps at SS, hold +7.7 ps at FF (whole run with `--record` of A1's present configuration on layout E2, run S2 of `runs/release_1_1.rst`) | | |  | met |
 | B0: sign-off | both modes, every corner | | SIGNOFF PASS, 28 checks (whole run with `--record`, BL2); 29 with the release bars and the lock (run R4) | |  | met |
 | C0: sign-off | both modes, every corner, die area at most 71,000 um2 | | | SIGNOFF PASS, 28 checks (whole run with `--record`, CS2 on CL2); 29 with the release bars and the lock (run R7) |  | met |
-| D0: sign-off | both modes, every corner, die area at most 71,000 um2, power at most 80 mW | | | | SIGNOFF PASS, 28 checks (whole run with `--record`, DS2 on DL8); RELEASE_1_3_RUN | met |
+| D0: sign-off | both modes, every corner, die area at most 71,000 um2, power at most 80 mW | | | | SIGNOFF PASS, 28 checks (whole run with `--record`, DS2 on DL8); 29 with the release bars and the lock (run R8) | met |
 
-Every target is met by A0, A1, B0 and C0. The RTL of A0 is frozen at commit
+Every target is met by A0, A1, B0, C0 and D0. The RTL of A0 is frozen at commit
 36bbd5e, A1's is that RTL with `eco/a1_rtl.patch`, and B0's adds
-`b0/b0_rtl.patch`. C0 builds B0's RTL unchanged. The design is flat, so flat timing across a hierarchy does
+`b0/b0_rtl.patch`. C0 builds B0's RTL unchanged, and D0 adds the two patches of `d0/`. The design is flat, so flat timing across a hierarchy does
 not apply. The sign-off command is the project's sign-off; the project's own
 scripts (`make own-checks`, `make bench-long` and their `b0-`, `c0-` and `d0-`
 forms) cover scan shift, the four-state run, SLVT share, utilization over the L
