@@ -219,12 +219,15 @@ VIEW_DB_c0   := $(BUILD)/c0/route/$(TOP).odb
 VIEW_GDS_c0  := $(BUILD)/c0/final/$(TOP).gds
 VIEW_DB_d0   := $(BUILD)/d0/route/$(TOP).odb
 VIEW_GDS_d0  := $(BUILD)/d0/final/$(TOP).gds
+VIEW_DB_d1   := $(BUILD)/d1/route/$(TOP).odb
+VIEW_GDS_d1  := $(BUILD)/d1/final/$(TOP).gds
 
-# B0 reads its own constraints, and C0 and D0 their own outline, through
+# B0 reads its own constraints, and C0, D0 and D1 their own outline, through
 # their settings.
 VIEW_SETTINGS_b0 := flow/settings_b0.tcl
 VIEW_SETTINGS_c0 := flow/settings_c0.tcl
 VIEW_SETTINGS_d0 := flow/settings_c0.tcl flow/settings_d0.tcl
+VIEW_SETTINGS_d1 := flow/settings_c0.tcl flow/settings_d0.tcl
 
 views: views-a0 views-a1
 liberty-check: liberty-check-a0 liberty-check-a1
@@ -265,7 +268,7 @@ liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$
 	done; exit $$$$status
 endef
 
-$(foreach stepping,a0 a1 b0 c0 d0,$(eval $(call view_rules,$(stepping))))
+$(foreach stepping,a0 a1 b0 c0 d0 d1,$(eval $(call view_rules,$(stepping))))
 
 # The case holds a setup arc moved by 15 ps, a missing clock-to-output arc
 # and an unparsed line. The slow A0 model read against the typical report
@@ -300,9 +303,9 @@ SIGNOFF_FLAGS ?=
 # sign-off runs take a lock, so that one whole run goes at a time.
 SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock signoff run
 
-.PHONY: signoff-checks signoff-checks-b0 signoff-checks-c0 signoff-checks-d0 signoff-a0 signoff-a1 signoff-b0 signoff-c0 \
-        signoff-d0
-signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-d0
+.PHONY: signoff-checks signoff-checks-b0 signoff-checks-c0 signoff-checks-d0 signoff-checks-d1 signoff-a0 signoff-a1 \
+        signoff-b0 signoff-c0 signoff-d0 signoff-d1
+signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-d0 signoff-d1
 
 signoff-checks: final a1-final
 	$(MAKE) release-defs release-defs-bad
@@ -362,6 +365,13 @@ RELEASE_DEFS_D0 := runs/release_1_3_defs.sha256
 release-defs-d0: $(RELEASE_DEFS_D0)
 	sha256sum --strict -c $(RELEASE_DEFS_D0)
 
+# D1 must rebuild to the final DEF that release 1.4 takes.
+.PHONY: release-defs-d1
+RELEASE_DEFS_D1 := runs/release_1_4_defs.sha256
+
+release-defs-d1: $(RELEASE_DEFS_D1)
+	sha256sum --strict -c $(RELEASE_DEFS_D1)
+
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
 	$(SIGNOFF_RUN) signoff/$(TOP).toml $(SIGNOFF_FLAGS)
@@ -410,6 +420,21 @@ signoff-checks-d0: c0-final d0-final
 
 signoff-d0: signoff-checks-d0
 	$(SIGNOFF_RUN) signoff/$(TOP)_d0.toml $(SIGNOFF_FLAGS)
+
+# D1 is the change on D0's routed database, checked against D0's layout and
+# run in lockstep against D0's RTL.
+signoff-checks-d1: d0-final d1-final
+	$(MAKE) release-defs-d1
+	$(MAKE) d1-paths
+	$(MAKE) d1-own-checks
+	$(MAKE) d1-lockstep d1-lockstep-bad
+	$(MAKE) d1-synth
+	$(MAKE) d1-equiv
+	$(MAKE) views-d1 liberty-check-d1
+	$(MAKE) d1-bench-long
+
+signoff-d1: signoff-checks-d1
+	$(SIGNOFF_RUN) signoff/$(TOP)_d1.toml $(SIGNOFF_FLAGS)
 
 # The release: the same, with the release bars on both configurations
 .PHONY: release
@@ -1164,3 +1189,380 @@ power-shares-d0:
 	python3 scripts/power_shares.py $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv $(D0)/activity/counts.txt \
 	    signoff/$(TOP)_d0.limits.toml > $(D0)/activity/power_shares.txt || { cat $(D0)/activity/power_shares.txt; exit 1; }
 	@cat $(D0)/activity/power_shares.txt
+
+# ----------------------------------------------------------------------------
+# D1 stepping
+# ----------------------------------------------------------------------------
+# D1 is a metal-only change of D0's routed layout: both event counts of the
+# status word count since the previous report. Its sources are D0's with the
+# patches in d1/ applied in name order (the RTL change and the bench's).
+.PHONY: d1-src
+
+D1         := $(BUILD)/d1
+D1_SRC     := $(D1)/src
+D1_PATCHES := $(D0_PATCHES) $(sort $(wildcard d1/*.patch))
+
+d1-src: $(D1_SRC)/applied
+
+$(D1)/src.sha: $(A1_INPUTS) $(D1_PATCHES) FORCE
+	$(call stamp,$(D1_PATCHES))
+
+$(D1_SRC)/applied: $(D1)/src.sha
+	@rm -rf $(D1_SRC)
+	@mkdir -p $(D1_SRC)
+	@cp -r rtl tb model $(D1_SRC)/
+	@for patch in $(D1_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -s -p1 -F 0 --no-backup-if-mismatch -d $(D1_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# D1's layout scripts read D0's settings.
+D1_GRADE    := flow/settings_c0.tcl flow/settings_d0.tcl
+D1_THREADS  := 4
+D1_ROUTE    := $(D1)/route
+D1_FINAL    := $(D1)/final
+D1_CHECKS   := $(D1)/checks
+
+# The change, on D0's routed database
+.PHONY: d1-eco d1-final
+d1-eco: $(D1_ROUTE)/$(TOP).odb
+
+$(D1_ROUTE)/inputs.sha: $(D0)/route/$(TOP).odb flow/eco_d1.tcl $(SETTINGS) $(D1_GRADE) tools/tools.mk FORCE
+	$(call stamp,$(D1_THREADS) $(TOOL_VERSIONS))
+
+$(D1_ROUTE)/$(TOP).odb: $(D1_ROUTE)/inputs.sha
+	$(call run_layout,flow/eco_d1.tcl,$(@D)/eco.log,NUM_CORES=$(D1_THREADS) BUILD_DIR=$(D0) D1_DIR=$(@D) \
+	    GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep '^eco:' $(@D)/eco.log
+
+# DEF, netlist and GDS of D1, by the finishing script on D1's folder
+d1-final: $(D1_FINAL)/$(TOP).gds
+
+$(D1_FINAL)/inputs.sha: $(D1_ROUTE)/$(TOP).odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) $(D1_GRADE) tools/tools.mk FORCE
+	$(call stamp,$(D1_THREADS) $(TOOL_VERSIONS))
+
+$(D1_FINAL)/$(TOP).gds: $(D1_FINAL)/inputs.sha
+	$(call run_layout,flow/finish.tcl,$(@D)/finish.log,NUM_CORES=$(D1_THREADS) BUILD_DIR=$(D1) \
+	    GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(@D)/finish.log; exit 1; }
+
+$(D1_FINAL)/$(TOP).def $(D1_FINAL)/$(TOP).v: $(D1_FINAL)/$(TOP).gds ;
+
+# Worst path of each class on D1's routed layout beside D0's, and the paths
+# of the two status counts on both, each corner in its own session
+.PHONY: d1-paths
+D1_REPORTS := $(D1_ROUTE)/reports
+
+d1-paths: $(addprefix $(D1_REPORTS)/,paths_slow.rpt paths_fast.rpt paths_slow_flow.rpt \
+                                     counts_slow.rpt counts_fast.rpt counts_d0_slow.rpt counts_d0_fast.rpt)
+	@for corner in slow fast slow_flow; do \
+	    echo "== $$corner: D0 (DL8) and D1"; \
+	    paste -d '|' <(cut -c1-36 $(D0)/route/reports/paths_$$corner.rpt) <(cut -c25-200 $(D1_REPORTS)/paths_$$corner.rpt) \
+	        | sed 's/|/  /'; \
+	done
+	@for corner in slow fast; do \
+	    echo "== status counts, $$corner: D0 (DL8)"; cat $(D1_REPORTS)/counts_d0_$$corner.rpt; \
+	    echo "== status counts, $$corner: D1"; cat $(D1_REPORTS)/counts_$$corner.rpt; \
+	done
+
+$(D1_REPORTS)/paths_%.rpt: $(D1_ROUTE)/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(D1_GRADE) $(SDC_FILES)
+	$(call run_layout,flow/report_paths.tcl,$(@D)/paths_$*.log,NUM_CORES=$(D1_THREADS) PATH_CORNER=$* PATH_DB=$< \
+	    PATH_REPORT=$@ GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(@D)/paths_$*.log; exit 1; }
+
+$(D1_REPORTS)/paths_slow_flow.rpt: $(D1_ROUTE)/$(TOP).odb flow/report_paths.tcl $(SETTINGS) $(D1_GRADE) $(SDC_FILES) $(FLOW_SDC)
+	$(call run_layout,flow/report_paths.tcl,$(@D)/paths_slow_flow.log,NUM_CORES=$(D1_THREADS) PATH_CORNER=slow \
+	    PATH_SDC=flow PATH_DB=$< PATH_REPORT=$@ GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(@D)/paths_slow_flow.log; exit 1; }
+
+$(D1_REPORTS)/counts_%.rpt: $(D1_ROUTE)/$(TOP).odb flow/eco_d1_timing.tcl $(SETTINGS) $(D1_GRADE) $(SDC_FILES)
+	$(call run_layout,flow/eco_d1_timing.tcl,$(@D)/counts_$*.log,NUM_CORES=$(D1_THREADS) PATH_CORNER=$* PATH_DB=$< \
+	    PATH_REPORT=$@ GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(@D)/counts_$*.log; exit 1; }
+
+$(D1_REPORTS)/counts_d0_%.rpt: $(D0)/route/$(TOP).odb flow/eco_d1_timing.tcl $(SETTINGS) $(D1_GRADE) $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/eco_d1_timing.tcl,$(@D)/counts_d0_$*.log,NUM_CORES=$(D1_THREADS) PATH_CORNER=$* PATH_DB=$< \
+	    PATH_REPORT=$@ GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(@D)/counts_d0_$*.log; exit 1; }
+
+# Any target of this file runs on D1's sources as d1-TARGET in D1's folder.
+D1_MAKE = $(MAKE) --no-print-directory BUILD=$(D1) DESIGN_JSON=d1/hoiho_ctw_d1.json GRADE_SETTINGS="$(D1_GRADE)"
+
+d1-%: $(D1_SRC)/applied
+	$(D1_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# D1 stepping: synthesis and equivalence
+# ----------------------------------------------------------------------------
+# D1's RTL is synthesized for the sign-off command's netlist checks only. The
+# routed D1 netlist is proved equal to D0's RTL with the D1 patch, in
+# functional mode.
+.PHONY: d1-synth d1-equiv
+D1_EQUIV := $(D1)/equiv
+D1_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d1/hoiho_ctw_d1.json"))["files"]))')
+
+d1-synth: $(D1_SRC)/applied
+	$(D1_MAKE) synth NUM_CORES=$(D1_THREADS)
+
+d1-equiv: $(D1_EQUIV)/equiv.ok
+
+$(D1_EQUIV)/inputs/$(TOP)_func.v: $(D1_ROUTE)/$(TOP).odb flow/eco_netlist.tcl $(SETTINGS) $(D1_GRADE)
+	@mkdir -p $(@D)
+	$(call run_layout,flow/eco_netlist.tcl,$(D1_EQUIV)/netlist.log,NETLIST_DB=$< NETLIST_OUT=$@ \
+	    GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(D1_EQUIV)/netlist.log; exit 1; }
+
+$(D1_EQUIV)/inputs/$(TOP)_ref.v: $(D1_SRC)/applied tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_equiv_ref,$(TOP),$@,scan_out,$(D1_RTL)) > $(D1_EQUIV)/reference.log 2>&1 \
+	    || { tail -20 $(D1_EQUIV)/reference.log; exit 1; }
+
+$(D1_EQUIV)/inputs/stages/ladder.txt: $(D1)/synth/$(TOP).v
+	@rm -rf $(@D)
+	@mkdir -p $(D1_EQUIV)/inputs
+	cp -r $(D1)/synth/stages $(@D)
+
+$(D1_EQUIV)/equiv.ok: $(D1_EQUIV)/inputs/$(TOP)_ref.v $(D1_EQUIV)/inputs/$(TOP)_func.v $(D1_EQUIV)/inputs/stages/ladder.txt \
+                      $(EQUIV_JOB) tools/tools.mk
+	@rm -f $@
+	$(call write_equiv_job,$(D1_EQUIV)/job.yaml,$(D1_THREADS))
+	$(call run_equiv,$(D1_EQUIV),job.yaml,equiv.log) || { echo "routed D1 netlist not proved equal to its RTL"; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# D1 stepping: own checks
+# ----------------------------------------------------------------------------
+.PHONY: d1-eco-check d1-eco-check-bad d1-xor-check d1-spares-left d1-spares-left-bad d1-scan-shift d1-scan-shift-bad \
+        d1-own-checks
+D1_CHANGES := --change "drop count=u_config.drop_count" --change "error count=u_config.error_count"
+
+# Spares of each change, from D0's and D1's netlists. A spare that drives
+# only a clock gate's enable belongs to the change whose registers the gate
+# clocks. The bad case holds such a group, which must be assigned, and one
+# that serves both changes, which must fail.
+d1-eco-check: $(D0)/final/$(TOP).v $(D1_FINAL)/$(TOP).v
+	python3 scripts/check_eco_spares.py $^ $(D1_CHANGES)
+
+d1-eco-check-bad:
+	@mkdir -p $(D1_CHECKS)
+	@if python3 scripts/check_eco_spares.py tests/cases/eco_spares_d1_bad_d0.v tests/cases/eco_spares_d1_bad_d1.v \
+	    $(D1_CHANGES) > $(D1_CHECKS)/spares_bad.log; then echo "the bad D1 spare change passed"; exit 1; fi
+	@for line in 'group of 1 spares for drop count: spare_c1_nand2_0' \
+	    'FAIL  spares spare_c1_nor2_1 serve both changes (drop count, error count)'; do \
+	    grep -qxF "$$line" $(D1_CHECKS)/spares_bad.log || { echo "missed: $$line"; cat $(D1_CHECKS)/spares_bad.log; exit 1; }; \
+	done
+	@echo "gate-only group assigned and shared group rejected as expected"
+
+# Layers up to V0 of D0 and D1, by XOR. The check's own bad case runs with
+# A1's checks.
+d1-xor-check: $(D0)/final/$(TOP).gds $(D1_FINAL)/$(TOP).gds
+	$(PYTHON_EXE) scripts/check_eco_xor.py $^ $(KIT_LAYER_MAP) --threads $(D1_THREADS)
+
+# Free spares after the change. The bad case drops the first used spare
+# from the change's report, so that a used cell would count as free.
+d1-spares-left: $(D0)/final/$(TOP).def $(D1_FINAL)/$(TOP).def $(D1_REPORTS)/spares.rpt
+	python3 scripts/check_spares_left.py $^
+
+d1-spares-left-bad: $(D0)/final/$(TOP).def $(D1_FINAL)/$(TOP).def $(D1_REPORTS)/spares.rpt
+	@mkdir -p $(D1_CHECKS)
+	@awk '/^(drop|error) +spare_/ && !dropped { dropped = $$2; next } { print }' $(D1_REPORTS)/spares.rpt \
+	    > $(D1_CHECKS)/spares_left_bad.rpt
+	@name=$$(awk '/^(drop|error) +spare_/ { print $$2; exit }' $(D1_REPORTS)/spares.rpt); \
+	if python3 scripts/check_spares_left.py $(D0)/final/$(TOP).def $(D1_FINAL)/$(TOP).def $(D1_CHECKS)/spares_left_bad.rpt \
+	    > $(D1_CHECKS)/spares_left_bad.log; then echo "a used spare passed as free"; exit 1; fi; \
+	grep -qxF "FAIL  spare $$name has inputs off its tie net but the change does not list it as used" \
+	    $(D1_CHECKS)/spares_left_bad.log || { cat $(D1_CHECKS)/spares_left_bad.log; exit 1; }
+	@echo "used spare counted as free rejected as expected"
+
+# The 16 chains shift on the routed D1 netlist, with D0's stitch report. It
+# runs from this make, in which D1's database has no rule to rebuild it.
+d1-scan-shift: $(D1_ROUTE)/$(TOP).odb
+	$(MAKE) scan-shift SCAN_DB=$< SCAN_REPORT=$(D0)/place/place.log CHECKS=$(D1_CHECKS)
+
+# A cell on a count's outputs that also drives a scan input is moved onto
+# the error count's clear in a copy of the netlist, which must not shift.
+d1-scan-shift-bad: d1-scan-shift
+	@rm -rf $(D1_CHECKS)/scan_shift_moved
+	@mkdir -p $(D1_CHECKS)/scan_shift_moved
+	@cell=$$(awk 'NR == 1 { print $$1 }' $(D1_REPORTS)/scan_shared.txt); \
+	net=$$(awk '$$1 == "error_clear_n" { print $$2 }' $(D1_REPORTS)/nets.txt); \
+	test -n "$$cell" -a -n "$$net" || { echo "no scan-shared cell or clear net in the change's reports"; exit 1; }; \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    new, count = re.subn(r"(\s" + re.escape(sys.argv[3]) + r"\s*\(\s*\.A\()[^)]*\)", r"\g<1>" + sys.argv[4] + ")", text); \
+	    sys.exit("cell not found") if count != 1 else open(sys.argv[2], "w").write(new)' \
+	    $(D1_CHECKS)/scan_shift/$(TOP).v $(D1_CHECKS)/scan_shift_moved/$(TOP).v $$cell $$net; \
+	echo "$$cell moved onto $$net"
+	@if python3 scripts/scan_shift.py $(D1_CHECKS)/scan_shift_moved/$(TOP).v $(D1_CHECKS)/scan_shift_moved \
+	    --report $(D0)/place/place.log > $(D1_CHECKS)/scan_shift_moved/trace.log; then \
+	    if $(call run_sim,$(D1_CHECKS)/scan_shift_moved/files.f,scan_shift_tb,$(D1_CHECKS)/scan_shift_moved/sim.log,$(SIM_GATE_OPTIONS)); \
+	    then echo "the moved scan cell shifted"; exit 1; fi; \
+	    grep -E '^chain .* [1-9][0-9]* mismatches' $(D1_CHECKS)/scan_shift_moved/sim.log; \
+	else grep -E 'is cut' $(D1_CHECKS)/scan_shift_moved/trace.log || { cat $(D1_CHECKS)/scan_shift_moved/trace.log; exit 1; }; fi
+	@echo "moved scan cell rejected as expected"
+
+d1-own-checks: d1-eco-check d1-eco-check-bad d1-xor-check d1-spares-left d1-spares-left-bad d1-scan-shift d1-scan-shift-bad
+	$(MAKE) d1-xcheck
+
+# ----------------------------------------------------------------------------
+# D1 lockstep bench
+# ----------------------------------------------------------------------------
+# D0's RTL runs beside D1's on the same inputs, and every output is compared
+# in every cycle of both clocks. D0 drives the bench, whose scoreboard keeps
+# D0's rule for the status word. The two event counts of a report's W beat
+# are the only bits allowed to differ, and the bench derives D1's from D0's
+# counts at consecutive reports. D0's modules are renamed with a prefix in a
+# copy, so that both sets compile together. Each run prints one verdict
+# line, and a run without one fails.
+.PHONY: d1-lockstep d1-lockstep-bad d1-lockstep-d0
+
+D1_LOCKSTEP        := $(BUILD)/d1_lockstep
+D1_LOCKSTEP_TOP    := d1_lockstep_tb
+D1_LOCKSTEP_PERIOD := $(shell python3 -c 'import json; print(json.load(open("d1/hoiho_ctw_d1.json"))["clocks"][0]["period_ns"])')
+D1_LOCKSTEP_D1_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("d1/hoiho_ctw_d1.json"))["files"]))')
+D1_LOCKSTEP_D0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("d0/hoiho_ctw_d0.json"))["files"]))')
+D1_LOCKSTEP_BENCH  := $(filter-out %/hoiho_ctw_tb.sv,\
+                      $(shell python3 -c 'import json; print(" ".join(json.load(open("d0/hoiho_ctw_d0.json"))["bench"]["files"]))'))
+D1_LOCKSTEP_MODELS := $(patsubst tb/%,$(D0_SRC)/tb/%,$(sort $(wildcard tb/models/*.sv)))
+D1_LOCKSTEP_TESTS  := tests/d1_lockstep_pair.sv tests/d1_lockstep_memory.sv tests/d0_lockstep_requester.sv \
+                      tests/d1_lockstep_tb.sv
+
+# Runs as TEST:SEED
+D1_LOCKSTEP_RUNS := locked_traffic:1 random:1 random:2 random:3 random:4 random:5 random:6 \
+                    reset_sweep:1 reset_sweep:2 saturation:7
+
+# $(call d1_lockstep_files,LIST,D1_RTL)
+d1_lockstep_files = printf '%s\n' $(D1_LOCKSTEP_BENCH) $(D1_LOCKSTEP_MODELS) $(2) \
+	$(addprefix $(D1_LOCKSTEP)/d0_rtl/,$(notdir $(D1_LOCKSTEP_D0_RTL))) $(D1_LOCKSTEP_TESTS) > $(1)
+
+# $(call d1_lockstep_run,LIST,LOG,TEST,SEED)
+# Leaves the simulator's exit status in status and the run's verdict line,
+# or a line of its own when the run left none, in line, and prints the line
+# with the wall time.
+d1_lockstep_run = start=$$(date +%s%N); \
+	if $(call run_sim,$(1),$(D1_LOCKSTEP_TOP),$(2),+test=$(3) +seed=$(4) +period_ns=$(D1_LOCKSTEP_PERIOD)); \
+	    then status=0; else status=$$?; fi; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	line=$$(grep -E '^LOCKSTEP (PASS|FAIL) ' $(2) | tail -1 || true); \
+	line=$${line:-LOCKSTEP NONE $(3) seed $(4): no verdict line}; \
+	printf '%s, exit %d, %d.%d s\n' "$$line" $$status $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100))
+
+d1-lockstep-d0: $(D0_SRC)/applied $(D1_SRC)/applied
+	@rm -rf $(D1_LOCKSTEP)/d0_rtl
+	@python3 scripts/prefix_modules.py --prefix d0_ --out $(D1_LOCKSTEP)/d0_rtl $(D1_LOCKSTEP_D0_RTL)
+
+d1-lockstep: d1-lockstep-d0
+	@$(call d1_lockstep_files,$(D1_LOCKSTEP)/files.f,$(D1_LOCKSTEP_D1_RTL))
+	@failed=0; \
+	for run in $(D1_LOCKSTEP_RUNS); do \
+	    test=$${run%%:*}; seed=$${run##*:}; log=$(D1_LOCKSTEP)/$${test}_$${seed}.log; \
+	    $(call d1_lockstep_run,$(D1_LOCKSTEP)/files.f,$$log,$$test,$$seed); \
+	    if [[ "$$line" != "LOCKSTEP PASS "* || $$status -ne 0 ]]; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "D1 lockstep bench failed, logs in $(D1_LOCKSTEP)"; exit 1; fi
+
+# Each bad copy of D1 breaks one half of the change and must fail with its
+# own mismatch in a report's W data. The drop count's gate without the
+# capture term never clocks the clear, so the count keeps running from the
+# last core reset. The error count that is cleared at a capture loses the
+# capture cycle's errors, so the next report shows fewer than D0's counts.
+D1_LOCKSTEP_BAD_DROP_CASE   := d1_drop_gate_no_capture
+D1_LOCKSTEP_BAD_DROP_RUN    := random:1
+D1_LOCKSTEP_BAD_DROP_FAULT  := MISMATCH axi_wdata report drops core_clk cycle [0-9]+: D0 [0-9]+, previous report [0-9]+, D1 [0-9]+, expected [0-9]+
+D1_LOCKSTEP_BAD_ERROR_CASE  := d1_capture_errors_lost
+D1_LOCKSTEP_BAD_ERROR_RUN   := random:1
+D1_LOCKSTEP_BAD_ERROR_FAULT := MISMATCH axi_wdata report errors core_clk cycle [0-9]+: D0 [0-9]+, previous report [0-9]+, D1 [0-9]+, expected [0-9]+
+
+# $(call d1_lockstep_bad,CASE,RUN,FAULT)
+define d1_lockstep_bad
+	@rm -rf $(D1_LOCKSTEP)/bad_$(1)
+	@mkdir -p $(D1_LOCKSTEP)/bad_$(1)
+	@cp -r $(D1_SRC)/rtl $(D1_LOCKSTEP)/bad_$(1)/rtl
+	@patch -s -p1 -F 0 --no-backup-if-mismatch -d $(D1_LOCKSTEP)/bad_$(1) < tests/cases/$(1).patch \
+	    || { echo "tests/cases/$(1).patch does not apply"; exit 1; }
+	@$(call d1_lockstep_files,$(D1_LOCKSTEP)/bad_$(1)/files.f,$(patsubst $(D1_SRC)/rtl/%,$(D1_LOCKSTEP)/bad_$(1)/rtl/%,$(D1_LOCKSTEP_D1_RTL)))
+	@echo "tests/cases/$(1).patch:"
+	@log=$(D1_LOCKSTEP)/bad_$(1)/sim.log; \
+	$(call d1_lockstep_run,$(D1_LOCKSTEP)/bad_$(1)/files.f,$$log,$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2)))); \
+	if [[ "$$line" != "LOCKSTEP FAIL "* || $$status -eq 0 ]]; then echo "the D1 copy of $(1).patch passed"; exit 1; fi; \
+	grep -Em1 '$(3)' $$log || { echo "missed: $(3)"; grep -E 'MISMATCH|ERROR' $$log | head -20; exit 1; }
+endef
+
+d1-lockstep-bad: d1-lockstep-d0
+	$(call d1_lockstep_bad,$(D1_LOCKSTEP_BAD_DROP_CASE),$(D1_LOCKSTEP_BAD_DROP_RUN),$(D1_LOCKSTEP_BAD_DROP_FAULT))
+	$(call d1_lockstep_bad,$(D1_LOCKSTEP_BAD_ERROR_CASE),$(D1_LOCKSTEP_BAD_ERROR_RUN),$(D1_LOCKSTEP_BAD_ERROR_FAULT))
+	@echo "D1 copies without the drop gate's capture term or with the capture cycle's errors lost rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Hold at the fast corner, flow session against sign-off
+# ----------------------------------------------------------------------------
+# Each session reads D0's routed database as the routing stage does, or with
+# one change or two: the fast corner alone, sign-off's SPEF, sign-off's copy
+# of the sequential libraries, parasitics ahead of the constraints. c0_flow
+# reads C0's database as its routing stage does. A session without its
+# endpoint table fails.
+.PHONY: hold-compare hold-compare-bad hold-buffers
+
+HOLD_COMPARE     := $(BUILD)/hold_compare
+HOLD_SIGNOFF     := $(BUILD)/signoff/$(TOP)_d0
+HOLD_SEQ_SIGNOFF := $(HOLD_SIGNOFF)/liberty$(PLATFORM_DIR)/lib/NLDM
+HOLD_SETTINGS    := GRADE_SETTINGS="flow/settings_c0.tcl flow/settings_d0.tcl"
+
+# Session name, then its variables beside the database
+HOLD_SESSIONS := \
+	flow:HOLD_CORNERS="slow~fast" \
+	fast:HOLD_CORNERS=fast \
+	flow_spef:HOLD_CORNERS="slow~fast"~HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics \
+	fast_spef:HOLD_CORNERS=fast~HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics \
+	fast_spef_seq:HOLD_CORNERS=fast~HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics~HOLD_SEQ_LIBS=$(HOLD_SEQ_SIGNOFF) \
+	fast_spef_first:HOLD_CORNERS=fast~HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics~HOLD_PARASITICS_FIRST=1 \
+	flow_first:HOLD_CORNERS="slow~fast"~HOLD_PARASITICS_FIRST=1 \
+	flow_spef_first:HOLD_CORNERS="slow~fast"~HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics~HOLD_PARASITICS_FIRST=1 \
+	c0_flow:HOLD_CORNERS="slow~fast"~HOLD_DB=$(C0)/route/$(TOP).odb~GRADE_SETTINGS=flow/settings_c0.tcl
+
+hold_session_name = $(firstword $(subst :, ,$(1)))
+hold_session_vars = $(subst ~, ,$(patsubst $(call hold_session_name,$(1)):%,%,$(1)))
+
+$(HOLD_COMPARE)/%: NUM_CORES := 4
+hold-compare: $(foreach session,$(HOLD_SESSIONS),$(HOLD_COMPARE)/$(call hold_session_name,$(session))/endpoints.tsv)
+
+# Endpoints reported in full: sign-off's 30 worst at FF in function, and its
+# 10 worst at the D pins of the AXI4 R edge registers
+$(HOLD_COMPARE)/endpoints.txt: $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv
+	@mkdir -p $(@D)
+	awk -F'\t' '$$1 == "slack" && $$2 == "min" && $$3 == "hold"' $< | sort -t$$'\t' -k5,5g > $@.all
+	{ awk 'NR <= 30' $@.all; awk -F'\t' '$$6 ~ /^u_axi_read\.edge_.*\/D$$/ && ++count <= 10' $@.all; } | cut -f6 | awk '!seen[$$0]++' > $@
+	@rm $@.all
+	@test $$(wc -l < $@) -ge 30 || { echo "$@: too few endpoints"; exit 1; }
+
+define hold_session_rule
+$(HOLD_COMPARE)/$(call hold_session_name,$(1))/endpoints.tsv: $(D0)/route/$(TOP).odb flow/hold_compare.tcl $(SETTINGS) $(SDC_FILES) \
+                                                              $(HOLD_COMPARE)/endpoints.txt
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call run_layout,flow/hold_compare.tcl,$$(@D)/session.log,$(HOLD_SETTINGS) HOLD_DB=$(D0)/route/$(TOP).odb \
+	    HOLD_OUT=$$(@D) HOLD_ENDPOINTS=$(HOLD_COMPARE)/endpoints.txt $(call hold_session_vars,$(1))) \
+	    || { tail -20 $$(@D)/session.log; exit 1; }
+	@grep -q '^hold endpoints: [1-9]' $$(@D)/session.log || { echo "$$(@D): no hold endpoints"; exit 1; }
+	@test -s $$@ || { echo "$$@ is empty"; exit 1; }
+	@grep '^hold endpoints' $$(@D)/session.log
+endef
+$(foreach session,$(HOLD_SESSIONS),$(eval $(call hold_session_rule,$(session))))
+
+# A session with an unknown corner set must fail.
+hold-compare-bad: NUM_CORES := 4
+hold-compare-bad:
+	@rm -rf $(HOLD_COMPARE)/bad && mkdir -p $(HOLD_COMPARE)/bad
+	@if $(call run_layout,flow/hold_compare.tcl,$(HOLD_COMPARE)/bad/session.log,$(HOLD_SETTINGS) \
+	    HOLD_DB=$(D0)/route/$(TOP).odb HOLD_OUT=$(HOLD_COMPARE)/bad HOLD_CORNERS=typical); then \
+	    echo "hold compare accepted an unknown corner set"; exit 1; \
+	else echo "hold compare rejected an unknown corner set as expected"; fi
+
+# Hold buffers of D0 and C0 by the endpoint class that they reach
+hold-buffers: NUM_CORES := 4
+hold-buffers: $(HOLD_COMPARE)/buffers_d0.txt $(HOLD_COMPARE)/buffers_c0.txt
+	@join -t$$'\t' -a1 -a2 -e 0 -o 0,1.2,2.2 $(HOLD_COMPARE)/buffers_d0.txt $(HOLD_COMPARE)/buffers_c0.txt \
+	    | sort -t$$'\t' -k2,2nr | awk -F'\t' 'BEGIN { printf "%-40s %8s %8s\n", "class", "D0", "C0" } \
+	    { printf "%-40s %8d %8d\n", $$1, $$2, $$3 }'
+
+$(HOLD_COMPARE)/buffers_%.txt: $(BUILD)/%/route/$(TOP).odb flow/hold_compare.tcl $(SETTINGS)
+	@mkdir -p $(HOLD_COMPARE)/buffers_$*
+	$(call run_layout,flow/hold_compare.tcl,$(HOLD_COMPARE)/buffers_$*/session.log,$(HOLD_SETTINGS) HOLD_TASK=buffers \
+	    HOLD_DB=$< HOLD_OUT=$(HOLD_COMPARE)/buffers_$*) || { tail -20 $(HOLD_COMPARE)/buffers_$*/session.log; exit 1; }
+	@grep -q '^hold buffers: [1-9]' $(HOLD_COMPARE)/buffers_$*/session.log || { echo "no hold buffers in $<"; exit 1; }
+	cut -f3 $(HOLD_COMPARE)/buffers_$*/buffers.tsv | sort | uniq -c | awk '{ count = $$1; $$1 = ""; sub(/^ /, ""); print $$0 "\t" count }' \
+	    | sort -t$$'\t' -k1,1 > $@

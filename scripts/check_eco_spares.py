@@ -8,7 +8,8 @@ after it.
 Every cell of the earlier netlist must stay, with its type, and no cell may
 be added. A spare (spare_c<cluster>_...) is used when any of its pins changed
 net. Used spares that share a net form one group, and a group belongs to the
-change whose registers it reaches through logic, scan inputs aside. Each
+change whose registers it reaches through logic, scan inputs aside. A group
+that reaches a clock gate's enable reaches the registers that the gate clocks. Each
 group must belong to exactly one change, and each change may use at most
 the given number of spares.
 
@@ -23,6 +24,8 @@ from collections import defaultdict
 
 SPARE = re.compile(r"^spare_c[0-9]+_")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_BUFFER = re.compile(r"^(BUF|CKINV|INV|HB)")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
 SCAN_PINS = {"SI", "SE"}
 DEFAULT_CHANGES = ["hop limit=u_hop.", "parity flag=u_config.report_word[63]"]
@@ -114,8 +117,32 @@ def spare_groups(used, cells):
     return sorted(sorted(group) for group in groups.values())
 
 
+def gated_registers(gate, cells, loads):
+    """Registers that a clock gate clocks, through clock buffers, inverters
+    and further gates."""
+    registers = set()
+    seen = {gate}
+    nets = [net for pin, net in cells[gate][1].items() if pin == "GCLK"]
+    while nets:
+        net = nets.pop()
+        for name, pin in loads.get(net, []):
+            kind, pins = cells[name]
+            if name in seen:
+                continue
+            seen.add(name)
+            if CLOCK_GATE.match(kind) and pin == "CLK":
+                nets.extend(net for pin_name, net in pins.items() if pin_name == "GCLK")
+            elif REGISTER.match(kind) or kind.startswith("fakeram"):
+                if pin in ("CLK", "clk") and not SPARE.match(name):
+                    registers.add(name)
+            elif CLOCK_BUFFER.match(kind):
+                nets.extend(net for pin_name, net in pins.items() if is_output(kind, pin_name))
+    return registers
+
+
 def reached_registers(group, cells, loads):
-    """Registers that the group's outputs reach through logic."""
+    """Registers that the group's outputs reach through logic. A clock gate's
+    enable stands for the registers that the gate clocks."""
     reached = set()
     seen = set(group)
     nets = [net for name in group for pin, net in cells[name][1].items() if is_output(cells[name][0], pin)]
@@ -123,6 +150,9 @@ def reached_registers(group, cells, loads):
         net = nets.pop()
         for name, pin in loads.get(net, []):
             kind, pins = cells[name]
+            if CLOCK_GATE.match(kind) and pin == "ENA":
+                reached |= gated_registers(name, cells, loads)
+                continue
             if REGISTER.match(kind) or kind.startswith("fakeram"):
                 if pin not in SCAN_PINS and not SPARE.match(name):
                     reached.add(name)

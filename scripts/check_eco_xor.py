@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_eco_xor.py  XOR of the A0 and A1 base layers
+# check_eco_xor.py  XOR of base layers before and after a metal change
 # ============================================================================
 """XOR of two GDS files on every layer below M1, which a metal-only change
 must leave identical.
@@ -11,7 +11,7 @@ the map gives it. Each such drawing layer must appear in at least one of the
 two layouts, so that a map that does not fit the layouts cannot pass by
 comparing nothing. The XOR runs hierarchically in KLayout.
 
-Usage: check_eco_xor.py A0.gds A1.gds LAYER_MAP [--threads N]
+Usage: check_eco_xor.py BASE.gds CHANGED.gds LAYER_MAP [--threads N]
 """
 
 import argparse
@@ -95,7 +95,7 @@ def main():
     faults = []
     compared = 0
     skipped = []
-    print("%-10s %-9s %10s %10s %12s" % ("layer", "gds", "A0 shapes", "A1 shapes", "differences"))
+    print("%-10s %-9s %10s %10s %12s" % ("layer", "gds", "base", "changed", "differences"))
     for name in names:
         required = drawing[name]
         if name in NOT_IN_CELLS:
