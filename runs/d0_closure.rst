@@ -210,3 +210,161 @@ DL1 to DL7 were not signed off, and DL2's and DL7's path reports were not made. 
 link banks' clock spread met the plan's 15 ps on DL8 at SS but not at FF (15.8 ps), and
 missed it at SS on DL3 to DL6, and no method that holds it from run to run was found. The
 12,849 hold buffers were not reduced.
+
+9 Hold at FF: flow against sign-off
+===================================
+
+The routing stage reads DL8 at +10.5 ps of hold at FF and sign-off (DS2) at +13.6 ps, and
+on the AXI4 R edge registers the flow reads up to 6.3 ps below sign-off. ``make
+hold-compare`` reads DL8's routed database (build/d0/route/hoiho_ctw.odb) in the layout
+tool with flow/hold_compare.tcl, once as the routing stage's last step does (both corners
+and both modes in one session, constraints read ahead of extraction, the tool's own
+extraction, the derates and clock propagation of the function constraints) and then with
+one change at a time. Each session writes every function-mode hold endpoint at FF with
+its slack, and the full paths of sign-off's 30 worst endpoints and its 10 worst AXI4 R edge
+D pins, to build/hold_compare/NAME. Sign-off's figures are those of DS2
+(build/signoff/hoiho_ctw_d0/timing/func/FF). No fresh timing run was made. For endpoints
+outside the five that sign-off's own report prints, the terms were read in an open-timer
+session that loads DS2's database, FF libraries, SPEF and function constraints in the
+timing step's order. It gave sign-off's slack on all 42 endpoints within 0.005 ps.
+
+The following table gives each session's worst hold at FF, the slack at
+u_axi_read.edge_data[9] (sign-off's worst R edge D pin), the spread of the session's slack
+less sign-off's over the 265 R edge D pins, and the reference pin that the port delays
+took.
+
+===============================  ========  =========  ================  ========================================
+Session (corners, parasitics,    Worst     R edge     R edge less       core_clk reference pin
+order)                           (ps)      [9] (ps)   sign-off (ps)
+===============================  ========  =========  ================  ========================================
+Routing stage (SS and FF, own,   +10.51    +34.45     -6.27 to +0.13    spare_c16_flop_0/CLK
+constraints first)
+FF alone, own, constraints       +10.51    +36.99     -3.73 to +2.66    u_head_cache.op_header[11]/CLK
+first
+SS and FF, own, parasitics       +10.51    +38.47     -2.25 to +4.15    u_response.disp_rsp_data[218]/CLK
+first
+SS and FF, sign-off SPEF,        +13.58    +35.71     -3.94 to -3.83    spare_c16_flop_0/CLK
+constraints first
+FF alone, sign-off SPEF,         +13.58    +38.40     -1.25 to -1.14    u_head_cache.op_header[11]/CLK
+constraints first
+The same with sign-off's copy    +13.58    +38.40     -1.25 to -1.14    u_head_cache.op_header[11]/CLK
+of the sequential libraries
+FF alone, sign-off SPEF,         +13.58    +40.11     +0.46 to +0.57    u_response.disp_rsp_data[221]/CLK
+parasitics first
+SS and FF, sign-off SPEF,        +13.58    +40.03     +0.38 to +0.49    u_response.disp_rsp_data[52]/CLK
+parasitics first
+Sign-off, DS2 (FF alone, SPEF    +13.62    +39.60     0                 u_axi_write.axi_wdata[201]/CLK
+read first)
+===============================  ========  =========  ================  ========================================
+
+The following table puts the terms of three endpoints side by side: the R edge pin above
+and sign-off's worst endpoint, each in the routing stage's session, and the endpoint with
+the largest gap, in the session with sign-off's SPEF and the fast corner alone. The
+derates (0.95 early on cells and nets, 0.90 on the SRAM views), the 8 ps uncertainty and
+propagated clocks are the same in every session.
+
+==============================  ===================  =====================  ===================
+Term (ps)                       edge_data[9]/D       head_data0 wd_in[85]   accumulator[23]/D
+                                flow / sign-off      flow / sign-off        SPEF, FF / sign-off
+==============================  ===================  =====================  ===================
+Launch clock at the start       160.95 / 165.48      163.57 / 164.11        163.93 / 163.87
+Data path                       75.03 / 76.96        106.32 / 105.81        80.94 / 101.11
+  of which AO32x1, AO332x1      none                 none                   35.01 / 55.16
+Capture clock at the pin        189.81 / 191.44      208.75 / 211.32        191.20 / 191.10
+Uncertainty                     8.00 / 8.00          8.00 / 8.00            8.00 / 8.00
+CRPR                            0 / 0                -12.99 / -13.02        -27.28 / -27.23
+Hold time                       3.73 / 3.40          50.00 / 50.00          5.78 / 5.61
+Slack                           +34.45 / +39.60      +16.13 / +13.62        +67.16 / +87.50
+==============================  ===================  =====================  ===================
+
+The R edge pin's launch clock is the arrival at the port delays' reference pin, and that
+is the term that differs. The function constraints take the port delays from the register
+clock pin nearest the mean arrival, chosen when the constraints are read. The routing
+stage reads them ahead of extraction, so its choice is made from arrivals without wires
+and over both corners, and fell on a spare flop whose early arrival at FF with wires is
+160.95 ps. Sign-off reads its SPEF first and chose a W data register behind its gate, at
+165.48 ps. Every input-port path of the flow therefore launches 4.5 ps earlier than in
+sign-off on DL8. Among sessions with the same parasitics only this term moves, and
+reading the parasitics ahead of the constraints brought all 265 R edge pins to within
++0.38 to +0.57 ps of sign-off. The sign of the offset depends on the leaf that the choice
+without wires lands on, gated or not, so it changes from layout to layout. DL3's
+database was not kept, so its 19 ps could not be read again. Note that DL3's -5.3 ps came
+from ``make d0-paths``, a session of the fast corner alone with the tool's own extraction,
+which also reads its constraints first, so the same term can stand between it and the
+routing stage with either sign. This is the only term found that moves all input-port
+endpoints together, but it stays the likely cause of DL3's gap, not a shown one.
+
+Two smaller terms remain. The tool's own extraction, which keeps no couplings, against
+sign-off's SPEF moves single endpoints from -11.5 to +11.0 ps, most on the SRAM clock
+nets behind the gates (2.6 ps at head_data0's clock pin). With the same SPEF and one
+corner, the layout tool reads the AO32x1 and AO332x1 stages of the packer's accumulator up
+to 20 ps faster than sign-off's timer, which makes the flow pessimistic there. Its cause
+was not found. Ruled out: mixed corners on gated clocks (the clock latency report at FF and the
+clock arrivals of the reported endpoints, gated launches included, are the same with one
+corner loaded and with two), a SPEF read once
+(the flow extracts for every scene), sign-off's copy of the sequential libraries (no
+endpoint changed), and the derates, uncertainty and CRPR.
+
+The following table gives the routed flow's slack less sign-off's by endpoint class on
+DL8, over all endpoints and over those within 40 ps of zero at sign-off. A positive
+figure is optimism of the flow, which a hold margin must cover. On C0's CL2 the routing
+stage's session read the R edge registers between -6.0 and +1.1 ps of the sign-off output
+in build/signoff/hoiho_ctw_c0, and no endpoint more than 9.1 ps above it.
+
+=========================  ==========  ==============  =================
+Endpoint class             Endpoints   Largest, all    Largest, under
+                                       (ps)            40 ps (ps)
+=========================  ==========  ==============  =================
+Scan chains (SI pins)      8,698       +4.76           +4.00
+AXI4 R edge registers      265         +0.13           -5.15
+AXI4 W data                256         +3.21           none under 40
+Input FIFO                 1,225       +3.31           +3.31
+Link banks                 232         +10.99          +7.81
+Other SRAM inputs          1,259       +7.51           +5.67
+Clock gate enables         99          +5.30           none under 40
+Other registers            6,697       +5.97           +4.31
+Output ports               682         +0.40           none under 40
+=========================  ==========  ==============  =================
+
+``make hold-buffers`` traces each buffer named hold<N> (the names that hold repair gives,
+BUFx2 and BUFx4 in RVT) forward through combinational cells to the register, gate, macro
+and port pins that it reaches, on D0's and C0's routed databases. The following table gives
+the counts. A buffer whose loads fall in several classes is counted apart.
+
+=========================================  ========  ========
+Class of the endpoints served              D0, DL8   C0, CL2
+=========================================  ========  ========
+Scan chains (SI pins) alone                7,828     1,868
+Scan chains and other loads                1,790     28
+AXI4 R edge registers                      1,266     725
+Other SRAM inputs                          1,222     950
+Gated banks, by gate (total)               285       11
+  u_tile_writer.u_w_gate                   91        0
+  u_walker.u_request_gate                  82        0
+  u_axi_write.u_aw_out_gate                27        0
+  u_config.u_report_word_gate              19        0
+  12 other gates                           66        11
+AXI4 W data                                262       1
+Input FIFO                                 105       53
+Link banks                                 45        45
+Other ungated registers                    24        81
+Several classes, no scan input             21        36
+Synchronizers                              1         0
+Total                                      12,849    3,798
+=========================================  ========  ========
+
+Scan chains take 9,618 of D0's 12,849 hold buffers, and 7,722 of the 9,051 added over C0.
+There the routed flow reads at most 4.8 ps above sign-off, so the 30 ps margin buys
+nothing on that class. The margin a class needs is the drop from the global route, where
+repair runs on estimated parasitics, to the routed extraction, plus the routed figure's
+optimism in the table above. Only the first was not measured by class. At the worst
+endpoint it is 19.5 ps on D0 (30.00 ps at global route, 10.51 routed, on the head-cache
+data inputs) against 5.5 ps on C0 (20.01 and 14.56). A targeted repair would therefore
+keep 30 ps on the SRAM inputs (1,267 buffers on DL8), take C0's 20 ps everywhere else, and
+remove the reference-pin term by reading the function constraints again after the
+parasitics, rather than cover it with margin on the input ports, where DL4's 40 ps cost
+the W ready input its setup. How many buffers that saves was not measured, since D0 is
+released and no layout was rebuilt. A first variant of the session read the SPEF with
+``-corner`` and left the shift scenes without parasitics (worst -33.28 ps in shift), so the
+session reads it once for every scene. A session with an unknown corner set was rejected
+(``make hold-compare-bad``).
