@@ -1566,3 +1566,88 @@ $(HOLD_COMPARE)/buffers_%.txt: $(BUILD)/%/route/$(TOP).odb flow/hold_compare.tcl
 	@grep -q '^hold buffers: [1-9]' $(HOLD_COMPARE)/buffers_$*/session.log || { echo "no hold buffers in $<"; exit 1; }
 	cut -f3 $(HOLD_COMPARE)/buffers_$*/buffers.tsv | sort | uniq -c | awk '{ count = $$1; $$1 = ""; sub(/^ /, ""); print $$0 "\t" count }' \
 	    | sort -t$$'\t' -k1,1 > $@
+
+# ----------------------------------------------------------------------------
+# Chain release while the free list is drawn
+# ----------------------------------------------------------------------------
+# The extra bench of D0's and D1's sign-off configurations runs on each
+# stepping's own sources, and on a copy of each with mutant 98 of D0's draw
+# (the release term dropped from the free list's gate), which must fail with
+# the bench's own error line.
+.PHONY: release-wrap release-wrap-bad
+
+RELEASE_WRAP        := $(BUILD)/release_wrap
+RELEASE_WRAP_TOP    := d0_release_wrap_tb
+RELEASE_WRAP_TESTS  := release_early release_wrap
+RELEASE_WRAP_MUTANT := tests/cases/d0_mutant_98.patch
+RELEASE_WRAP_FAULT  := ERROR [^:]+: released chain of tile [0-9a-f]+ \(segments [0-9 ]+\) not stored again within [0-9]+ segments
+RELEASE_WRAP_PERIOD := $(shell python3 -c 'import json; print(json.load(open("d0/hoiho_ctw_d0.json"))["clocks"][0]["period_ns"])')
+
+# $(call release_wrap_json,STEPPING,KEY) lists the RTL ("files") or the bench
+# ("bench") of a stepping's design description.
+release_wrap_json = $(shell python3 -c 'import json; d = json.load(open("$(1)/hoiho_ctw_$(1).json")); \
+	print(" ".join(d["files"] if "$(2)" == "files" else d["bench"]["files"]))')
+
+# $(call release_wrap_files,LIST,STEPPING,RTL_DIR)
+release_wrap_files = printf '%s\n' $(filter-out %/hoiho_ctw_tb.sv,$(call release_wrap_json,$(2),bench)) \
+	$(patsubst tb/%,$(BUILD)/$(2)/src/tb/%,$(sort $(wildcard tb/models/*.sv))) \
+	$(patsubst $(BUILD)/$(2)/src/rtl/%,$(3)/%,$(call release_wrap_json,$(2),files)) \
+	tests/$(RELEASE_WRAP_TOP).sv > $(1)
+
+# $(call release_wrap_run,LIST,LOG,TEST,NAME)
+# Leaves the simulator's exit status in status and the bench's verdict line,
+# or a line of its own when the run left none, in line, and prints the line
+# with the wall time.
+release_wrap_run = start=$$(date +%s%N); \
+	if $(call run_sim,$(1),$(RELEASE_WRAP_TOP),$(2),+test=$(3) +period_ns=$(RELEASE_WRAP_PERIOD)); \
+	    then status=0; else status=$$?; fi; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	line=$$(grep -E '^BENCH (PASS|FAIL)$$' $(2) | tail -1 || true); \
+	line=$${line:-BENCH NONE}; \
+	printf '%-4s %-14s %s, exit %d, %d.%d s\n' $(4) $(3) "$$line" $$status $$((milliseconds / 1000)) \
+	    $$((milliseconds % 1000 / 100))
+
+# $(call release_wrap_pass,STEPPING)
+define release_wrap_pass
+	@mkdir -p $(RELEASE_WRAP)/$(1)
+	@$(call release_wrap_files,$(RELEASE_WRAP)/$(1)/files.f,$(1),$(BUILD)/$(1)/src/rtl)
+	@failed=0; \
+	for test in $(RELEASE_WRAP_TESTS); do \
+	    log=$(RELEASE_WRAP)/$(1)/$$test.log; \
+	    $(call release_wrap_run,$(RELEASE_WRAP)/$(1)/files.f,$$log,$$test,$(1)); \
+	    grep -E 'ERROR|stored again|free segments' $$log | head -8 | sed 's/^/    /'; \
+	    if [[ "$$line" != "BENCH PASS" || $$status -ne 0 ]] || grep -q 'ERROR' $$log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "release bench failed on $(1), logs in $(RELEASE_WRAP)/$(1)"; exit 1; fi
+endef
+
+# $(call release_wrap_bad,STEPPING)
+define release_wrap_bad
+	@rm -rf $(RELEASE_WRAP)/bad_$(1)
+	@mkdir -p $(RELEASE_WRAP)/bad_$(1)
+	@cp -r $(BUILD)/$(1)/src/rtl $(RELEASE_WRAP)/bad_$(1)/rtl
+	@patch -s -p1 -F 0 --no-backup-if-mismatch -d $(RELEASE_WRAP)/bad_$(1) < $(RELEASE_WRAP_MUTANT) \
+	    || { echo "$(RELEASE_WRAP_MUTANT) does not apply to $(1)"; exit 1; }
+	@if cmp -s $(BUILD)/$(1)/src/rtl/ctw_allocator.sv $(RELEASE_WRAP)/bad_$(1)/rtl/ctw_allocator.sv; then \
+	    echo "$(RELEASE_WRAP_MUTANT) changed nothing on $(1)"; exit 1; fi
+	@$(call release_wrap_files,$(RELEASE_WRAP)/bad_$(1)/files.f,$(1),$(RELEASE_WRAP)/bad_$(1)/rtl)
+	@for test in $(RELEASE_WRAP_TESTS); do \
+	    log=$(RELEASE_WRAP)/bad_$(1)/$$test.log; \
+	    $(call release_wrap_run,$(RELEASE_WRAP)/bad_$(1)/files.f,$$log,$$test,$(1)); \
+	    if [[ "$$line" == "BENCH NONE" ]]; then \
+	        echo "the $(1) copy with mutant 98 left no verdict in $$test, see $$log"; exit 1; fi; \
+	    if [[ "$$line" != "BENCH FAIL" || $$status -eq 0 ]]; then \
+	        echo "the $(1) copy with mutant 98 passed $$test"; exit 1; fi; \
+	    grep -Em1 '$(RELEASE_WRAP_FAULT)' $$log | sed 's/^/    /' \
+	        || { echo "missed on $(1) $$test: $(RELEASE_WRAP_FAULT)"; grep -E 'ERROR' $$log | head -10; exit 1; }; \
+	done
+endef
+
+release-wrap: $(D0_SRC)/applied $(D1_SRC)/applied
+	$(call release_wrap_pass,d0)
+	$(call release_wrap_pass,d1)
+
+release-wrap-bad: $(D0_SRC)/applied $(D1_SRC)/applied
+	$(call release_wrap_bad,d0)
+	$(call release_wrap_bad,d1)
+	@echo "mutant 98 caught on D0 and D1"

@@ -234,3 +234,14 @@ reason = "the block's clock gate opens only when one of its conditions holds"
 module = "ctw_walker"
 text   = ["if (accept) begin"]
 reason = "the block's clock gate opens only when one of its conditions holds"
+
+# A rewrite releases a chain with the writer idle, and two more while the list
+# is drawn past the cache's 2,048 IDs. Each chain must be stored again in chain
+# order within that many segments. Mutant 98 of D0's draw is caught here.
+[[extra_bench]]
+top      = "d0_release_wrap_tb"
+files    = ["build/d0/src/model/ctw_ref_pkg.sv", "build/d0/src/tb/ctw_tb_pkg.sv",
+            "build/d0/src/tb/ctw_scoreboard_pkg.sv", "build/d0/src/tb/ctw_axi_memory.sv",
+            "build/d0/src/tb/ctw_decoder_driver.sv", "build/d0/src/tb/ctw_compositor.sv",
+            "tests/d0_release_wrap_tb.sv"]
+plusargs = ["+test=release_early", "+test=release_wrap"]
