@@ -1651,3 +1651,34 @@ release-wrap-bad: $(D0_SRC)/applied $(D1_SRC)/applied
 	$(call release_wrap_bad,d0)
 	$(call release_wrap_bad,d1)
 	@echo "mutant 98 caught on D0 and D1"
+
+# ----------------------------------------------------------------------------
+# D1 bench on D0's RTL
+# ----------------------------------------------------------------------------
+# The D1 bench's runs of the event counts must fail on D0's RTL, whose counts
+# run on from the core reset, and each must fail on a status field. The RTL
+# can be given, so that the check is seen to fail on D1's own.
+.PHONY: d1-bench-d0
+
+D1_BENCH_D0     := $(BUILD)/d1_bench_d0
+D1_BENCH_TESTS  := report_intervals report_sweep report_saturation report_reset
+D1_BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("d1/hoiho_ctw_d1.json"))["clocks"][0]["period_ns"])')
+D1_BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("d1/hoiho_ctw_d1.json"))["bench"]["files"]))')
+D1_BENCH_MODELS := $(patsubst tb/%,$(D1_SRC)/tb/%,$(sort $(wildcard tb/models/*.sv)))
+D1_BENCH_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d0/hoiho_ctw_d0.json"))["files"]))')
+
+d1-bench-d0: $(D1_SRC)/applied $(D0_SRC)/applied
+	@mkdir -p $(D1_BENCH_D0)
+	@printf '%s\n' $(D1_BENCH_FILES) $(D1_BENCH_MODELS) $(D1_BENCH_RTL) > $(D1_BENCH_D0)/files.f
+	@for test in $(D1_BENCH_TESTS); do \
+	    log=$(D1_BENCH_D0)/$$test.log; \
+	    if $(call run_sim,$(D1_BENCH_D0)/files.f,hoiho_ctw_tb,$$log,+test=$$test +period_ns=$(D1_BENCH_PERIOD)); \
+	        then status=0; else status=$$?; fi; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	    if [ "$$verdict" = "BENCH PASS" ]; then echo "$$test passed on D0's RTL"; exit 1; fi; \
+	    if [ -z "$$verdict" ]; then echo "$$test left no verdict (exit $$status), see $$log"; exit 1; fi; \
+	    line=$$(grep -m1 -E 'ERROR status report: (dropped|errors) ' $$log) \
+	        || { echo "$$test failed on no status field, see $$log"; grep -m5 ERROR $$log; exit 1; }; \
+	    echo "$$test: $${line#*ERROR }"; \
+	done
+	@echo "D1 bench rejects D0's RTL as expected"
