@@ -79,3 +79,19 @@ hoiho_ctw_d0,setup_slack_ns,0.006644
 hoiho_ctw_d0,synth_cells,31042
 hoiho_ctw_d0,timed_endpoints,38883
 hoiho_ctw_d0,wire_length_um,473353
+hoiho_ctw_d1,bench_eighth_segment_cycles,12
+hoiho_ctw_d1,bench_read_beats_pct,100
+hoiho_ctw_d1,bench_tile_cycles,1024
+hoiho_ctw_d1,cell_area_um2,6985.82
+hoiho_ctw_d1,core_area_um2,70249.1
+hoiho_ctw_d1,die_area_um2,70249.1
+hoiho_ctw_d1,excepted_endpoints,326
+hoiho_ctw_d1,exceptions,17
+hoiho_ctw_d1,hold_slack_ns,0.013622
+hoiho_ctw_d1,max_delays_ns,0.937
+hoiho_ctw_d1,period_ns,0.937
+hoiho_ctw_d1,power_mw,69.4774
+hoiho_ctw_d1,setup_slack_ns,0.005928
+hoiho_ctw_d1,synth_cells,31247
+hoiho_ctw_d1,timed_endpoints,38883
+hoiho_ctw_d1,wire_length_um,473719

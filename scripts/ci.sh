@@ -137,6 +137,20 @@ d0_early() {
 }
 step d0-early d0_early
 
+# ----------------------------------------------------------------------------
+# D1: lock, design and bench, the bench's runs on D0's RTL, which must fail,
+# the lockstep bench against D0 and the release bench with mutant 98
+# ----------------------------------------------------------------------------
+d1_function() {
+    make d1-src || return 1
+    signoff_step build/ci/d1_function.out signoff/hoiho_ctw_d1.toml --only lock,design,bench \
+        -j 4 --out build/ci/signoff_d1_function || return 1
+    make d1-bench-d0
+}
+step d1-function d1_function
+step d1-lockstep make d1-lockstep d1-lockstep-bad
+step release-wrap make release-wrap release-wrap-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
