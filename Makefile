@@ -422,8 +422,10 @@ signoff-d0: signoff-checks-d0
 	$(SIGNOFF_RUN) signoff/$(TOP)_d0.toml $(SIGNOFF_FLAGS)
 
 # D1 is the change on D0's routed database, checked against D0's layout and
-# run in lockstep against D0's RTL.
-signoff-checks-d1: d0-final d1-final
+# run in lockstep against D0's RTL. It starts once D0's layout is built,
+# because this make has no rule for D0's database.
+signoff-checks-d1: d0-final
+	$(MAKE) d1-final
 	$(MAKE) release-defs-d1
 	$(MAKE) d1-paths
 	$(MAKE) d1-own-checks
