@@ -13,8 +13,9 @@ the review of the first signed-off layout. Rows B come from the review of the B0
 grade (specification section 12), B6 and B7 from the review of B0's AW port register
 (specification section 12.11), which was reviewed from the requirements, the plan and a
 description of the change, rows G are findings on releases 1.0 and 1.1, rows C come
-from the review of the C0 rectangle (specification section 13), and rows P from the review
-of the D0 low-power stepping (specification section 14).
+from the review of the C0 rectangle (specification section 13), rows P from the review
+of the D0 low-power stepping (specification section 14), and rows Q from the review of the
+plan for the D1 metal-only stepping (specification section 15).
 Where the covering run has not been made yet, the cover names the run that will cover
 it.
 
@@ -507,3 +508,61 @@ it.
      - The locked bench's rewrite_read run and make d0-lockstep on D0's RTL, both passed.
        A copy with the snapshot bits on the queue's gated clock failed the lockstep bench
        on the report word at axi_wdata
+   * - Q1
+     - The plan put the capture term on the error count's path into its adder. With about
+       145 to 170 ps left at a register gate's enable at SS, a spare stage with its wire
+       (70 to 150 ps on A1), the new load on the capture and the adder with its
+       saturation in series leave about -150 to +5 ps at the error count's D pins, and the
+       drop gate's enable through a NOR2 and an inverter before the reset OR about -75 to
+       +40 ps.
+     - High
+     - Both changes act next to the registers. Every bit is cleared by the reset or the
+       capture at its last gate, the capture cycle's one and two errors go into bits 0 and
+       1, and the capture is ORed into the drop gate's enable at the gate's pin.
+     - make d1-paths on the first routed changes D1E1 to D1E4 (D1E1 -7.1 ps and D1E2
+       -2.4 ps at error_count[1], D1E4 +84.5 ps at SS and +45.9 ps at FF on the counts, the
+       drop gate's enable +177.6 ps), and the slack check of D1's whole sign-off run
+   * - Q2
+     - The ECO spare check grouped spares by the registers that they reach and stopped at a
+       clock gate, so a spare that drives only the drop gate's enable served no change, or
+       with one prefix for the whole unit served both.
+     - Medium
+     - A spare that drives a clock gate's enable reaches the registers that the gate
+       clocks, through clock buffers and further gates.
+     - make d1-eco-check on D1's final netlist (3 and 10 spares, the enable's NAND2 with
+       the drop count), and make d1-eco-check-bad, whose group that drives only a gate is
+       assigned and whose group that serves both changes fails
+   * - Q3
+     - A cell on the error count's outputs can also drive a scan input. Moved onto the new
+       clear, it would make a chain bit follow the capture term in shift, while
+       equivalence, run with scan_en and test_mode at 0, and the benches, which never
+       shift, all pass.
+     - Medium
+     - The change moves only loads inside each count's next-state cone and stops on a cell
+       that also drives a scan input or the report word. It lists the five such cells on
+       the counts' outputs.
+     - make d1-scan-shift on the routed D1 netlist (16 chains), and make
+       d1-scan-shift-bad, a copy with hold19693 moved onto the error count's clear, which
+       fails with chain 5 cut
+   * - Q4
+     - The capture edge is not visible at the ports. A reference model that splits the
+       counts at the report's W beat puts an R error accepted two cycles before the capture
+       in the wrong report, and the bench fails on correct RTL and netlists.
+     - Medium
+     - The interface states the rule over the window from the REPORT packet's acceptance
+       to the report's W beat (interface section 3.1). The capture-cycle cases are checked
+       in cycles by the lockstep bench against D0's counts at consecutive reports.
+     - The D1 bench's report_sweep run passed on D1's RTL and, in the gate-level check of
+       sign-off run D1S1, on its netlists, and failed on D0's RTL with the other three new
+       runs (make d1-bench-d0). make d1-lockstep hit the capture cycle 1,571 times with no
+       error, 140 with a B error, 192 with an R error and 119 with both, and make
+       d1-lockstep-bad failed both bad copies. A B error between the capture and the W
+       beat cannot be made by the bench and rests on the lockstep bench
+   * - Q5
+     - The spare check counts every spare, used or not, so on D1 it would again report
+       1,016 spares and full clusters.
+     - Medium
+     - Spares left after a metal change count only cells whose inputs are all still on
+       their cluster's tie net, by kind and cluster. The 2% is a target of base layouts.
+     - make d1-spares-left on D1's final DEF (1,003 of 1,016 free, 13 used), and make
+       d1-spares-left-bad, a change report that leaves out one used spare, which fails

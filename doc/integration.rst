@@ -834,6 +834,28 @@ hold slack +13.6 ps (FF, from the head-cache write line register to a data SRAM'
 data). Because the port budgets count from the mean clock arrival at the registers, the SoC
 must close its timing against D0's own timing models, which make views-d0 writes.
 
+Hold at the fast corner is sign-off's figure, read with the fast corner alone and the
+extracted SPEF. The layout flow, which loads both corners in one session and extracts
+parasitics of its own, read DL8's worst hold 3.1 ps lower (+10.5 against +13.6 ps) and the
+AXI4 R inputs up to 6.3 ps lower, and no endpoint more than 11 ps higher (make
+hold-compare, D0 closure record, section 9). The input ports' figures in
+the flow are counted from a register clock pin that the flow chooses before the wires are
+extracted, so they move from layout to layout by a few picoseconds against sign-off's.
+The SoC should close hold at D0's ports against D0's own timing models, not against the
+flow's reports.
+
+D0 holds 12,849 hold buffers against C0's 3,798, because hold was repaired with a 30 ps
+margin against C0's 20 ps. By the endpoints that each buffer reaches (make hold-buffers),
+9,618 sit on the scan chains, 1,266 before the AXI4 R edge registers, 1,267 before SRAM
+inputs and 285 before gated register banks. The buffers on the AXI4 R inputs stand inside
+the block between each input's buffer and its edge register (three on axi_rdata[9]), and
+the port figures of D0's timing models include them. The flow's optimism against sign-off
+was at most 4.8 ps on the scan chains, which hold 7,722 of the 9,051 extra buffers, so a
+targeted repair would keep the 30 ps margin only on the SRAM inputs, where the worst hold
+fell by 19.5 ps from global route to routing, and C0's 20 ps elsewhere, with the
+constraints read after extraction to remove the reference pin's term. D0's layout stays
+as released, and the buffers such a repair would save were not measured.
+
 11.2 Power
 ----------
 
@@ -869,3 +891,57 @@ Rail    Share       Measured            Worst point
 VDD     2.5%        0.726% (5.08 mV)    clkbuf_leaf_14_core_clk (70.956, 131.49)
 VSS     2.5%        0.726% (5.08 mV)    clkbuf_leaf_14_core_clk (70.956, 131.22)
 ======  ==========  ==================  ============================================
+
+12 D1 metal-only stepping
+=========================
+
+D1 is a metal-only change of D0's layout DL8 on spare cells. It keeps D0's base masks,
+cells, placement, clock tree, pins and pin order, and it is a drop-in for D0 and for C0.
+The status word's drop count and error count count since the previous report in D1
+(Hoiho-CTW Interface, section 3.1), and everything else at every port behaves as in D0,
+cycle for cycle. The D1 figures below come from the whole sign-off run D1S1 of the change
+D1E4, which ended in SIGNOFF PASS with the frozen check against D0's final DEF.
+
+The following table sets D1 beside D0. Every item that the table does not list is D0's,
+as section 11 gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - D0
+     - D1
+   * - Layout
+     - Own full-mask layout (DL8)
+     - DL8 with 13 spare cells rewired in M1 and above and 29 nets rerouted (D1E4)
+   * - Status word bits [55:48] and [62:56]
+     - Counts since the last core reset
+     - Counts since the previous report
+   * - Clock trees, insertion delay at SS
+     - core_clk 288 ps, dec_clk 215 ps
+     - Those of D0, unchanged
+   * - Worst setup at SS, hold at FF
+     - +6.6 ps, +13.6 ps
+     - +5.9 ps, +13.6 ps
+   * - Port skew at SS
+     - 27.2 ps
+     - 27.2 ps
+   * - Power (workload, TT)
+     - 69.5 mW
+     - 69.5 mW
+   * - IR drop per rail
+     - 0.73%
+     - 0.73%
+   * - Free spare cells
+     - 1,016
+     - 1,003 (3 used by the drop count, 10 by the error count)
+   * - Views
+     - build/views/d0/
+     - build/views/d1/
+
+The worst setup path is D0's, from axi_wready into the W data register. The views of D1
+(make views-d1) passed their Liberty check at SS, TT and FF. D0's timing models, read
+against D1's port timing by the same check, also passed at every corner, with at most
+0.99 ps between a model's delay and D1's (late rise of axi_wdata[95] at SS), so the SoC
+can keep D0's models for D1.

@@ -366,7 +366,8 @@ up its ID.
 
 A REPORT packet writes one 32-byte beat at the report address with wstrb 0x000000FF. The
 status word is in bytes 0 to 7, with the fields of the following table. Counts start at 0
-after a core reset.
+after a core reset. In A0 to D0 the two event counts, bits [55:48] and [62:56], count from
+the last core reset. In D1 they count since the previous report (section 3.1).
 
 ==========  ====================================================================
 Bits        Field
@@ -388,6 +389,62 @@ since the previous one. Setting takes priority over the clear: a parity error si
 the capture cycle leaves the bit set for the next report, and the report itself shows the
 bit as it was before that error. A core reset clears the bit. The A0 stepping always
 reports 0 in this bit.
+
+3.1 Event counts in D1
+----------------------
+
+In D1 the drop count (bits [55:48]) and the error count (bits [62:56]) restart at every
+report, as bit 63 does. Each report shows the events since the previous report, or since
+the last core reset for the first report after it. Within one interval each count
+saturates as before, at 255 and 127, and the next report starts again from the events after
+the capture. A core reset clears both counts, as in D0. Every other bit of the word, and
+every other port, behaves as in D0, cycle for cycle.
+
+The word is captured inside the block when the REPORT packet leaves the head of the FIFO,
+which is not visible at the ports. The packet crosses the FIFO after its acceptance at the
+decoder port and can wait at its head (section 2.3), and a B error response is counted one
+core_clk cycle after its handshake, an R error three cycles after. The rule at the ports is
+therefore stated over a window that runs from the REPORT packet's acceptance at the decoder
+port (the vdec_valid and vdec_ready handshake of its word) to the report's W beat at the
+AXI4 port. An AXI4 error response whose handshake falls inside the window counts either in
+that report or in the next one, and exactly once over the two. An error response outside
+the window, and every dropped packet, counts in exactly one report. The following table
+gives the outcome wherever events meet a capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome in D1
+   * - Dropped packet
+     - A drop and a capture never fall in one cycle, because each takes the FIFO's one word
+       of that cycle. A dropped packet ahead of the REPORT packet in the decoder stream
+       counts in that report, and one behind it in the next.
+   * - Error on B around the capture
+     - Counted at the edge after its handshake. It is in the report if that edge comes
+       before the capture edge. Counted at the capture edge, it is in the next report.
+   * - Error on R around the capture
+     - Counted three edges after its handshake, with the same rule as an error on B.
+   * - Errors on B and R counted at one edge
+     - Both count in the same report. Counted at the capture edge, they start the next
+       report at 2.
+   * - Saturated count at a capture
+     - The report shows 255 or 127. The next report counts from 0 again.
+   * - REPORT packet that waits
+     - Errors counted while the packet waits at the FIFO head are in that report. No drop
+       can fall in the wait, because the packet holds the FIFO output.
+   * - Core reset between reports
+     - Both counts are cleared. The next report shows only the events after the reset.
+   * - Core reset around a capture
+     - A REPORT packet still in the FIFO is lost with the other FIFO words, and a report
+       whose W beat has not been sent is abandoned with the other outstanding transfers
+       (section 7). Both counts are cleared, and no event before the reset reaches any
+       report.
+
+A verifier of D0 checks D1 unchanged except for these two fields. Software that polls the
+report no longer keeps the previous word to subtract it, and a saturated field means that
+at least 255 or 127 events fell in one interval.
 
 4 Compositor port
 =================

@@ -156,7 +156,12 @@ it: a copy of D0 with the change failed its pool wrap run::
 
   MISMATCH axi_awaddr core_clk cycle 405951: C0 19000000 D0 19242000
 
-It stays a listed survivor of the command's draw (control 19 of 20).
+It stayed a listed survivor of DS2's draw (control 19 of 20). After release 1.3 the
+extra bench tests/d0_release_wrap_tb.sv, which releases chains while the list is drawn past
+the free-ID cache, caught it in a mutants run on D0 (commit b53a1b5)::
+
+  98  caught,d0_release_wrap_tb.test=release_early
+  mutants 30 of 30, control 20 of 20 (3 proved equivalent, 4 set aside)
 
 D0's own checks passed on DL8 (``make signoff-checks-d0``)::
 

@@ -37,6 +37,10 @@ DL5    D0 draft, hold 30 ps      routed      +28.6   n/a       +22.1  n/a       
 DL6    7eacd7f, buffers sized    routed      +12.8   0         +19.9  n/a        0      n/a       70,249        6,785         sign-off whole run DS1, d0_closure
 DL7    D0 draft, slew margin     routed      +52.6   n/a       +12.6  n/a        n/a    n/a       70,249        not recorded  make d0-paths, d0_closure
 DL8    6082fc3, packed FIFO      routed      +6.6    0         +13.6  0          0      49,726    70,249        6,986         sign-off whole run DS2 (record), d0_closure
+D1E1   D1 draft, ECO of DL8      ECO routed  -7.1    n/a       +10.5  n/a        0      49,726    70,249        not recorded  make d1-paths, d1_eco
+D1E2   D1 draft, events reset    ECO routed  -2.4    n/a       +10.5  n/a        0      49,726    70,249        not recorded  make d1-paths, d1_eco
+D1E3   D1 draft, own inverter    ECO routed  +3.5    n/a       +10.5  n/a        0      49,726    70,249        not recorded  make d1-paths, d1_eco
+D1E4   5e24dab, reports          ECO routed  +5.9    0         +13.6  0          0      49,726    70,249        6,986         sign-off whole run D1S1 (record), d1_eco
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
 Die area is the bounding box of the L, as sign-off reads it, and cell area is the
@@ -68,3 +72,8 @@ by its clock gate table only, and its paths report was not made. Their slack is 
 endpoint, the AXI4 W ready input. The draft rows ran the D0 scripts of the next commit
 before it was made, and DL7 ran in a folder of its own. The rows judged by ``make
 d0-paths`` give the worst slack of every class, without TNS, router violations or cells.
+
+Rows D1E1 to D1E4 are D1, the metal change of DL8, and keep its cells and outline, as the
+frozen check of D1S1 shows. The draft rows give the layout tool's worst slack from ``make
+d1-paths`` (+3.5 ps in that reading is the AXI4 W ready input, as on DL8) and the change's
+router violations. D1E4's edits are D1E3's.
