@@ -39,12 +39,14 @@ cluster holds one.
 
 D1E2 took the reset into the events, which come early from registers, so that the
 capture passes only the AO22. The path from the capture then met (+50.1 ps), but the
-read error's positive net, which the events read, carries D0's adder path, and its
-INVx1 drivers slowed from about 40 to 99 ps under the two new loads.
+read error's positive net, which the events read, carries D0's adder path, and its two
+INVx1 drivers slowed under the two new loads, so the path reached the count's last gate
+121 ps later than on DL8.
 
 ::
 
-  rebuffer1025/Y (INVx1)  99.1 ps at 12.5 fF  ->  rebuffer1026/Y 115.6 ps  ->  _50583_/CON
+  DL8   rebuffer1025/Y (INVx1)  54.9 ps at  5.2 fF  rebuffer1026/Y  75.8 ps  _50593_/Y at  916.6 ps
+  D1E2  rebuffer1025/Y (INVx1)  99.1 ps at 12.5 fF  rebuffer1026/Y 115.6 ps  _50593_/Y at 1037.7 ps
   error count D, any        -2.4  u_config.error_count[1]$_DFF_P_/D      (D1E2)
 
 D1E3 takes the read error from the register's QN through a spare inverter placed beside
