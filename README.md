@@ -44,7 +44,15 @@ previous report instead of since the last core reset, each cleared when a
 report captures the word, with the capture cycle's events counted towards the
 next report (interface section 3.1).
 
-Release 1.3 adds D0. It is the build of commit da455b9 (run R8, 149 minutes).
+Release 1.4 adds D1. It is the build of commit 833b0d9 (run R9, 184 minutes).
+`make -j4 release` from a clean checkout of it rebuilds A0 to D0 to the final
+DEFs of releases 1.0 to 1.3 and D1 to that of change D1E4, and runs every own
+check and the sign-off command with the release bars on all six
+configurations, which ended in SIGNOFF PASS (A0 29 checks, A1 30, B0 29, C0 29,
+D0 29, D1 30; `runs/release_1_4.rst`). The commits after it change documents
+and records only.
+
+Release 1.3 added D0. It is the build of commit da455b9 (run R8, 149 minutes).
 `make -j4 release` from a clean checkout of it rebuilds A0, A1, B0 and C0 to
 the final DEFs of release 1.2 and D0 to that of layout DL8, and runs every own
 check and the sign-off command with the release bars on all five
@@ -118,8 +126,8 @@ D1.
 | A1: sign-off | both modes, every corner, placement, base layers, pins, pin order, outline and clock tree frozen | SIGNOFF PASS, 29 checks, frozen check 6 of 6 with clock_tree 0 changes; setup +79.5 ps at SS, hold +7.7 ps at FF (whole run with `--record` of A1's present configuration on layout E2, run S2 of `runs/release_1_1.rst`) | | |  |  | met |
 | B0: sign-off | both modes, every corner | | SIGNOFF PASS, 28 checks (whole run with `--record`, BL2); 29 with the release bars and the lock (run R4) | |  |  | met |
 | C0: sign-off | both modes, every corner, die area at most 71,000 um2 | | | SIGNOFF PASS, 28 checks (whole run with `--record`, CS2 on CL2); 29 with the release bars and the lock (run R7) |  |  | met |
-| D0: sign-off | both modes, every corner, die area at most 71,000 um2, power at most 80 mW | | | | SIGNOFF PASS, 28 checks (whole run with `--record`, DS2 on DL8); 29 with the release bars and the lock (run R8) |  | met |
-| D1: sign-off | as D0, with the frozen check against D0's final DEF and 0 cells added, removed, moved or resized | | | | | SIGNOFF PASS, 29 checks (whole run with `--record`, D1S1 on D1E4) | met |
+| D0: sign-off | both modes, every corner, die area at most 71,000 um2, power at most 80 mW | | | | SIGNOFF PASS, 28 checks (whole run with `--record`, DS2 on DL8); 29 with the release bars and the lock (runs R8 and R9) |  | met |
+| D1: sign-off | as D0, with the frozen check against D0's final DEF and 0 cells added, removed, moved or resized | | | | | SIGNOFF PASS, 29 checks (whole run with `--record`, D1S1 on D1E4); 30 with the release bars and the lock (run R9) | met |
 
 Every target is met by A0, A1, B0, C0, D0 and D1. The RTL of A0 is frozen at commit
 36bbd5e, A1's is that RTL with `eco/a1_rtl.patch`, and B0's adds
