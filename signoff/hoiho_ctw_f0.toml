@@ -1,0 +1,262 @@
+# ============================================================================
+# hoiho_ctw_f0.toml  Sign-off configuration of the F0 derivative
+# ============================================================================
+include = "signoff/hoiho_ctw_f0.limits.toml"
+design  = "f0/hoiho_ctw_f0.json"
+
+[files]
+synth = "build/f0/synth/hoiho_ctw.v"
+def   = "build/f0/final/hoiho_ctw.def"
+gds   = "build/f0/final/hoiho_ctw.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hoiho_ctw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hoiho_ctw_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The bench's own models write plainly. F0's model of the 256x128 macro flips
+# read bits of one entry on request in the link banks' words, which is how the
+# bench makes a parity error, and writes plainly in the head cache.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["f0/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets the limits leave open
+# ----------------------------------------------------------------------------
+# In func the scan ports are idle but still reach the chains' end flops, so
+# they get 40% of the core_clk period on each side to keep those flops timed.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3748]
+output_ns = [0.0, 0.3748]
+
+# In shift the functional ports keep their func budgets.
+[[timing.port]]
+name      = ["axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name      = ["disp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["vdec_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "dec_rst_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo.write_gray", "u_in_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo.dec_request", "u_in_fifo.dec_cleared", "u_in_fifo.core_clear"]
+reason = "reset handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_in_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# The deferred-free queue's third slot and the free count after a core reset
+# are checked against the status report, which the locked bench reads only
+# loosely. Mutant 32 of B0's draw (push_slot[2] stuck at 0) survived it.
+# D0 runs C0's RTL with gated clocks, so it keeps C0's extra benches, and
+# E0 and F0 keep D0's.
+[[extra_bench]]
+top      = "b0_free_count_tb"
+files    = ["build/f0/src/model/ctw_ref_pkg.sv", "build/f0/src/tb/ctw_tb_pkg.sv",
+            "build/f0/src/tb/ctw_scoreboard_pkg.sv", "build/f0/src/tb/ctw_axi_memory.sv",
+            "build/f0/src/tb/ctw_decoder_driver.sv", "build/f0/src/tb/ctw_compositor.sv",
+            "tests/b0_free_count_tb.sv"]
+plusargs = ["+test=deferred_free", "+test=core_reset"]
+
+# After a core reset, new tiles must take segments 0 onwards in list order,
+# past the cache's 2,048 IDs. It fails on a copy of the RTL whose free list
+# keeps its head, state and count over a reset, but not on mutant 29 of C0's
+# draw, whose list count has no reset and shows only when the pool runs out.
+[[extra_bench]]
+top      = "c0_free_list_tb"
+files    = ["build/f0/src/model/ctw_ref_pkg.sv", "build/f0/src/tb/ctw_tb_pkg.sv",
+            "build/f0/src/tb/ctw_scoreboard_pkg.sv", "build/f0/src/tb/ctw_axi_memory.sv",
+            "build/f0/src/tb/ctw_decoder_driver.sv", "build/f0/src/tb/ctw_compositor.sv",
+            "tests/c0_free_list_tb.sv"]
+plusargs = ["+test=core_reset_list"]
+
+# After a core reset alone the pool is filled to its last segment, and the
+# segments stored and the report at exhaustion are checked. Mutant 29 of C0's
+# draw is caught here. The one run takes about 18 s of the 40 s that all runs
+# of a bench should stay under.
+[[extra_bench]]
+top      = "c0_exhaustion_reset_tb"
+files    = ["build/f0/src/model/ctw_ref_pkg.sv", "build/f0/src/tb/ctw_tb_pkg.sv",
+            "build/f0/src/tb/ctw_scoreboard_pkg.sv", "build/f0/src/tb/ctw_axi_memory.sv",
+            "build/f0/src/tb/ctw_decoder_driver.sv", "build/f0/src/tb/ctw_compositor.sv",
+            "tests/c0_exhaustion_reset_tb.sv"]
+plusargs = ["+test=exhaustion_reset"]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# Each block below runs on a clock gate whose enable is the OR of the
+# block's conditions, so its clock ticks only when one of them holds, and the
+# final else of the chain, which assigns nothing, is never taken.
+[[coverage.exclude]]
+module = "ctw_allocator"
+text   = ["end else if (filling) begin",
+          "if (refill_push) begin",
+          "end else if (list_state == LIST_RELEASE && alloc_link_ready) begin",
+          "if (queue_pop) begin",
+          "end else if (slot_pop) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_axi_read"
+text   = ["end else if (fill_ar_valid && fill_ar_ready) begin",
+          "if (edge_valid) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_axi_write"
+text   = ["end else if (aw_out_load && aw_push) begin",
+          "if (!aw_out_load && aw_push) begin",
+          "if (order_push) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_config"
+text   = ["end else if (take_quad) begin",
+          "if (take_quad && store_quad) begin",
+          "end else if (take_packet && opcode == OP_REPORT_ADDR) begin",
+          "end else if (take_quad && storing && !fifo_start && tile_quads == 10'd1023) begin",
+          "end else if (take_word && fifo_config && packet_drop && drop_count != 8'd255) begin",
+          "if (take_packet && opcode == OP_REPORT) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_head_cache"
+text   = ["end else if (cache_state == CACHE_FILL_DATA && fill_valid) begin",
+          "end else if (cache_state == CACHE_CLEAR) begin",
+          "if (start_op && !replay) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_in_fifo"
+text   = ["if (storage_write && write_pointer[3:0] == 4'(entry)) begin",
+          "if (pop) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_pack"
+text   = ["if (tile_start) begin",
+          "end else if (s0_load && issuing && !issue_end) begin",
+          "end else if (advance && r6_valid) begin",
+          "if (advance && r6_valid && r6_end) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_response"
+text   = ["if (open_valid) begin",
+          "if (record_valid) begin",
+          "if (error_valid && error_ready) begin",
+          "end else if (error_sent) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_stage"
+text   = ["end else if (take_quad) begin",
+          "if (take_quad && quad_first) begin",
+          "if (take_quad && quad_count[1:0] == 2'd3) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_tile_writer"
+text   = ["if (w_load) begin",
+          "if (front_state == FRONT_ALLOC && alloc_valid) begin",
+          "if (front_state == FRONT_DATA && beat_take && beat_last) begin",
+          "end else if (back_state == BACK_COUNT) begin",
+          "if (back_state == BACK_OLD && install_done) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+[[coverage.exclude]]
+module = "ctw_walker"
+text   = ["if (accept) begin"]
+reason = "the block's clock gate opens only when one of its conditions holds"
+
+# A rewrite releases a chain with the writer idle, and two more while the list
+# is drawn past the cache's 2,048 IDs. Each chain must be stored again in chain
+# order within that many segments. Mutant 98 of D0's draw is caught here.
+[[extra_bench]]
+top      = "d0_release_wrap_tb"
+files    = ["build/f0/src/model/ctw_ref_pkg.sv", "build/f0/src/tb/ctw_tb_pkg.sv",
+            "build/f0/src/tb/ctw_scoreboard_pkg.sv", "build/f0/src/tb/ctw_axi_memory.sv",
+            "build/f0/src/tb/ctw_decoder_driver.sv", "build/f0/src/tb/ctw_compositor.sv",
+            "tests/d0_release_wrap_tb.sv"]
+plusargs = ["+test=release_early", "+test=release_wrap"]
+
+# F0's link words: two writes to one word back to back in both orders, walks
+# on other entries of a word under write with the write dropped and started
+# again, a chain freed beside an entry being linked, core and decoder resets
+# inside a word write, the list order after the whole-word rewrite past the
+# cache's IDs, and the whole pool in list order. Each run fails on a copy of
+# the RTL whose merge zeroes the word's other fields and on one whose field
+# select is off by one.
+[[extra_bench]]
+top      = "f0_link_word_tb"
+files    = ["build/f0/src/model/ctw_ref_pkg.sv", "build/f0/src/tb/ctw_tb_pkg.sv",
+            "build/f0/src/tb/ctw_scoreboard_pkg.sv", "build/f0/src/tb/ctw_axi_memory.sv",
+            "build/f0/src/tb/ctw_decoder_driver.sv", "build/f0/src/tb/ctw_compositor.sv",
+            "tests/f0_link_word_tb.sv"]
+plusargs = ["+test=word_pair", "+test=hop_under_write", "+test=free_beside_link", "+test=reset_in_write",
+            "+test=rewrite_order", "+test=exhaustion"]
+
