@@ -106,7 +106,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 # ----------------------------------------------------------------------------
 place: $(BUILD)/place/$(TOP).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) \
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/estimate_rc.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) \
                            $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
@@ -120,7 +120,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb ;
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/scan_restitch.tcl flow/sram_gates_off.tcl flow/sram_gates_on.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/estimate_rc.tcl flow/scan_restitch.tcl flow/sram_gates_off.tcl flow/sram_gates_on.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -131,7 +131,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/estimate_rc.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
@@ -229,6 +229,8 @@ VIEW_DB_d1   := $(BUILD)/d1/route/$(TOP).odb
 VIEW_GDS_d1  := $(BUILD)/d1/final/$(TOP).gds
 VIEW_DB_e0   := $(BUILD)/e0/route/$(TOP).odb
 VIEW_GDS_e0  := $(BUILD)/e0/final/$(TOP).gds
+VIEW_DB_f0   := $(BUILD)/f0/route/$(TOP).odb
+VIEW_GDS_f0  := $(BUILD)/f0/final/$(TOP).gds
 
 # B0 reads its own constraints, and C0, D0 and D1 their own outline, through
 # their settings.
@@ -237,9 +239,11 @@ VIEW_SETTINGS_c0 := flow/settings_c0.tcl
 VIEW_SETTINGS_d0 := flow/settings_c0.tcl flow/settings_d0.tcl
 VIEW_SETTINGS_d1 := flow/settings_c0.tcl flow/settings_d0.tcl
 VIEW_SETTINGS_e0 := flow/settings_c0.tcl flow/settings_d0.tcl e0/settings_e0.tcl
+VIEW_SETTINGS_f0 := flow/settings_c0.tcl flow/settings_d0.tcl e0/settings_e0.tcl f0/settings_f0.tcl
 
 # E0's views are timed as its layout was, each input of a gate alone.
 VIEW_TIMER_e0 := $(LAYOUT_TIMER_HOOK)
+VIEW_TIMER_f0 := $(LAYOUT_TIMER_HOOK)
 
 views: views-a0 views-a1
 liberty-check: liberty-check-a0 liberty-check-a1
@@ -282,7 +286,7 @@ liberty-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/ports_$
 	done; exit $$$$status
 endef
 
-$(foreach stepping,a0 a1 b0 c0 d0 d1 e0,$(eval $(call view_rules,$(stepping))))
+$(foreach stepping,a0 a1 b0 c0 d0 d1 e0 f0,$(eval $(call view_rules,$(stepping))))
 
 # The case holds a setup arc moved by 15 ps, a missing clock-to-output arc
 # and an unparsed line. The slow A0 model read against the typical report
@@ -318,8 +322,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(BUILD)/signoff.lock signoff run
 
 .PHONY: signoff-checks signoff-checks-b0 signoff-checks-c0 signoff-checks-d0 signoff-checks-d1 signoff-checks-e0 \
-        signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-d0 signoff-d1 signoff-e0
-signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-d0 signoff-d1 signoff-e0
+        signoff-checks-f0 signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-d0 signoff-d1 signoff-e0 signoff-f0
+signoff: signoff-a0 signoff-a1 signoff-b0 signoff-c0 signoff-d0 signoff-d1 signoff-e0 signoff-f0
 
 signoff-checks: final a1-final
 	$(MAKE) release-defs release-defs-bad
@@ -392,6 +396,13 @@ RELEASE_DEFS_E0 := runs/release_1_5_defs.sha256
 
 release-defs-e0: $(RELEASE_DEFS_E0)
 	sha256sum --strict -c $(RELEASE_DEFS_E0)
+
+# F0 must rebuild to the final DEF that release 1.6 takes.
+.PHONY: release-defs-f0
+RELEASE_DEFS_F0 := runs/release_1_6_defs.sha256
+
+release-defs-f0: $(RELEASE_DEFS_F0)
+	sha256sum --strict -c $(RELEASE_DEFS_F0)
 
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
@@ -474,6 +485,24 @@ signoff-checks-e0: d0-final e0-final
 
 signoff-e0: signoff-checks-e0
 	$(SIGNOFF_RUN) signoff/$(TOP)_e0.toml $(SIGNOFF_FLAGS)
+
+# F0 is held to its own floorplan targets on the placed and final DEFs, and
+# its link banks are found by instance name. Its chains, cell area and SRAM
+# gates are checked as E0's, and its benches run beside the sign-off's.
+signoff-checks-f0: f0-final
+	$(MAKE) release-defs-f0
+	$(MAKE) f0-paths f0-clock-gate-table
+	$(MAKE) f0-floorplan-check CHECK_DEF=$(F0)/place/$(TOP).def
+	$(MAKE) f0-floorplan-check f0-floorplan-check-bad CHECK_DEF=$(F0)/final/$(TOP).def
+	$(MAKE) f0-own-checks SCAN_DB=$(F0)/route/$(TOP).odb CHECK_DEF=$(F0)/final/$(TOP).def SCAN_REPORT=$(F0)/cts/cts.log
+	$(MAKE) f0-scan-checks
+	$(MAKE) f0-equiv-final
+	$(MAKE) views-f0 liberty-check-f0
+	$(MAKE) f0-bench-long
+	$(MAKE) f0-bench f0-bench-model-bad f0-own-bench f0-own-bench-bad f0-lockstep f0-lockstep-bad
+
+signoff-f0: signoff-checks-f0
+	$(SIGNOFF_RUN) signoff/$(TOP)_f0.toml $(SIGNOFF_FLAGS)
 
 # The release: the same, with the release bars on both configurations
 .PHONY: release
@@ -1959,6 +1988,80 @@ em2-%: $(E0_SRC)/applied
 	$(EM2_MAKE) $*
 
 # ----------------------------------------------------------------------------
+# F0, the cost-down derivative on 256x128 link banks
+# ----------------------------------------------------------------------------
+# F0's sources are E0's with F0's patches. It has its own rectangle, macro
+# band and pin order, and reads E0's settings ahead of its own. Any target
+# of this file runs for F0 as f0-TARGET in F0's own build folder.
+.PHONY: f0-src
+
+F0         := $(BUILD)/f0
+F0_SRC     := $(F0)/src
+F0_PATCHES := $(E0_PATCHES) $(sort $(wildcard f0/*.patch))
+F0_GRADE   := $(E0_GRADE) f0/settings_f0.tcl
+
+F0_MAKE_ARGS = --no-print-directory DESIGN_JSON=f0/hoiho_ctw_f0.json FLOORPLAN_SCRIPT=flow/floorplan_f0.tcl \
+	PIN_FILE=f0/hoiho_ctw_f0_pins.csv
+F0_MAKE = $(MAKE) $(F0_MAKE_ARGS) BUILD=$(F0) GRADE_SETTINGS="$(F0_GRADE)" LAYOUT_TIMER=$(LAYOUT_TIMER_HOOK) \
+	DOC_PICTURE=doc/$(TOP)_f0_layout.png
+
+f0-src: $(F0_SRC)/applied
+
+$(F0)/src.sha: $(A1_INPUTS) $(F0_PATCHES) FORCE
+	$(call stamp,$(F0_PATCHES))
+
+$(F0_SRC)/applied: $(F0)/src.sha
+	@rm -rf $(F0_SRC)
+	@mkdir -p $(F0_SRC)
+	@cp -r rtl tb model $(F0_SRC)/
+	@for patch in $(F0_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -s -p1 -F 0 --no-backup-if-mismatch -d $(F0_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+f0-%: $(F0_SRC)/applied
+	$(F0_MAKE) $*
+
+# F0's SRAM gates, each macro's clock arrival beside E0's
+.PHONY: f0-clock-gate-table f0-scan-checks f0-cell-area
+f0-clock-gate-table:
+	$(MAKE) e0-clock-gates f0-clock-gates
+	python3 scripts/clock_gate_table.py $(addprefix $(F0)/route/reports/gates_,slow.tsv fast.tsv) \
+	    $(addprefix $(E0)/route/reports/gates_,slow.tsv fast.tsv) > $(F0)/route/reports/clock_gates.rpt \
+	    || { cat $(F0)/route/reports/clock_gates.rpt; exit 1; }
+	@cat $(F0)/route/reports/clock_gates.rpt
+
+# F0's chains, scan ports, chain ends and cell area, as E0's, with E0's
+# routed chains as the reference
+F0_AREA_FIGURE := $(shell awk -F, '$$1 == "$(TOP)_f0" && $$2 == "cell_area_um2" { print $$3 }' runs/signoff.csv)
+
+f0-scan-checks: $(F0_SRC)/applied
+	$(MAKE) e0-chain-order e0-chain-order-bad CHAIN_ORDER_DB=$(F0)/cts/$(TOP)_stitched.odb CHAIN_ORDER_STEP=$(E0_STITCH_STEP) \
+	    E0_CHECKS=$(F0)/checks/stitched
+	$(MAKE) e0-chain-order CHAIN_ORDER_DB=$(F0)/route/$(TOP).odb CHAIN_ORDER_REFERENCE=$(E0)/route/$(TOP).odb \
+	    E0_CHECKS=$(F0)/checks/routed
+	$(MAKE) e0-scan-ports e0-scan-ports-bad SCAN_PORTS_DB=$(F0)/cts/$(TOP).odb E0_CHECKS=$(F0)/checks/cts
+	$(MAKE) e0-scan-ports SCAN_PORTS_DB=$(F0)/route/$(TOP).odb E0_CHECKS=$(F0)/checks/routed
+	$(MAKE) e0-chain-ends e0-chain-ends-bad CHAIN_ENDS_DB=$(F0)/route/$(TOP).odb CHAIN_ENDS_CONFIG=signoff/$(TOP)_f0.toml \
+	    E0_CHECKS=$(F0)/checks/routed
+	$(MAKE) f0-cell-area
+	$(MAKE) cell-area-classes-bad AREA_DEF=$(F0)/final/$(TOP).def AREA_FIGURE=$(F0_AREA_FIGURE) \
+	    AREA_SETTINGS="$(SETTINGS) $(F0_GRADE)" E0_CHECKS=$(F0)/checks/final
+
+f0-cell-area: $(F0)/final/$(TOP).def
+	@test -n "$(F0_AREA_FIGURE)" || { echo "runs/signoff.csv holds no cell area of $(TOP)_f0"; exit 1; }
+	@mkdir -p $(F0)/checks/final
+	python3 scripts/cell_area_classes.py $< $(SETTINGS) $(F0_GRADE) --figure $(F0_AREA_FIGURE) \
+	    | tee $(F0)/checks/final/cell_area.txt
+
+# F0's cells at synthesis by class, beside E0's
+.PHONY: f0-synth-classes
+f0-synth-classes:
+	$(MAKE) e0-synth f0-synth
+	python3 scripts/synth_cell_classes.py $(E0)/synth/reports/cells.rpt $(F0)/synth/reports/cells.rpt
+
+# ----------------------------------------------------------------------------
 # Hold by endpoint class
 # ----------------------------------------------------------------------------
 # Hold slack at FF of every endpoint at the global route and on the routed
@@ -2274,3 +2377,352 @@ d1-bench-d0: $(D1_SRC)/applied $(D0_SRC)/applied
 	    echo "$$test: $${line#*ERROR }"; \
 	done
 	@echo "D1 bench rejects D0's RTL as expected"
+
+# ----------------------------------------------------------------------------
+# F0 testbench runs, extra benches and lockstep bench
+# ----------------------------------------------------------------------------
+.PHONY: f0-bench f0-bench-model-bad f0-own-bench f0-own-bench-bad f0-lockstep f0-lockstep-bad
+
+F0_BENCH        := $(BUILD)/f0_bench
+F0_JSON         := f0/hoiho_ctw_f0.json
+F0_BENCH_TOP    := $(shell python3 -c 'import json; print(json.load(open("$(F0_JSON)"))["bench"]["top"])')
+F0_BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F0_JSON)"))["bench"]["files"]))')
+F0_BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(F0_JSON)"))["clocks"][0]["period_ns"])')
+F0_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F0_JSON)"))["files"]))')
+
+# The locked models, with F0's own model of the 256x128 macro in place of
+# the locked one
+F0_LOCKED_MODELS := $(patsubst tb/%,$(F0_SRC)/tb/%,$(sort $(wildcard tb/models/*.sv)))
+F0_MODEL         := f0/models/fakeram_256x128.sv
+F0_MODELS        := $(filter-out %/fakeram_256x128.sv,$(F0_LOCKED_MODELS)) $(F0_MODEL)
+
+# Each run of the design description, with its plusargs joined by colons
+F0_BENCH_RUNS := $(shell python3 -c 'import json; \
+	print(" ".join(p.replace(" ", ":") for p in json.load(open("$(F0_JSON)"))["bench"]["plusargs"]))')
+
+# $(call f0_bench_run,LIST,TOP,LOG,PLUSARGS,NAME)
+# Leaves the simulator's exit status in status and the bench's verdict line,
+# or a line of its own when the run left none, in line, and prints the line
+# with the wall time.
+f0_bench_run = start=$$(date +%s%N); \
+	if $(call run_sim,$(1),$(2),$(3),$(4) +period_ns=$(F0_BENCH_PERIOD)); then status=0; else status=$$?; fi; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	line=$$(grep -E '^BENCH (PASS|FAIL)$$' $(3) | tail -1 || true); \
+	line=$${line:-BENCH NONE}; \
+	printf '%-60s %s, exit %d, %d.%d s\n' "$(5)" "$$line" $$status $$((milliseconds / 1000)) \
+	    $$((milliseconds % 1000 / 100))
+
+# ----------------------------------------------------------------------------
+# Locked testbench on F0's RTL
+# ----------------------------------------------------------------------------
+f0-bench: $(F0_SRC)/applied
+	@mkdir -p $(F0_BENCH)/locked
+	@printf '%s\n' $(F0_BENCH_FILES) $(F0_MODELS) $(F0_RTL_FILES) > $(F0_BENCH)/locked/files.f
+	@failed=0; \
+	for run in $(F0_BENCH_RUNS); do \
+	    plusargs="$${run//:/ }"; name=$$(echo "$$run" | tr -c 'a-zA-Z0-9_\n' '_' | cut -c1-80); \
+	    log=$(F0_BENCH)/locked/$$name.log; \
+	    $(call f0_bench_run,$(F0_BENCH)/locked/files.f,$(F0_BENCH_TOP),$$log,$$plusargs,$$plusargs); \
+	    { grep -E 'ERROR' $$log || true; } | head -8 | sed 's/^/    /'; \
+	    if [[ "$$line" != "BENCH PASS" || $$status -ne 0 ]] || grep -q 'ERROR' $$log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "locked bench failed on F0, logs in $(F0_BENCH)/locked"; exit 1; fi
+	@echo "locked bench passed on F0 with F0's link bank model"
+
+# With the locked model of the 256x128 macro on the link banks no fault is
+# injected, and the errors run must fail on the bench's own check. The
+# locked bench ends with its verdict line and a clean exit either way.
+F0_MODEL_BAD_RUN   := +test=errors
+F0_MODEL_BAD_FAULT := ERROR link fault never injected
+
+f0-bench-model-bad: $(F0_SRC)/applied
+	@mkdir -p $(F0_BENCH)/model_bad
+	@printf '%s\n' $(F0_BENCH_FILES) $(F0_LOCKED_MODELS) $(F0_RTL_FILES) > $(F0_BENCH)/model_bad/files.f
+	@log=$(F0_BENCH)/model_bad/errors.log; \
+	$(call f0_bench_run,$(F0_BENCH)/model_bad/files.f,$(F0_BENCH_TOP),$$log,$(F0_MODEL_BAD_RUN),locked model: $(F0_MODEL_BAD_RUN)); \
+	if [[ "$$line" != "BENCH FAIL" ]]; then echo "the errors run passed with the locked model"; exit 1; fi; \
+	grep -m1 '$(F0_MODEL_BAD_FAULT)' $$log || { echo "missed: $(F0_MODEL_BAD_FAULT)"; grep ERROR $$log | head; exit 1; }
+	@echo "locked model of the 256x128 macro rejected as expected"
+
+# ----------------------------------------------------------------------------
+# F0's own bench
+# ----------------------------------------------------------------------------
+# Word writes beside each other, beside hops and in resets, the list order
+# after the whole-word rewrite and the pool running out. Each run ends with
+# its verdict line and exits 1 when it fails.
+F0_OWN_TOP   := f0_link_word_tb
+F0_OWN_TESTS := word_pair hop_under_write free_beside_link reset_in_write rewrite_order exhaustion
+F0_OWN_BENCH := $(filter-out %/hoiho_ctw_tb.sv,$(F0_BENCH_FILES))
+
+# $(call f0_own_files,LIST,RTL_DIR)
+f0_own_files = printf '%s\n' $(F0_OWN_BENCH) $(F0_MODELS) $(patsubst $(F0_SRC)/rtl/%,$(2)/%,$(F0_RTL_FILES)) \
+	tests/$(F0_OWN_TOP).sv > $(1)
+
+f0-own-bench: $(F0_SRC)/applied
+	@mkdir -p $(F0_BENCH)/own
+	@$(call f0_own_files,$(F0_BENCH)/own/files.f,$(F0_SRC)/rtl)
+	@failed=0; \
+	for test in $(F0_OWN_TESTS); do \
+	    log=$(F0_BENCH)/own/$$test.log; \
+	    $(call f0_bench_run,$(F0_BENCH)/own/files.f,$(F0_OWN_TOP),$$log,+test=$$test,$$test); \
+	    { grep -E 'ERROR|^\[[0-9]+\] (word pairs|same word|writes dropped|resets|list order|pool full)' $$log || true; } \
+	        | head -8 | sed 's/^/    /'; \
+	    if [[ "$$line" != "BENCH PASS" || $$status -ne 0 ]] || grep -q 'ERROR' $$log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "F0's own bench failed, logs in $(F0_BENCH)/own"; exit 1; fi
+	@echo "F0's own bench passed"
+
+# Bad copies of F0's RTL, each a patch on a copy of its sources. Every
+# copy must fail at least one run, and every run must fail on at least one
+# copy. The table of which run caught which copy is left in catches.txt.
+F0_BAD_CASES := f0_merge_zeroes_fields f0_field_select_off_by_one f0_write_not_dropped
+
+# $(call f0_bad_copy,CASE,DIR)
+f0_bad_copy = rm -rf $(2) && mkdir -p $(2) && cp -r $(F0_SRC)/rtl $(2)/rtl && \
+	patch -s -p1 -F 0 --no-backup-if-mismatch -d $(2) < tests/cases/$(1).patch \
+	    || { echo "tests/cases/$(1).patch does not apply"; exit 1; }
+
+f0-own-bench-bad: $(F0_SRC)/applied
+	@mkdir -p $(F0_BENCH)/own_bad
+	@rm -f $(F0_BENCH)/own_bad/catches.txt
+	@for case in $(F0_BAD_CASES); do \
+	    $(call f0_bad_copy,$$case,$(F0_BENCH)/own_bad/$$case); \
+	    $(call f0_own_files,$(F0_BENCH)/own_bad/$$case/files.f,$(F0_BENCH)/own_bad/$$case/rtl); \
+	    for test in $(F0_OWN_TESTS); do \
+	        log=$(F0_BENCH)/own_bad/$$case/$$test.log; \
+	        $(call f0_bench_run,$(F0_BENCH)/own_bad/$$case/files.f,$(F0_OWN_TOP),$$log,+test=$$test,$$case $$test); \
+	        if [[ "$$line" == "BENCH PASS" && $$status -eq 0 ]]; then verdict=passed; else verdict=caught; fi; \
+	        printf '%s %s %s\n' $$case $$test $$verdict >> $(F0_BENCH)/own_bad/catches.txt; \
+	        { grep -m2 'ERROR' $$log || true; } | sed 's/^/    /'; \
+	    done; \
+	done
+	@failed=0; \
+	for case in $(F0_BAD_CASES); do \
+	    grep -q "^$$case .* caught$$" $(F0_BENCH)/own_bad/catches.txt || { echo "no run caught $$case"; failed=1; }; \
+	done; \
+	for test in $(F0_OWN_TESTS); do \
+	    grep -q "^[^ ]* $$test caught$$" $(F0_BENCH)/own_bad/catches.txt || { echo "run $$test caught no bad copy"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi
+	@echo "every bad copy caught, and every run caught one"
+
+# ----------------------------------------------------------------------------
+# Lockstep bench of F0 against E0
+# ----------------------------------------------------------------------------
+# E0's RTL runs beside F0's on the same decoder words and compositor
+# requests, each design with its own AXI4 memory and at its own pace. Each
+# response is compared by request, and each report against the range that
+# the stimulus allows, since a word write moves the timing of releases and
+# with it the segment IDs and a report's free count. E0's modules are
+# renamed with a prefix in a copy, so that both sets compile together.
+F0_LOCKSTEP        := $(BUILD)/f0_bench_lockstep
+F0_LOCKSTEP_TOP    := f0_lockstep_tb
+F0_LOCKSTEP_E0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("e0/hoiho_ctw_e0.json"))["files"]))')
+F0_LOCKSTEP_BENCH  := $(filter %/ctw_ref_pkg.sv %/ctw_tb_pkg.sv,$(F0_BENCH_FILES))
+F0_LOCKSTEP_TESTS  := tests/d1_lockstep_memory.sv tests/f0_lockstep_port.sv tests/f0_lockstep_tb.sv
+
+# Runs as TEST:SEED
+F0_LOCKSTEP_RUNS := locked_style:1 random:1 random:2 random:3 random:4 wrap:1
+
+# $(call f0_lockstep_files,LIST,F0_RTL_DIR)
+f0_lockstep_files = printf '%s\n' $(F0_LOCKSTEP_BENCH) $(F0_MODELS) $(patsubst $(F0_SRC)/rtl/%,$(2)/%,$(F0_RTL_FILES)) \
+	$(addprefix $(F0_LOCKSTEP)/e0_rtl/,$(notdir $(F0_LOCKSTEP_E0_RTL))) $(F0_LOCKSTEP_TESTS) > $(1)
+
+# $(call f0_lockstep_run,LIST,LOG,TEST,SEED)
+f0_lockstep_run = start=$$(date +%s%N); \
+	if $(call run_sim,$(1),$(F0_LOCKSTEP_TOP),$(2),+test=$(3) +seed=$(4) +period_ns=$(F0_BENCH_PERIOD)); \
+	    then status=0; else status=$$?; fi; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	line=$$(grep -E '^LOCKSTEP (PASS|FAIL) ' $(2) | tail -1 || true); \
+	line=$${line:-LOCKSTEP NONE $(3) seed $(4): no verdict line}; \
+	printf '%s, exit %d, %d.%d s\n' "$$line" $$status $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100))
+
+.PHONY: f0-lockstep-e0
+f0-lockstep-e0: $(E0_SRC)/applied $(F0_SRC)/applied
+	@rm -rf $(F0_LOCKSTEP)/e0_rtl
+	@python3 scripts/prefix_modules.py --prefix e0_ --out $(F0_LOCKSTEP)/e0_rtl $(F0_LOCKSTEP_E0_RTL)
+
+f0-lockstep: f0-lockstep-e0
+	@$(call f0_lockstep_files,$(F0_LOCKSTEP)/files.f,$(F0_SRC)/rtl)
+	@failed=0; \
+	for run in $(F0_LOCKSTEP_RUNS); do \
+	    test=$${run%%:*}; seed=$${run##*:}; log=$(F0_LOCKSTEP)/$${test}_$${seed}.log; \
+	    $(call f0_lockstep_run,$(F0_LOCKSTEP)/files.f,$$log,$$test,$$seed); \
+	    if [[ "$$line" != "LOCKSTEP PASS "* || $$status -ne 0 ]]; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "F0 lockstep bench failed, logs in $(F0_LOCKSTEP)"; exit 1; fi
+
+# Each bad copy of F0 must fail its run with a mismatch of its own kind: a
+# merge that zeroes the word's other fields breaks stored chains, and a
+# field select off by one walks the wrong entries.
+F0_LOCKSTEP_BAD_ZERO_RUN    := random:1
+F0_LOCKSTEP_BAD_ZERO_FAULT  := MISMATCH request [0-9]+ \(tile [0-9a-f]+ segment [0-7]\): (E0 status|data differs)
+F0_LOCKSTEP_BAD_FIELD_RUN   := locked_style:1
+F0_LOCKSTEP_BAD_FIELD_FAULT := MISMATCH request [0-9]+ \(tile [0-9a-f]+ segment [0-7]\): (E0 status|data differs)
+
+# $(call f0_lockstep_bad,CASE,RUN,FAULT)
+define f0_lockstep_bad
+	@$(call f0_bad_copy,$(1),$(F0_LOCKSTEP)/bad_$(1))
+	@$(call f0_lockstep_files,$(F0_LOCKSTEP)/bad_$(1)/files.f,$(F0_LOCKSTEP)/bad_$(1)/rtl)
+	@echo "tests/cases/$(1).patch:"
+	@log=$(F0_LOCKSTEP)/bad_$(1)/sim.log; \
+	$(call f0_lockstep_run,$(F0_LOCKSTEP)/bad_$(1)/files.f,$$log,$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2)))); \
+	if [[ "$$line" != "LOCKSTEP FAIL "* || $$status -eq 0 ]]; then echo "the F0 copy of $(1).patch passed"; exit 1; fi; \
+	grep -Em1 '$(3)' $$log || { echo "missed: $(3)"; grep -E 'MISMATCH|ERROR' $$log | head -20; exit 1; }
+endef
+
+f0-lockstep-bad: f0-lockstep-e0
+	$(call f0_lockstep_bad,f0_merge_zeroes_fields,$(F0_LOCKSTEP_BAD_ZERO_RUN),$(F0_LOCKSTEP_BAD_ZERO_FAULT))
+	$(call f0_lockstep_bad,f0_field_select_off_by_one,$(F0_LOCKSTEP_BAD_FIELD_RUN),$(F0_LOCKSTEP_BAD_FIELD_FAULT))
+	@echo "F0 copies with a zeroing merge or a field select off by one rejected as expected"
+
+# ----------------------------------------------------------------------------
+# F0 floorplan check and checks without link banks
+# ----------------------------------------------------------------------------
+.PHONY: f0-floorplan-check f0-floorplan-check-bad link-bank-names-bad
+
+# The placed F0 DEF unless CHECK_DEF is given on the command line, since the
+# Makefile's own default points at A0's placement.
+F0_CHECK_DEF      := $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(F0)/place/$(TOP).def)
+F0_CHECK_SETTINGS := $(SETTINGS) $(F0_GRADE)
+F0_FLOORPLAN_BAD  := $(F0)/checks/floorplan
+LINK_NAMES_BAD    := $(BUILD)/checks/link_bank_names
+
+# $(call f0_floorplan_fails,DEF,LOG,WHAT,SETTINGS) runs the floorplan check,
+# which must give its verdict line and fail.
+f0_floorplan_fails = $(call e0_must_fail,python3 scripts/check_floorplan.py $(1) $(4),$(2),$(3)); \
+	grep -qE '^floorplan check: [1-9][0-9]* faults$$' $(2) || { tail -5 $(2); echo "$(3): no verdict"; exit 1; }
+
+# $(call f0_expect,LOG,FLAGS,LINES) greps each fault line in the log. The
+# lines are passed in a variable, since they hold commas.
+f0_expect = for fault in $(3); do \
+	grep -q $(2) "FAIL  $$fault" $(1) || { grep '^FAIL' $(1); echo "missed: $$fault"; exit 1; }; done
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+f0-floorplan-check: $(F0_CHECK_DEF) $(F0_CHECK_SETTINGS)
+	python3 scripts/check_floorplan.py $< $(F0_CHECK_SETTINGS)
+
+# One copy of the checked DEF with link bank 1 out of its pair, bank 7 not
+# mirrored and the die 4 um wider, another with every link bank renamed.
+# The die is widened by 4 um, not 2, so that it also exceeds the area limit
+# at F0's width.
+$(F0_FLOORPLAN_BAD)/%.def: $(F0_CHECK_DEF) tests/cases/f0_floorplan_bad.py
+	@mkdir -p $(@D)
+	python3 tests/cases/f0_floorplan_bad.py $* $< $@
+
+F0_BAD_LINES := \
+	'link pair 0 (u_link_banks.u_link_bank0.u_macro, u_link_banks.u_link_bank1.u_macro) channel 8.000 um, 12.0 in the settings' \
+	'link pairs 0 and 1 4.000 um apart, not back to back' \
+	'link bank u_link_banks.u_link_bank7.u_macro N (R0) under u_link_banks.u_link_bank3.u_macro N (R0), not its mirror in y FS (MX)' \
+	'free-ID SRAMs 4.000 um from the right edge'
+F0_BAD_PATTERNS := \
+	'die area [0-9]+ um2, over the 47500 um2 limit' \
+	'core_width [0-9.]+ in the settings, [0-9.]+ in the layout' \
+	'utilization [0-9.]+% \(at least 65.0%\).*' \
+	'link bank u_link_banks.u_link_bank5.u_macro at \([0-9., ]+\), not one halo under u_link_banks.u_link_bank1.u_macro at .*'
+F0_UNNAMED_LINES := 'link banks: 0 found by instance name u_link_banks.u_link_bank*, not 8'
+
+f0-floorplan-check-bad: $(F0_FLOORPLAN_BAD)/arrangement.def $(F0_FLOORPLAN_BAD)/unnamed.def
+	@$(call f0_floorplan_fails,$<,$(F0_FLOORPLAN_BAD)/arrangement.log,the bad F0 arrangement,$(F0_CHECK_SETTINGS))
+	@$(call f0_expect,$(F0_FLOORPLAN_BAD)/arrangement.log,-xF,$(F0_BAD_LINES))
+	@$(call f0_expect,$(F0_FLOORPLAN_BAD)/arrangement.log,-xE,$(F0_BAD_PATTERNS))
+	@$(call f0_floorplan_fails,$(word 2,$^),$(F0_FLOORPLAN_BAD)/unnamed.log,the F0 DEF without link banks,$(F0_CHECK_SETTINGS))
+	@$(call f0_expect,$(F0_FLOORPLAN_BAD)/unnamed.log,-xF,$(F0_UNNAMED_LINES))
+	@grep -h '^FAIL' $(F0_FLOORPLAN_BAD)/arrangement.log $(F0_FLOORPLAN_BAD)/unnamed.log
+	@echo "bad F0 floorplans rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Link banks found by instance name
+# ----------------------------------------------------------------------------
+# The L and rectangle checks and the clock gate table each fail when no
+# macro matches the link banks' instance name, on copies of their own bad
+# cases and of E0's and D0's gate lists with the banks renamed.
+LINK_NAMES_GATES := $(E0)/route/reports/gates_slow.tsv $(E0)/route/reports/gates_fast.tsv \
+	$(D0)/route/reports/gates_slow.tsv $(D0)/route/reports/gates_fast.tsv
+
+LINK_NAMES_L_LINES         := '0 link banks, not 8'
+LINK_NAMES_RECTANGLE_LINES := '0 link banks, not 8' 'staging channel no um to the link banks, 8.0 in the settings'
+
+link-bank-names-bad: tests/cases/floorplan_bad.def tests/cases/floorplan_c0_bad_utilization.def $(LINK_NAMES_GATES)
+	@mkdir -p $(LINK_NAMES_BAD)
+	python3 tests/cases/f0_floorplan_bad.py unnamed tests/cases/floorplan_bad.def $(LINK_NAMES_BAD)/l_outline.def
+	@$(call f0_floorplan_fails,$(LINK_NAMES_BAD)/l_outline.def,$(LINK_NAMES_BAD)/l_outline.log,the L without link banks,$(SETTINGS))
+	@$(call f0_expect,$(LINK_NAMES_BAD)/l_outline.log,-xF,$(LINK_NAMES_L_LINES))
+	python3 tests/cases/f0_floorplan_bad.py unnamed tests/cases/floorplan_c0_bad_utilization.def $(LINK_NAMES_BAD)/rectangle.def
+	@$(call f0_floorplan_fails,$(LINK_NAMES_BAD)/rectangle.def,$(LINK_NAMES_BAD)/rectangle.log,the rectangle without link banks,\
+	    $(SETTINGS) flow/settings_c0.tcl)
+	@$(call f0_expect,$(LINK_NAMES_BAD)/rectangle.log,-xF,$(LINK_NAMES_RECTANGLE_LINES))
+	@for table in $(LINK_NAMES_GATES); do \
+	    name=$$(echo $$table | sed 's|^$(BUILD)/||; s|/route/reports/|_|'); \
+	    sed 's/u_link_banks\.u_link_bank/u_link_banks.u_link_store/g' $$table > $(LINK_NAMES_BAD)/$$name; \
+	    grep -q u_link_store $(LINK_NAMES_BAD)/$$name || { echo "$$table: no link bank to rename"; exit 1; }; \
+	done
+	@$(call e0_must_fail,python3 scripts/clock_gate_table.py $(addprefix $(LINK_NAMES_BAD)/,e0_gates_slow.tsv \
+	    e0_gates_fast.tsv d0_gates_slow.tsv d0_gates_fast.tsv),$(LINK_NAMES_BAD)/clock_gates.rpt,the gate table without link banks)
+	@grep -qxF '0 link bank clock gates found by instance name u_link_banks.u_link_bank*, not 8' $(LINK_NAMES_BAD)/clock_gates.rpt \
+	    || { tail -3 $(LINK_NAMES_BAD)/clock_gates.rpt; echo "missed: no link bank clock gates"; exit 1; }
+	@echo "checks without link banks rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Per-layer wire values against sign-off
+# ----------------------------------------------------------------------------
+.PHONY: f0-layer-rc-compare f0-layer-rc-compare-bad
+
+LAYER_RC          := $(BUILD)/f0_analysis/layer_rc
+LAYER_RC_DB       ?= $(E0)/route/$(TOP).odb
+LAYER_RC_DEF      ?= $(E0)/route/$(TOP).def
+LAYER_RC_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)_e0/parasitics
+LAYER_RC_TABLE    ?= $(PLATFORM_DIR)/setRC.tcl
+LAYER_RC_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+layer_rc_inputs = $(LAYER_RC_DB) $(LAYER_RC_DEF) $(LAYER_RC_SIGNOFF)/SS.spef $(LAYER_RC_SIGNOFF)/SS.tcl
+
+# $(call layer_rc_script,TABLE,REFERENCE_SPEF,REPORT)
+layer_rc_script = python3 scripts/layer_rc_compare.py --def $(LAYER_RC_DEF) --lef $(LAYER_RC_LEF) --layer-table $(1) \
+	--reference $(2) --reference-script $(LAYER_RC_SIGNOFF)/SS.tcl --parasitics extracted=$(LAYER_RC)/extracted.spef \
+	--estimate global_routing=$(LAYER_RC)/global_routing.spef --estimate placement=$(LAYER_RC)/placement.spef \
+	--samples-out $(LAYER_RC)/samples.tsv > $(3)
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+# The released databases are read where they lie and never named as
+# prerequisites, because their rules would rebuild E0 and D0.
+f0-layer-rc-compare f0-layer-rc-compare-bad: NUM_CORES := 4
+f0-layer-rc-compare:
+	@for input in $(layer_rc_inputs); do [ -f $$input ] || { echo "missing $$input"; exit 1; }; done
+	@rm -rf $(LAYER_RC) && mkdir -p $(LAYER_RC)
+	$(call run_layout,flow/layer_rc_compare.tcl,$(LAYER_RC)/session.log,GRADE_SETTINGS="$(E0_GRADE)" \
+	    RC_DB=$(LAYER_RC_DB) RC_OUT=$(LAYER_RC)) || { tail -20 $(LAYER_RC)/session.log; exit 1; }
+	@for spef in extracted global_routing placement; do \
+	    [ -s $(LAYER_RC)/$$spef.spef ] || { echo "no $$spef.spef"; tail -20 $(LAYER_RC)/session.log; exit 1; }; done
+	$(call layer_rc_script,$(LAYER_RC_TABLE),$(LAYER_RC_SIGNOFF)/SS.spef,$(LAYER_RC)/layer_rc.rpt) \
+	    || { cat $(LAYER_RC)/layer_rc.rpt; exit 1; }
+	@cat $(LAYER_RC)/layer_rc.rpt
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# Sign-off's SPEF with one sample net cut out, and the flow's layer table
+# without M4, must both be refused.
+f0-layer-rc-compare-bad: f0-layer-rc-compare
+	@rm -rf $(LAYER_RC)/bad && mkdir -p $(LAYER_RC)/bad
+	@net=$$(awk -F'\t' '$$1 ~ /^_[0-9]+_$$/ { print $$1; exit }' $(LAYER_RC)/samples.tsv); \
+	    [ -n "$$net" ] || { echo "no plain sample net to cut out"; exit 1; }; \
+	    token=$$(awk -v net="$$net" '$$2 == net { print $$1; exit }' $(LAYER_RC_SIGNOFF)/SS.spef); \
+	    [ -n "$$token" ] || { echo "$$net not in the name map"; exit 1; }; \
+	    awk -v token="$$token" '$$1 == "*D_NET" { skip = ($$2 == token) } !skip { print } $$1 == "*END" { skip = 0 }' \
+	        $(LAYER_RC_SIGNOFF)/SS.spef > $(LAYER_RC)/bad/cut_net.spef; \
+	    echo "$$net" > $(LAYER_RC)/bad/cut_net.txt
+	@if $(call layer_rc_script,$(LAYER_RC_TABLE),$(LAYER_RC)/bad/cut_net.spef,$(LAYER_RC)/bad/cut_net.rpt) \
+	    2> $(LAYER_RC)/bad/cut_net.log; then echo "a SPEF without $$(cat $(LAYER_RC)/bad/cut_net.txt) passed"; exit 1; fi
+	@grep -q 'cut_net.spef: 1 sample nets missing' $(LAYER_RC)/bad/cut_net.log \
+	    || { echo "missed the cut net"; cat $(LAYER_RC)/bad/cut_net.log; exit 1; }
+	@sed '/-layer M4 /d' $(LAYER_RC_TABLE) > $(LAYER_RC)/bad/no_m4.tcl
+	@if $(call layer_rc_script,$(LAYER_RC)/bad/no_m4.tcl,$(LAYER_RC_SIGNOFF)/SS.spef,$(LAYER_RC)/bad/no_m4.rpt) \
+	    2> $(LAYER_RC)/bad/no_m4.log; then echo "a layer table without M4 passed"; exit 1; fi
+	@grep -q 'no_m4.tcl: no value for M4' $(LAYER_RC)/bad/no_m4.log \
+	    || { echo "missed the missing layer"; cat $(LAYER_RC)/bad/no_m4.log; exit 1; }
+	@echo "layer RC comparison refused the cut net and the missing layer as expected"

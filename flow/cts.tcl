@@ -11,6 +11,7 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $place_db
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] estimate_rc.tcl]
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -28,7 +28,7 @@ proc endpoint_class {iterm} {
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
     if {[$master isBlock]} {
-        if {[$master getName] eq "fakeram7_2048x39"} { return "link banks" }
+        if {[string match $::link_bank_pattern $name]} { return "link banks" }
         return "other SRAM inputs"
     }
     if {[string match ICG* [$master getName]]} { return "clock gate enables" }

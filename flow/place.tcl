@@ -9,6 +9,7 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $pdn_db
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] estimate_rc.tcl]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -57,12 +58,13 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 set link_outputs {}
 set link_inputs {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
     set name [$inst getName]
+    if {![[$inst getMaster] isBlock] || ![string match $link_bank_pattern $name]} continue
     lappend link_outputs {*}[get_pins -quiet "[string map {[ \\[ ] \\]} $name]/rd_out*"]
     lappend link_inputs {*}[get_pins -quiet "[string map {[ \\[ ] \\]} $name]/ce_in"]
     lappend link_inputs {*}[get_pins -quiet "[string map {[ \\[ ] \\]} $name]/addr_in*"]
 }
+if {$link_outputs eq "" || $link_inputs eq ""} { error "no link bank matches $link_bank_pattern" }
 report_checks -from $link_outputs -to $link_inputs -path_delay max -group_path_count 5 \
     -format full_clock_expanded > $report_dir/hop_loop.rpt
 report_design_area > $report_dir/area.rpt

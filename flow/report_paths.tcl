@@ -39,9 +39,22 @@ proc macro_pins {master pattern} {
     return $pins
 }
 
-set link_data     [macro_pins fakeram7_2048x39 rd_out*]
-set link_enables  [macro_pins fakeram7_2048x39 ce_in]
-set link_address  [macro_pins fakeram7_2048x39 addr_in*]
+# Link banks by instance name, since F0's share the head cache's master
+proc link_bank_pins {pattern} {
+    global link_bank_pattern
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match $link_bank_pattern [$inst getName]]} continue
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        lappend pins {*}[get_pins -quiet "$name/$pattern"]
+    }
+    if {$pins eq ""} { error "no link bank pin $pattern matches $link_bank_pattern" }
+    return $pins
+}
+
+set link_data     [link_bank_pins rd_out*]
+set link_enables  [link_bank_pins ce_in]
+set link_address  [link_bank_pins addr_in*]
 set macro_inputs  {}
 foreach master $macro_masters {
     foreach pattern {addr_in* ce_in we_in wd_in*} { lappend macro_inputs {*}[macro_pins $master $pattern] }
@@ -117,3 +130,7 @@ report_checks -from $link_data -to $link_enables -path_delay $delay -format full
     > [file rootname $report]_hop_enables.rpt
 report_checks -from $link_data -to $link_address -path_delay $delay -format full_clock_expanded \
     > [file rootname $report]_hop_address.rpt
+
+# Read data to write data of the link banks, F0's word merge
+report_checks -from $link_data -to [link_bank_pins wd_in*] -path_delay $delay -format full_clock_expanded \
+    > [file rootname $report]_link_merge.rpt

@@ -15,6 +15,7 @@ read_sdc -mode shift $shift_sdc
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] estimate_rc.tcl]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment

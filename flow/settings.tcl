@@ -89,6 +89,7 @@ set notch_width      148.446
 set notch_height     111.510
 
 set macro_halo       2.0
+set link_bank_pattern u_link_banks.u_link_bank*
 set link_channel     12.0
 set stage_channel    12.0
 set head_channel     10.0
@@ -218,6 +219,11 @@ set route_adjustment     0.25
 set filler_cells         {}
 foreach vt {R L SL} { lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 set extraction_rules     $platform_dir/rcx_patterns.rules
+
+# Wire values of the estimates at placement and global route, per layer in
+# kohm and fF per um, ahead of the platform's (empty: the platform's alone)
+set estimate_layer_rc       {}
+set estimate_signal_wire_rc {}
 
 # Detailed routing starts only from a global route within 2% of the period
 # in setup and with hold met.

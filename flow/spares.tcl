@@ -80,8 +80,8 @@ proc nearest_row_point {x y} {
 # Every channel of the link row gets its own column of clusters on its
 # centre line, because the banks on both sides hold no sites.
 set banks {}
-foreach cell [get_cells -filter "ref_name == fakeram7_2048x39" *] {
-    set inst [sta::sta_to_db_inst $cell]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $link_bank_pattern [$inst getName]]} continue
     lappend banks [list $inst [[$inst getBBox] xMin]]
 }
 set banks [lsort -integer -index 1 $banks]

@@ -9,13 +9,16 @@ those of a released DEF to the database unit.
 
 Later settings files override earlier ones. Settings that hold
 'set outline rectangle' (C0) are checked against the rectangle with its
-macro band, not the L.
+macro band, not the L, and 'set outline two_high' (F0) against the
+rectangle with its band of macros two high and the limits in the settings.
+The link banks are found by instance name (link_bank_pattern).
 
 Usage: check_floorplan.py DEF SETTINGS [SETTINGS ...] [--platform DIR] [--reference DEF]
 """
 
 import argparse
 import collections
+import fnmatch
 import glob
 import os
 import re
@@ -62,6 +65,13 @@ RECTANGLE_PINS = [
 ]
 EDGE_ORDER = [("bottom", ("axi_write", "clock", "axi_read")), ("right", ("response", "request"))]
 
+# Two-high band
+LINK_BANKS = 8
+HEAD_DATA_PATTERN = "u_head_cache.u_head_data*"
+MIRROR_IN_Y = {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}
+ORIENTATION_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+TWO_HIGH_SETTINGS = ("die_area_max", "utilization_min")
+
 Macro = collections.namedtuple("Macro", "name master x0 y0 x1 y1 orient facing")
 
 
@@ -69,11 +79,11 @@ Macro = collections.namedtuple("Macro", "name master x0 y0 x1 y1 orient facing")
 # Inputs
 # ----------------------------------------------------------------------------
 def read_settings(paths):
-    """Plain 'set name value' and 'set name(key) {list}' lines of the Tcl
-    settings files, the later file overriding the earlier."""
+    """Plain 'set name value', 'set name {list}' and 'set name(key) {list}'
+    lines of the Tcl settings files, the later file overriding the earlier."""
     values = {}
     plain = re.compile(r"^\s*set\s+(\w+)\s+([^\s$\[{]\S*)\s*$")
-    array = re.compile(r"^\s*set\s+(\w+\(\w+\))\s+\{([^{}]*)\}\s*$")
+    array = re.compile(r"^\s*set\s+(\w+(?:\(\w+\))?)\s+\{([^{}]*)\}\s*$")
     for path in paths:
         with open(path) as settings:
             for line in settings:
@@ -134,6 +144,10 @@ def unescape(name):
 
 def point_text(point):
     return "(%.3f, %.3f)" % point if point else "none"
+
+
+def orientation_text(orient):
+    return "%s (%s)" % (orient, ORIENTATION_NAMES[orient]) if orient in ORIENTATION_NAMES else orient
 
 
 def rect_text(rect):
@@ -425,12 +439,34 @@ class Checker:
         return sorted(((x, y, orient, name) for name, (m, x, y, orient, status) in self.design.components.items()
                        if m == master))
 
+    def link_bank_names(self):
+        """Macros whose instance name matches link_bank_pattern. Cells of
+        the banks' own hierarchy, such as their clock gates, also match and
+        are left out."""
+        if getattr(self, "link_names", None) is None:
+            pattern = self.settings.get("link_bank_pattern")
+            if not pattern:
+                self.fault("settings: no link_bank_pattern")
+            self.link_names = sorted(name for name, (master, x, y, orient, status) in self.design.components.items()
+                                     if pattern and master.startswith("fakeram") and fnmatch.fnmatchcase(name, pattern))
+        return self.link_names
+
+    def link_bank_size(self, names):
+        masters = sorted(set(self.design.components[name][0] for name in names))
+        if len(masters) != 1 or masters[0] not in self.sizes:
+            self.fault("link banks: masters %s, not one master of known size" % " ".join(masters))
+            return None
+        return self.sizes[masters[0]]
+
     def link_banks(self):
-        link_width, link_height = self.sizes["fakeram7_2048x39"]
-        banks = self.of_master("fakeram7_2048x39")
-        if len(banks) != 8:
+        names = self.link_bank_names()
+        banks = sorted(self.design.components[name][1:4] + (name,) for name in names)
+        if len(banks) != LINK_BANKS:
             self.fault("%d link banks, not 8" % len(banks))
-        else:
+            return
+        size = self.link_bank_size(names)
+        if size:
+            link_width, link_height = size
             faults = 0
             for pair in range(4):
                 left, right = banks[2 * pair], banks[2 * pair + 1]
@@ -643,6 +679,9 @@ class RectangleChecker(Checker):
         self.macros = self.placed_macros()
         self.found_channels = self.find_channels()
         self.interfaces = {}
+        self.aspect_range = RECTANGLE_ASPECT
+        self.die_area_max = DIE_AREA_MAX
+        self.utilization_min = RECTANGLE_UTILIZATION_MIN
 
     def number(self, key):
         return float(self.settings[key])
@@ -692,7 +731,7 @@ class RectangleChecker(Checker):
             self.passed("outline: no blocked corner")
 
         aspect = self.width / self.height
-        low, high = RECTANGLE_ASPECT
+        low, high = self.aspect_range
         summary = "die %.3f x %.3f um, aspect %.4f" % (self.width, self.height, aspect)
         if low <= aspect <= high:
             self.passed(summary + " (%.2f to %.2f)" % (low, high))
@@ -700,10 +739,10 @@ class RectangleChecker(Checker):
             self.fault(summary + ", outside %.2f to %.2f" % (low, high))
 
         area = self.width * self.height
-        if area <= DIE_AREA_MAX:
-            self.passed("die area %.0f um2 (at most %.0f um2)" % (area, DIE_AREA_MAX))
+        if area <= self.die_area_max:
+            self.passed("die area %.0f um2 (at most %.0f um2)" % (area, self.die_area_max))
         else:
-            self.fault("die area %.0f um2, over the %.0f um2 limit" % (area, DIE_AREA_MAX))
+            self.fault("die area %.0f um2, over the %.0f um2 limit" % (area, self.die_area_max))
 
         for key, value in (("core_width", self.width), ("core_height", self.height)):
             if abs(self.number(key) - value) > 0.001:
@@ -714,8 +753,8 @@ class RectangleChecker(Checker):
         die_area = self.width * self.height
         percent = 100.0 * (cell_area + macro_area) / die_area
         summary = ("utilization %.2f%% (at least %.1f%%): cells %.0f um2, macros %.0f um2, die %.0f um2"
-                   % (percent, RECTANGLE_UTILIZATION_MIN, cell_area, macro_area, die_area))
-        if percent >= RECTANGLE_UTILIZATION_MIN:
+                   % (percent, self.utilization_min, cell_area, macro_area, die_area))
+        if percent >= self.utilization_min:
             self.passed(summary)
         else:
             self.fault(summary)
@@ -814,11 +853,20 @@ class RectangleChecker(Checker):
             return None
         return macros
 
-    def arrangement(self):
-        halo = self.number("macro_halo")
-        links = [macro for macro in self.macros if macro.master == "fakeram7_2048x39"]
+    def link_bank_macros(self):
+        names = set(self.link_bank_names())
+        return [macro for macro in self.macros if macro.name in names]
 
-        # Staging stack at the left edge
+    def arrangement(self):
+        links = self.link_bank_macros()
+        self.stage_stack(links)
+        self.link_banks()
+        self.head_columns()
+        self.corner_stacks()
+        self.band(links)
+
+    def stage_stack(self, links):
+        """Staging stack at the left edge. Returns its SRAMs."""
         stage = self.of_masters("staging SRAMs", "fakeram7_256x256", 2)
         if stage:
             faults = self.column("staging SRAMs", stage, "right")
@@ -835,10 +883,10 @@ class RectangleChecker(Checker):
                 faults += 1
             if not faults:
                 self.passed("staging SRAMs: stacked at the left edge facing right, channel %.3f um" % channel)
+        return stage
 
-        self.link_banks()
-
-        # Head-cache data, two columns facing one channel
+    def head_columns(self):
+        """Head-cache data, two columns facing one channel"""
         data = self.of_masters("head data SRAMs", "fakeram_256x128", 4)
         if data:
             data.sort(key=lambda macro: (macro.x0, -macro.y1))
@@ -853,7 +901,8 @@ class RectangleChecker(Checker):
             if not faults:
                 self.passed("head data SRAMs: two stacked columns facing a channel of %.3f um" % channel)
 
-        # Tag and free-ID stacks at the top-right corner
+    def corner_stacks(self):
+        """Tag and free-ID stacks at the top-right corner. Returns both."""
         tags = self.of_masters("tag SRAMs", "fakeram7_256x34", 2)
         free = self.of_masters("free-ID SRAMs", "fakeram_256x64", 2)
         if tags and free:
@@ -871,11 +920,14 @@ class RectangleChecker(Checker):
             if not faults:
                 self.passed("tag and free-ID SRAMs: stacked pairs facing a channel of %.3f um at the right edge"
                             % channel)
+        return tags, free
 
-        # Logic strip below the band, as deep as the deepest column
-        depth = 0.0
-        for master, count in (("fakeram7_256x256", 2), ("fakeram7_2048x39", 1), ("fakeram_256x128", 2),
-                              ("fakeram7_256x34", 2), ("fakeram_256x64", 2)):
+    def band(self, links):
+        """Logic strip below the band, as deep as the deepest column"""
+        halo = self.number("macro_halo")
+        depth = max([macro.y1 - macro.y0 for macro in links] or [0.0])
+        for master, count in (("fakeram7_256x256", 2), ("fakeram_256x128", 2), ("fakeram7_256x34", 2),
+                              ("fakeram_256x64", 2)):
             if master in self.sizes:
                 depth = max(depth, count * self.sizes[master][1] + (count - 1) * halo)
         band_bottom = self.height - depth
@@ -979,6 +1031,125 @@ class RectangleChecker(Checker):
 
 
 # ----------------------------------------------------------------------------
+# Two-high band
+# ----------------------------------------------------------------------------
+class TwoHighChecker(RectangleChecker):
+    """F0's rectangle, with its macros stacked two high in a band across the
+    top and its outline limits taken from the settings."""
+
+    def complete(self):
+        ready = RectangleChecker.complete(self)
+        missing = [key for key in TWO_HIGH_SETTINGS if not is_number(self.settings.get(key))]
+        aspect = self.settings.get("aspect_range", "").split()
+        if len(aspect) != 2 or not all(is_number(value) for value in aspect):
+            missing.append("aspect_range")
+        if missing:
+            self.fault("settings: no value for " + " ".join(missing))
+            return False
+        self.die_area_max = self.number("die_area_max")
+        self.utilization_min = self.number("utilization_min")
+        self.aspect_range = tuple(float(value) for value in aspect)
+        return ready
+
+    def named(self, pattern):
+        return sorted((macro for macro in self.macros if fnmatch.fnmatchcase(macro.name, pattern)),
+                      key=lambda macro: macro.name)
+
+    def oriented(self, label, macros, orientations):
+        """Each macro, in name order, in the orientation listed for it.
+        Returns the number of faults."""
+        wrong = ["%s %s, not %s" % (macro.name, orientation_text(macro.orient), orientation_text(wanted))
+                 for macro, wanted in zip(macros, orientations) if macro.orient != wanted]
+        if wrong:
+            self.fault("%s orientation: %s" % (label, ", ".join(wrong)))
+        return int(bool(wrong))
+
+    def arrangement(self):
+        links = self.link_bank_macros()
+        stage = self.stage_stack(links)
+        if stage:
+            self.oriented("staging SRAMs", stage, ["FN", "FN"])
+        self.link_block()
+        self.head_pair(links)
+        tags, free = self.corner_stacks()
+        if tags and free:
+            self.oriented("tag SRAMs", tags, ["FN", "FN"])
+            self.oriented("free-ID SRAMs", free, ["N", "N"])
+        self.band(links)
+
+    def link_block(self):
+        """Two facing pairs, two high. Banks 0 to 3 stand along the top edge
+        (MY, R0, MY, R0), and each of banks 4 to 7 one halo under the bank
+        numbered four lower, mirrored in y."""
+        halo = self.number("macro_halo")
+        banks = sorted(self.link_bank_macros(), key=lambda macro: macro.name)
+        if len(banks) != LINK_BANKS:
+            self.fault("link banks: %d found by instance name %s, not %d"
+                       % (len(banks), self.settings.get("link_bank_pattern", ""), LINK_BANKS))
+            return
+        if not self.link_bank_size([macro.name for macro in banks]):
+            return
+        upper, lower = banks[:4], banks[4:]
+        faults = self.oriented("link banks upper row", upper, ["FN", "N", "FN", "N"])
+
+        for macro in upper:
+            if self.height - macro.y1 > FLUSH_TOLERANCE:
+                self.fault("link bank %s %.3f um below the top edge" % (macro.name, self.height - macro.y1))
+                faults += 1
+        for above, below in zip(upper, lower):
+            if abs(below.x0 - above.x0) > 0.001 or abs(above.y0 - below.y1 - halo) > HALO_TOLERANCE:
+                self.fault("link bank %s at %s, not one halo under %s at %s"
+                           % (below.name, point_text((below.x0, below.y0)), above.name,
+                              point_text((above.x0, above.y0))))
+                faults += 1
+            if below.orient != MIRROR_IN_Y[above.orient]:
+                self.fault("link bank %s %s under %s %s, not its mirror in y %s"
+                           % (below.name, orientation_text(below.orient), above.name,
+                              orientation_text(above.orient), orientation_text(MIRROR_IN_Y[above.orient])))
+                faults += 1
+
+        link_channel = self.number("link_channel")
+        for pair in range(2):
+            left, right = upper[2 * pair], upper[2 * pair + 1]
+            channel = right.x0 - left.x1
+            if abs(channel - link_channel) > CHANNEL_TOLERANCE:
+                self.fault("link pair %d (%s, %s) channel %.3f um, %.1f in the settings"
+                           % (pair, left.name, right.name, channel, link_channel))
+                faults += 1
+        gap = upper[2].x0 - upper[1].x1
+        if abs(gap) > HALO_TOLERANCE:
+            self.fault("link pairs 0 and 1 %.3f um apart, not back to back" % gap)
+            faults += 1
+        if not faults:
+            self.passed("link banks: %d found by instance name, two facing pairs two high, lower row mirrored in y, "
+                        "channels %.3f and %.3f um" % (len(banks), upper[1].x0 - upper[0].x1,
+                                                       upper[3].x0 - upper[2].x1))
+
+    def head_pair(self, links):
+        """Head-cache data: one facing pair two high (data0 MY over data1
+        R180, data2 R0 over data3 MX), backed onto the link block."""
+        data = self.named(HEAD_DATA_PATTERN)
+        if len(data) != 4:
+            self.fault("head data SRAMs: %d found by instance name %s, not 4" % (len(data), HEAD_DATA_PATTERN))
+            return
+        faults = self.oriented("head data SRAMs", data, ["FN", "S", "N", "FS"])
+        faults += self.column("head data left column", data[:2], "right")
+        faults += self.column("head data right column", data[2:], "left")
+        channel = min(macro.x0 for macro in data[2:]) - max(macro.x1 for macro in data[:2])
+        if abs(channel - self.number("head_channel")) > CHANNEL_TOLERANCE:
+            self.fault("head data channel %.3f um, %.1f in the settings" % (channel, self.number("head_channel")))
+            faults += 1
+        if links:
+            back = min(macro.x0 for macro in data[:2]) - max(macro.x1 for macro in links)
+            if abs(back) > HALO_TOLERANCE:
+                self.fault("head data SRAMs %.3f um from the link banks, not backed onto them" % back)
+                faults += 1
+        if not faults:
+            self.passed("head data SRAMs: one facing pair two high, channel %.3f um, backed onto the link banks"
+                        % channel)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -995,8 +1166,9 @@ def main():
     sizes, blocks = read_lef(arguments.platform)
     settings = read_settings(arguments.settings)
     pin_file = pin_file_of(settings, arguments.settings)
-    if settings.get("outline") == "rectangle":
-        checker = RectangleChecker(Def(arguments.def_file), settings, sizes)
+    if settings.get("outline") in ("rectangle", "two_high"):
+        kind = TwoHighChecker if settings["outline"] == "two_high" else RectangleChecker
+        checker = kind(Def(arguments.def_file), settings, sizes)
         if checker.complete():
             checker.outline()
             checker.utilization()

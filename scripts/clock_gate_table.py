@@ -4,14 +4,19 @@
 # ============================================================================
 """Merges the clock gate lists of one layout at the slow and fast corners
 with the macro clock arrivals of a reference layout at the same corners.
+The link banks are found by instance name, and the table fails without
+them.
 
 Usage: clock_gate_table.py SLOW.tsv FAST.tsv REFERENCE_SLOW.tsv REFERENCE_FAST.tsv
 """
 
 import csv
+import fnmatch
 import sys
 
 COLUMNS = ["kind", "instance", "sinks", "enable_slack_ps", "macro", "clock_arrival_ps"]
+LINK_BANK_PATTERN = "u_link_banks.u_link_bank*"
+LINK_BANKS = 8
 
 
 def read(path):
@@ -69,12 +74,15 @@ def main():
         worst = max(worst, abs(slow_diff), abs(fast_diff))
         print(f"{name:40s} {row['enable_slack_ps']:>9s} {slow_arrival:7.1f} {reference['slow'][name]:7.1f} "
               f"{slow_diff:+6.1f} {fast_arrival:7.1f} {reference['fast'][name]:7.1f} {fast_diff:+6.1f}")
-    links = [slow_arrivals[row["macro"]] for row in macros if "link_bank" in row["macro"]]
-    links_fast = [fast_arrivals[row["macro"]] for row in macros if "link_bank" in row["macro"]]
+    banks = [row["macro"] for row in macros if fnmatch.fnmatchcase(row["macro"], LINK_BANK_PATTERN)]
+    links = [slow_arrivals[name] for name in banks]
+    links_fast = [fast_arrivals[name] for name in banks]
     print()
     print(f"largest difference from the reference {worst:.1f} ps")
-    if links:
-        print(f"link bank spread SS {max(links) - min(links):.1f} ps, FF {max(links_fast) - min(links_fast):.1f} ps")
+    if len(banks) != LINK_BANKS:
+        print(f"{len(banks)} link bank clock gates found by instance name {LINK_BANK_PATTERN}, not {LINK_BANKS}")
+        sys.exit(1)
+    print(f"link bank spread SS {max(links) - min(links):.1f} ps, FF {max(links_fast) - min(links_fast):.1f} ps")
     untimed = [row["instance"] for row in slow if row["kind"] in ("register", "macro") and row["enable_slack_ps"] == "untimed"]
     if untimed:
         print(f"untimed enables: {' '.join(untimed)}")
