@@ -238,3 +238,167 @@ and its hold classes were not measured again. The restitch's 4 ps step lets 192 
 run up to 4.7 ps into a later clock. The flow's own extraction still reads the AO32x1 and
 AO332x1 cones slower than sign-off at SS (mean 6.7 ps, at worst 21.9 ps), a cause not
 found.
+
+9 Link bank clock spread
+========================
+
+The SRAM gate table reads EL4's gated link-bank clocks 22.0 ps apart at SS and 11.9 ps at
+FF against the 15 ps allowance (``make e0-clock-gate-table``). The tree step had already
+printed 21.7 ps with its warning on the placement estimates (flow/sram_gates_on.tcl in
+build/e0/cts/cts.log), so routing did not cause the spread. Each bank's gate, the tree
+net that clocks it, the buffer at the macro clock pin and the path up to the root were
+traced in a timing session of each corner on EL4's routed database
+(build/e0/route/hoiho_ctw.odb), once with the layout tool's extraction and once with
+ES1's SPEF, and on DL8's (build/d0/route/hoiho_ctw.odb) with the tool's extraction. The
+following table gives EL4's tree at SS with the tool's extraction, and the arrival at each
+macro clock pin in all four readings (ps).
+
+======  ====================  =======  ======  =====  =====  =====  ======  ======  ======  ======  ======
+Bank    Net at the gate       Buffers  Length  Loads  Wire   Slew   Pin     SS      SS      FF      FF
+                              above    (um)           delay  at     buffer          SPEF            SPEF
+                                                             gate
+======  ====================  =======  ======  =====  =====  =====  ======  ======  ======  ======  ======
+0       clknet_leaf_5         6        298.6   9      36.7   123.4  BUFx5   380.0   387.0   237.8   243.7
+1       clknet_leaf_5         6        298.6   9      36.7   123.5  BUFx5   378.0   385.4   237.1   243.2
+2       clknet_leaf_4         6        235.9   7      33.2   108.9  BUFx6f  375.4   373.9   235.7   235.1
+3       clknet_leaf_4         6        235.9   7      33.3   109.0  BUFx6f  373.6   372.6   235.1   234.6
+4       clknet_7_1__f         8        70.6    3      3.4    24.1   BUFx6f  390.2   388.7   239.5   238.7
+5       clknet_leaf_6         6        244.9   7      35.4   114.7  BUFx5   377.7   383.4   235.7   240.6
+6       clknet_6_1_0          7        156.1   3      17.2   58.9   BUFx6f  368.2   366.9   227.6   226.9
+7       clknet_leaf_14        6        257.4   6      31.7   106.2  BUFx5   381.1   391.0   235.2   244.1
+Spread                                                                      22.0    24.1    11.9    17.2
+======  ====================  =======  ======  =====  =====  =====  ======  ======  ======  ======  ======
+
+Two causes add. Bank 4's gate hangs on a net two buffers deeper than the six gates on
+register leaves, and its clock reaches the gate at 313.8 ps against 285.0 to 289.7 ps. The
+gate step then sizes each pin buffer towards the common target, but bank 4 already has
+the fastest size of the list (BUFx6f), so nothing takes the level back out. Bank 6, one
+level deeper than the leaves on a shorter net, has the same size and ends earliest.
+Without bank 4 the spread would read 12.9 ps at SS.
+
+The other six gates sit at the far end of register leaves of 236 to 299 um. The banks'
+clock pins lie at the top of the 167 um macros, where no registers are, and the leaves
+reach them from registers outside the band. These wires carry 32 to 37 ps of delay and
+106 to 124 ps of slew to the gate, about twice the tree's 60 ps sink target, which the
+tree builder never sees because the gates are hung after it. The gate's own delay follows
+that slew (ICGx1, 39.5 ps at 123 ps against 30.7 ps at 24 ps, at SS). The step balances long
+wires against short ones with buffer sizes at SS, and wire delay does not scale with the
+corner as cell delay does. DL8 shows the same effect the other way round. Its slow BUFx4
+pin buffers balance two long leaves (228 and 262 um) at SS to 10.6 ps and leave 15.8 ps
+at FF.
+
+With ES1's SPEF three of the four long leaves are 3.6 to 8.3 ps slower to the gate
+(clknet_leaf_14 40.0 against 31.7 ps, 33.3 against 32.1 fF). They run 80 to 90% on M7,
+which the tool's extraction reads light (section 10). EL4 then spreads 24.1 ps at SS and
+17.2 ps at FF, so the gate table, which times with the tool's extraction, reads the FF
+spread 5.3 ps low.
+
+F0 places its eight fakeram_256x128 link banks as two facing pairs, two high, with the
+lower row mirrored. Their clock pins then fall at both ends of each hop channel, the upper
+row's at the top edge of the band and the lower row's at its bottom, about 170 um apart.
+Hung on the nearest register leaves, the upper four can get long leaves as on EL4 and the
+lower four short ones from the strip. F0's clock step must therefore:
+
+- clock the eight gates from one subtree of their own, in which every gate is the same
+  number of buffers from the root and sees the same wire length, load and slew, for
+  example one buffer at mid-height in each hop channel driving its four gates over equal
+  wires, both fed from one buffer at equal distance, so that the banks match at every
+  corner without sizing;
+- keep the slew at every gate clock pin within the tree's 60 ps sink target;
+- choose the subtree's tap on the register tree, and any buffer size, from the arrivals
+  at SS and FF together, taking the larger of the two spreads as the measure;
+- stop, not warn, when the gated spread exceeds 15 ps at either corner after the tree,
+  and hold the routed layout to 15 ps at SS and FF with sign-off's SPEF as well as with
+  the tool's extraction;
+- take the banks' target from F0's own macro offsets, because D0's belong to the places
+  of the 2048x39 banks.
+
+10 Wire resistance and capacitance against sign-off
+===================================================
+
+``make f0-layer-rc-compare`` reads EL4's routed database as the routing stage does
+(flow/layer_rc_compare.tcl), writes the placement and global-route estimates and the
+extraction as SPEF, and compares them with ES1's SS SPEF on 299 sample nets
+(scripts/layer_rc_compare.py). The sample holds about 40 nets that run at least 85% on
+each of M2 to M7 and 30 nets driven by each of AO32x1 and AO332x1. Each net's wire by
+layer and vias by cut come from the final DEF. Couplings count in full on both nets, as
+the timer grounds them, and the tool's timer gave the same wire load as its SPEF on the
+four clock nets checked. ``make f0-layer-rc-compare-bad`` cuts one sample net out of
+ES1's SPEF and drops M4 from the layer table, and both inputs are refused. The following
+table gives the sample totals less sign-off's (%).
+
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+Nets            Extraction  Extraction  Global      Global      Placement   Placement
+                C           R           route C     route R     C           R
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+AO32x1 output   +17.4       -1.9        +18.1       +17.2       +15.8       -23.7
+AO332x1 output  +10.4       -1.2        +15.7       +7.3        +14.1       +16.6
+Mainly M2       +7.0        -0.3        +33.5       -8.4        +40.5       +0.1
+Mainly M3       +7.2        -0.4        +37.5       -14.5       +40.0       -4.7
+Mainly M4       +7.2        -0.8        +28.3       +14.2       +21.3       +39.3
+Mainly M5       +7.6        -0.6        +14.6       +19.5       +21.5       +41.5
+Mainly M6       -0.6        -0.8        +26.3       +25.2       +26.9       +101.6
+Mainly M7       -4.5        -0.8        +5.5        +49.2       +12.1       +91.0
+All 299 nets    +2.9        -0.6        +21.8       +11.4       +24.6       +37.9
+==============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The following table gives the per-layer values fitted to each extraction beside the
+flow's layer table (the platform's setRC.tcl), capacitance over the nets that run mainly
+on one layer and resistance over all sample nets. The per-via row is in fF and the cut
+rows in ohm.
+
+=======  ========  ========  ==========  ========  ========  ==========
+Layer    Table C   Sign-off  Extraction  Table R   Sign-off  Extraction
+         (fF/um)   C         C           (ohm/um)  R         R
+=======  ========  ========  ==========  ========  ========  ==========
+M2       0.1845    0.1090    0.1165      46.23     29.71     29.71
+M3       0.1540    0.1070    0.1147      36.33     31.29     31.28
+M4       0.1894    0.1104    0.1205      20.31     18.03     18.03
+M5       0.1716    0.1315    0.1426      19.30     18.99     18.99
+M6       0.1761    0.1082    0.1066      11.86     11.88     11.88
+M7       0.1470    0.1263    0.1181      12.53     12.51     12.51
+Per via  n/a       0.1036    0.1061      n/a       n/a       n/a
+V1       n/a       n/a       n/a         17.20     17.49     17.16
+V4       n/a       n/a       n/a         11.80     12.25     11.67
+=======  ========  ========  ==========  ========  ========  ==========
+
+The extraction matches sign-off's resistance within 2% on every group of nets, with the
+same per-layer values and fitted cut resistances within 0.8 ohm of sign-off's. Sign-off
+sets the same cut resistance as the table (17.2 ohm on V1 to V3), so no via resistance is
+missing. The extraction's capacitance is 7.0 to 7.6% high on M2 to M5, 0.6% low on M6 and
+4.5% low on M7. The cone nets are short (2.0 um on average behind AO32x1, 8.3 um
+behind AO332x1), and there the share of pins and vias beyond the fitted wire reads 45%
+and 25% above sign-off's (3.56 against 2.46 fF and 10.34 against 8.24 fF over 30 nets).
+The extraction does not read the layer table. Without setRC.tcl, with -context_depth 5,
+with -cc_model 10 and with the engine version f48ff27f it wrote the same SPEF byte for
+byte, and the three older engine versions read +2.6% over the sample and +12.0% behind
+AO32x1. The cones' excess is therefore the tool's extraction against sign-off's on the
+same rules file, and no value that the flow sets corrects it. Timing the routed layout
+with the open extractor's SPEF, made as sign-off makes it, would remove the term, and was
+not tried.
+
+The estimates on which placement, hold repair and downsizing run do come from the flow's
+table, which was fitted to other designs, and they read 21.8% more capacitance and 11.4%
+more resistance than sign-off at global route, and 24.6% and 37.9% more at placement. The
+following values, sign-off's per-layer resistance with capacitance scaled per layer to
+ES1's totals, bring the same 299 nets to -0.3% and +0.2% at global route and +0.3% and
++1.5% at placement, and a wider sample of 1,251 nets to -1.5% and -0.8% at global route.
+The capacitance figures are factors of the estimate, not the layers' own values, which
+are the sign-off column above.
+
+=======  ==============  ==============
+Layer    R (kohm/um)     C (fF/um)
+=======  ==============  ==============
+M2       2.971E-02       1.342E-01
+M3       3.129E-02       9.879E-02
+M4       1.803E-02       1.480E-01
+M5       1.899E-02       1.540E-01
+M6       1.188E-02       1.401E-01
+M7       1.251E-02       1.545E-01
+Signal   2.344E-02       1.391E-01
+=======  ==============  ==============
+
+The signal row is the value for estimates without routes (set_wire_rc). No E0 layout was
+built with these values, so their effect on E0's repair, hold buffers and EM2's
+downsizing is not known. F0's layouts take them from their own settings (F0 closure
+record), and its hold margins by class are measured with them.
