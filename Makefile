@@ -491,7 +491,7 @@ signoff-e0: signoff-checks-e0
 # gates are checked as E0's, and its benches run beside the sign-off's.
 signoff-checks-f0: f0-final
 	$(MAKE) release-defs-f0
-	$(MAKE) f0-paths f0-clock-gate-table
+	$(MAKE) f0-paths f0-clock-gate-table f0-hop-loop-bad
 	$(MAKE) f0-floorplan-check CHECK_DEF=$(F0)/place/$(TOP).def
 	$(MAKE) f0-floorplan-check f0-floorplan-check-bad CHECK_DEF=$(F0)/final/$(TOP).def
 	$(MAKE) f0-own-checks SCAN_DB=$(F0)/route/$(TOP).odb CHECK_DEF=$(F0)/final/$(TOP).def SCAN_REPORT=$(F0)/cts/cts.log
@@ -812,7 +812,7 @@ BENCH_LONG   := $(BUILD)/bench_long
 BENCH_TOP    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
-BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
+BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
 
 bench-long:
 	@mkdir -p $(BENCH_LONG)
@@ -2000,8 +2000,11 @@ F0_SRC     := $(F0)/src
 F0_PATCHES := $(E0_PATCHES) $(sort $(wildcard f0/*.patch))
 F0_GRADE   := $(E0_GRADE) f0/settings_f0.tcl
 
+# F0's model of the 256x128 macro stands in the bench runs for the locked one.
+F0_BENCH_MODELS := $(filter-out tb/models/fakeram_256x128.sv,$(sort $(wildcard tb/models/*.sv))) f0/models/fakeram_256x128.sv
+
 F0_MAKE_ARGS = --no-print-directory DESIGN_JSON=f0/hoiho_ctw_f0.json FLOORPLAN_SCRIPT=flow/floorplan_f0.tcl \
-	PIN_FILE=f0/hoiho_ctw_f0_pins.csv
+	PIN_FILE=f0/hoiho_ctw_f0_pins.csv BENCH_MODELS="$(F0_BENCH_MODELS)"
 F0_MAKE = $(MAKE) $(F0_MAKE_ARGS) BUILD=$(F0) GRADE_SETTINGS="$(F0_GRADE)" LAYOUT_TIMER=$(LAYOUT_TIMER_HOOK) \
 	DOC_PICTURE=doc/$(TOP)_f0_layout.png
 
@@ -2054,6 +2057,21 @@ f0-cell-area: $(F0)/final/$(TOP).def
 	@mkdir -p $(F0)/checks/final
 	python3 scripts/cell_area_classes.py $< $(SETTINGS) $(F0_GRADE) --figure $(F0_AREA_FIGURE) \
 	    | tee $(F0)/checks/final/cell_area.txt
+
+# The path classes on F0's placed database with a link bank pattern that
+# names no instance must stop, not report the hop loop as empty.
+.PHONY: f0-hop-loop-bad
+F0_HOP_BAD := $(F0)/checks/hop_loop_bad
+
+f0-hop-loop-bad: $(F0_SRC)/applied
+	@mkdir -p $(F0_HOP_BAD)
+	@if $(F0_MAKE) --no-print-directory -s place > /dev/null && $(call run_layout,flow/report_paths.tcl,$(F0_HOP_BAD)/paths.log,\
+	    PATH_CORNER=slow PATH_DB=$(F0)/place/$(TOP).odb PATH_REPORT=$(F0_HOP_BAD)/paths.rpt \
+	    GRADE_SETTINGS="$(F0_GRADE) tests/cases/link_bank_pattern_bad.tcl"); then \
+	    echo "the path report without link banks passed"; exit 1; fi
+	@grep -F 'no link bank pin rd_out* matches u_link_store*' $(F0_HOP_BAD)/paths.log \
+	    || { tail -5 $(F0_HOP_BAD)/paths.log; echo "missed: no link bank found"; exit 1; }
+	@echo "path report without link banks rejected as expected"
 
 # F0's cells at synthesis by class, beside E0's
 .PHONY: f0-synth-classes
@@ -2726,3 +2744,31 @@ f0-layer-rc-compare-bad: f0-layer-rc-compare
 	@grep -q 'no_m4.tcl: no value for M4' $(LAYER_RC)/bad/no_m4.log \
 	    || { echo "missed the missing layer"; cat $(LAYER_RC)/bad/no_m4.log; exit 1; }
 	@echo "layer RC comparison refused the cut net and the missing layer as expected"
+
+# ----------------------------------------------------------------------------
+# F0 chain-lifetime model
+# ----------------------------------------------------------------------------
+# The bad cases must each stop on the entry invariant. A case that passes,
+# fails to build, runs out of time or stops on another property fails
+# f0-model-bad.
+.PHONY: f0-model f0-model-bad
+
+F0_PROTOCOL       := model/chain_lifetime_f0.m
+F0_PROTOCOL_CASES := $(sort $(wildcard model/cases/chain_lifetime_f0_*.m))
+F0_PROTOCOL_STOP  := invariant "every entry holds its last written value" failed
+
+f0-model:
+	bash scripts/run_models.sh $(F0_PROTOCOL)
+
+f0-model-bad:
+	@test -n "$(F0_PROTOCOL_CASES)" || { echo "f0-model-bad: no case in model/cases"; exit 1; }
+	@missed=0; \
+	for model in $(F0_PROTOCOL_CASES); do \
+	  line=$$(bash scripts/run_models.sh $$model | head -1 || true); \
+	  case "$$line" in \
+	    *'FAIL  exit 1: $(F0_PROTOCOL_STOP)') echo "caught  $$line" ;; \
+	    *) echo "missed  $$line"; missed=$$((missed + 1)) ;; \
+	  esac; \
+	done; \
+	echo "$$missed of $(words $(F0_PROTOCOL_CASES)) cases missed"; \
+	test $$missed -eq 0

@@ -13,9 +13,10 @@ that does not expect it is an error. ``model/head_cache_pipeline.m`` steps the
 head cache one core_clk edge per rule, with its tag read, compare and tag write
 stages, its miss register and its write-back queue.
 
-``make model`` runs both through ``scripts/run_models.sh``, which generates each
-verifier with Rumur (Debian package rumur), compiles it with ``-O2 -mcx16`` and
-runs it on 4 threads for at most five minutes. The script fails on any error,
+``make model`` runs every model of this document through
+``scripts/run_models.sh``, which generates each verifier with Rumur (Debian
+package rumur), compiles it with ``-O2 -mcx16`` and runs it on 4 threads for at
+most five minutes. The script fails on any error,
 counterexample, unreached cover point, build failure or time-out, and prints
 ``N passed, N failed``. Outputs go to ``build/model/``. The models are not run
 in CI.
@@ -341,3 +342,172 @@ liveness check does not finish in five minutes. The stall of a full
 write-back queue is not reached with 3 tiles in a set. Status reports sharing
 ID 1 with write-backs, the tag clear after core reset and the hop engine after
 the lookup are left out.
+
+8 F0 link word model
+====================
+
+8.1 Link port
+-------------
+
+F0 keeps eight link entries in each 128-bit word of a 256x128 link bank, and
+the macro has no bit write mask. ``model/chain_lifetime_f0.m`` is the chain
+lifetime model of section 2 with the link table held as words of two entries.
+The words are fixed at reset so that consecutive segments of the initial free
+list fall in different words, as consecutive IDs fall in different banks.
+
+The allocator and the tile writer share one link port with the hop engine. A
+link write is two steps. The read step copies the whole word into the write's
+own copy, and the write-back step writes the word with its own field replaced
+and gives ready to the requester. The port takes no read step while another
+write waits for its write-back, so a second write to the same word reads the
+first one's result. The allocator's write goes first when both are waiting. A
+hop claim can drop a write between its steps, and the write then starts again
+from its read step. Hop reads and the allocator's refill reads are taken at any
+point, between the two steps of a write included.
+
+The writer and the allocator issue link writes in the order of the RTL, which
+is listed in the following table.
+
+=========================== ==================================================
+Write                       Order
+=========================== ==================================================
+Link of a later segment     After the segment is taken from the free-ID cache,
+                            the previous entry is pointed at it. The segment's
+                            burst waits for that write's ready.
+Close                       The last segment's entry gets the end flag after
+                            its burst. The tile then waits for its Bs.
+Release                     The oldest deferred chain leaves the queue and
+                            its tail's entry is taken from the list head,
+                            with the end flag if the list is empty. The chain
+                            joins the list when that entry is written.
+=========================== ==================================================
+
+A free-ID cache of one entry is refilled from the list head by a read of the
+head's entry. The refill and the release share the allocator's list
+sequencer, so no refill read is made while a release is waiting for its
+write-back and the list head cannot move under the release's entry.
+
+A tile dropped on pool exhaustion sends its partial chain into the
+deferred-free queue with no busy context, followed by the replaced chain. The
+partial chain's tail was never closed, and its release writes that entry.
+
+8.2 Properties
+--------------
+
+The model keeps every property of section 2.2. It adds those in the following
+table.
+
+=============================================== ==============================
+Property                                        Kind
+=============================================== ==============================
+Every entry holds the value of the last         Invariant (no lost entry)
+completed write to it, or its reset value
+A hop read or refill read returns the last      Assertion (data)
+written value of its own entry
+A requester posts one link write at a time,     Assertion and error on
+and ready reaches only a requester that waits   unexpected ready
+Every link write can complete                   Liveness (deadlock)
+=============================================== ==============================
+
+Cover points confirm that a hop read and a refill read fall between the two
+steps of a write to their word, that a second write to a word waits for the
+first one's write-back, that both requesters hold a write to one word, and
+that a hop claim drops a write while the other write waits.
+
+8.3 Results
+-----------
+
+The model is checked with 2 tiles, 4 segments in 2 words, 1 walker context,
+chains of 1 or 2 segments, 2 deferred-free entries and 3 bursts short of their
+B. It passes with Rumur 2025.02.02 on 4 threads. The figures of one run, with
+wall-clock time on a shared machine, are listed in the following table.
+
+===================== ============ ============== ========
+Model                 States       Rules fired    Time (s)
+===================== ============ ============== ========
+chain_lifetime_f0     1,338,796    4,645,499      44
+===================== ============ ============== ========
+
+``make -f Makefile -f f0/f0_model.mk f0-model`` runs the model alone.
+``f0-model-bad`` runs the changed copies in ``model/cases/`` and passes only
+when each of them stops on the invariant that every entry holds its last
+written value. A copy that passes, fails to build, runs out of time or stops on
+another property fails the target.
+
+8.4 Findings and decisions
+--------------------------
+
+The design as stated in section 8.1 passes. The cases in the following table
+were checked as changed copies of the model and fail, which is why each rule
+stands.
+
+=================== ============================= ============================
+Case                Change                        Rule that prevents it
+=================== ============================= ============================
+F1, unserialized    A write may read its word     The port takes no write
+                    while another write waits     while a merge is pending
+                    for its write-back            (merge_pending)
+F2, zero merge      The write-back writes zero    The other fields come from
+                    into the other field          the word read in the first
+                                                  cycle
+F3, held copy       A dropped write keeps its     A dropped write clears
+                    copy and later resumes at     merge_pending and reads the
+                    its write-back                word again
+=================== ============================= ============================
+
+F1, unserialized
+  Model trace: tile 0 is installed on segment 0 and a context starts a walk
+  of it. Tile 0 is rewritten on segment 1, so segment 0 waits in the deferred
+  queue for the context. Tile 1 takes segment 2, which shares segment 0's
+  word, and its close write reads the word. The walk ends, the release of
+  segment 0 reads the same word and writes segment 0's link to the list head
+  (segment 3). The close write then writes back its copy, which still holds
+  segment 0's end flag, so segment 3 is lost from the free list. Test: hold
+  the compositor request for a tile's old chain until the writer's close of
+  another tile is due, with the old chain's tail and the new tile's last
+  segment 8 IDs apart (one word). The released segments must all be
+  allocated again before the pool reports empty.
+
+F2, zero merge
+  Model trace: the writer takes segment 0 for a one-segment tile and its close
+  write clears the free-list link of segment 2 in the same word. Test: after
+  a core reset, write and replace tiles until more IDs have been allocated
+  than one word's eight entries. Every allocated ID must be free when it is
+  allocated, and no tile may be lost while the pool is not empty.
+
+F3, held copy
+  Model trace: tile 1 takes segment 2 and its close write reads the word of
+  segment 0, which waits in the deferred queue. A hop claim holds the close
+  write, the release of segment 0 reads and writes the word, and the close
+  write resumes with its old copy and restores segment 0's end flag. Test:
+  with a chain release pending on a word, start a walk so that its claim falls
+  in the write-back cycle of the writer's close write to that word. The
+  released segment's link must survive.
+
+The following behaviour is part of the design and does not fail.
+
+* The entry of a segment taken by the writer keeps its free-list link until
+  the writer links it or closes the tile. Nothing reads it in that time,
+  because the segment is on no installed chain and no longer on the list.
+* A hop read between the two steps of a write to its word returns its own
+  entry unchanged. A hop never reads the entry being written, because the
+  writer writes only its own chain and a release writes only a chain that no
+  busy context holds.
+
+8.5 Not modeled
+---------------
+
+Each word holds 2 entries, not 8, and every word stands for a bank and row of
+its own. The port in the model serializes every write, as the RTL does across
+banks. The steps are not cycles, so a hop read may fall between the two steps
+of a write that then completes, which the RTL does not allow. The model runs 1
+walker context. With 2 contexts it passes without error in 495 s (9,292,578
+states), past the five-minute limit, and the cases that need 2 contexts stay
+with the model of section 2, whose walker side F0 does not change. A run
+with 6 segments in 3 words and 1 context was cut at five minutes with over 8.5
+million states and is not part of the check. Rumur
+checks liveness as reachability, so a hop engine that claims the banks in
+every write-back cycle would starve the port without a failure. In the RTL a
+word write needs two consecutive cycles without a hop claim, where E0 needed
+one. The free-ID cache holds one ID, and the initialization rewrite, the
+resets, parity and the head cache are left out as in section 7.

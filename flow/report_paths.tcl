@@ -55,6 +55,7 @@ proc link_bank_pins {pattern} {
 set link_data     [link_bank_pins rd_out*]
 set link_enables  [link_bank_pins ce_in]
 set link_address  [link_bank_pins addr_in*]
+puts "link bank pins: [llength $link_data] read data, [llength $link_enables] enables, [llength $link_address] address"
 set macro_inputs  {}
 foreach master $macro_masters {
     foreach pattern {addr_in* ce_in we_in wd_in*} { lappend macro_inputs {*}[macro_pins $master $pattern] }

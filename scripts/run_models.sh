@@ -11,7 +11,7 @@ mkdir -p "$out"
 if [ $# -gt 0 ]; then
   models=("$@")
 else
-  models=("$root/model/chain_lifetime.m" "$root/model/head_cache_pipeline.m")
+  models=("$root/model/chain_lifetime.m" "$root/model/head_cache_pipeline.m" "$root/model/chain_lifetime_f0.m")
 fi
 
 if ! command -v rumur > /dev/null; then
