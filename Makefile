@@ -19,7 +19,7 @@ DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SETTINGS  := flow/settings.tcl
-FLOW_SDC  := flow/hoiho_ctw_func_flow.sdc
+FLOW_SDC  := flow/hoiho_ctw_func_flow.sdc flow/hoiho_ctw_slew_repair.sdc
 FUNC_SDC  ?= constraints/$(TOP)_func.sdc
 
 # C0's rectangle has a floorplan script and a pin order of its own.
@@ -2001,7 +2001,8 @@ F0_PATCHES := $(E0_PATCHES) $(sort $(wildcard f0/*.patch))
 F0_GRADE   := $(E0_GRADE) f0/settings_f0.tcl
 
 # F0's model of the 256x128 macro stands in the bench runs for the locked one.
-F0_BENCH_MODELS := $(filter-out tb/models/fakeram_256x128.sv,$(sort $(wildcard tb/models/*.sv))) f0/models/fakeram_256x128.sv
+F0_BENCH_MODELS := $(filter-out tb/models/fakeram_256x128.sv,$(sort $(wildcard tb/models/*.sv))) \
+	f0/models/f0_link_probe_pkg.sv f0/models/fakeram_256x128.sv
 
 F0_MAKE_ARGS = --no-print-directory DESIGN_JSON=f0/hoiho_ctw_f0.json FLOORPLAN_SCRIPT=flow/floorplan_f0.tcl \
 	PIN_FILE=f0/hoiho_ctw_f0_pins.csv BENCH_MODELS="$(F0_BENCH_MODELS)"
@@ -2072,6 +2073,18 @@ f0-hop-loop-bad: $(F0_SRC)/applied
 	@grep -F 'no link bank pin rd_out* matches u_link_store*' $(F0_HOP_BAD)/paths.log \
 	    || { tail -5 $(F0_HOP_BAD)/paths.log; echo "missed: no link bank found"; exit 1; }
 	@echo "path report without link banks rejected as expected"
+
+# F0 in CI: the flow through placement with its constraint, spare, Vt and
+# four-state checks, the floorplan check on the placed DEF, the path report without
+# link banks and the placed netlist's equivalence, each check with its bad
+# input.
+.PHONY: f0-ci-flow ci-flow-two-high
+ci-flow-two-high: $(BUILD)/place/check_func.ok $(BUILD)/place/check_shift.ok spare-check spare-check-bad \
+                  vt-check vt-check-bad xcheck xcheck-bad
+
+f0-ci-flow: $(F0_SRC)/applied
+	$(F0_MAKE) ci-flow-two-high equiv
+	$(MAKE) f0-floorplan-check f0-floorplan-check-bad f0-hop-loop-bad
 
 # F0's cells at synthesis by class, beside E0's
 .PHONY: f0-synth-classes
@@ -2411,7 +2424,7 @@ F0_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 # The locked models, with F0's own model of the 256x128 macro in place of
 # the locked one
 F0_LOCKED_MODELS := $(patsubst tb/%,$(F0_SRC)/tb/%,$(sort $(wildcard tb/models/*.sv)))
-F0_MODEL         := f0/models/fakeram_256x128.sv
+F0_MODEL         := f0/models/f0_link_probe_pkg.sv f0/models/fakeram_256x128.sv
 F0_MODELS        := $(filter-out %/fakeram_256x128.sv,$(F0_LOCKED_MODELS)) $(F0_MODEL)
 
 # Each run of the design description, with its plusargs joined by colons

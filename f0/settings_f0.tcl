@@ -65,6 +65,21 @@ set estimate_layer_rc {
 set estimate_signal_wire_rc {2.344E-02 1.391E-01}
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# With estimates close to sign-off's, D0's 10% slew margin left scan-enable
+# nets at 0.35 ns against 0.32 ns, and a net that setup repair buffered after
+# the slew repair at 0.43 ns (sign-off FS1). The margin covers the routed
+# wires beyond the global route's, and the nets of timing repair are repaired
+# again.
+set repair_slew_margin         25
+set repair_design_after_timing 1
+
+# Timing repair after the tree removed the buffer of vdec_data[25] on FL5, so
+# the input ports get their buffers back before detailed placement.
+set repair_port_buffers        1
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The eight link banks form one group with one target, their mean offset on

@@ -112,7 +112,16 @@ place_column [macros_of fakeram_256x64] $free_x R0 $free_height
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Bottom rows
+# The two bottom rows' rails lie under the AXI4 M5 pins, where no via stack
+# from the mesh can land, so those rows are removed and no cell or tap sits
+# on them.
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < round(2 * $row_height * $dbu)} { odb::dbRow_destroy $row }
+}
 
 # ----------------------------------------------------------------------------
 # Pins

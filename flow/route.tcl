@@ -70,6 +70,38 @@ repair_timing -hold -hold_margin $hold_margin
 if {$downsize_setup_bound > 0} {
     repair_timing -recover_power 100 -setup_margin $downsize_setup_bound -skip_vt_swap
 }
+
+# Timing repair buffers nets after the slew repair above and keeps no slew
+# margin of its own, so the nets that it drove are repaired once more, with
+# the test inputs' trees in view.
+if {$repair_design_after_timing} {
+    read_sdc -mode func $slew_repair_sdc
+    repair_design -slew_margin $repair_slew_margin
+    read_sdc -mode func $flow_sdc
+}
+
+# Buffer removal in timing repair can leave an input port on logic. Each such
+# port gets its buffer back, ahead of every load.
+if {$repair_port_buffers} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] in $clock_ports} continue
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set logic 0
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set master [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName]
+            if {![string match BUF* $master]} { set logic 1 }
+        }
+        if {$logic} {
+            insert_buffer -buffer_cell $port_buffer_cell -net [get_full_name $net] -buffer_name port_buffer
+            puts "port buffer: [get_full_name $port]"
+        }
+    }
+}
 detailed_placement
 global_route -end_incremental
 

@@ -57,6 +57,7 @@ set func_sdc  constraints/hoiho_ctw_func.sdc
 set shift_sdc constraints/hoiho_ctw_shift.sdc
 # Placement and repair add the A1 reserve of the hop loop to the function mode.
 set flow_sdc  flow/hoiho_ctw_func_flow.sdc
+set slew_repair_sdc flow/hoiho_ctw_slew_repair.sdc
 
 # ----------------------------------------------------------------------------
 # Checkpoints
@@ -202,6 +203,15 @@ set downsize_setup_bound 0.0
 
 # Slew repair aims this many percent under the limit; 0 keeps the stock aim.
 set repair_slew_margin   0
+
+# With 1, slew and capacitance are repaired again after timing and hold
+# repair at the global route.
+set repair_design_after_timing 0
+
+# With 1, every input port left on logic by timing repair gets a buffer of
+# this kind again before detailed placement.
+set repair_port_buffers  0
+set port_buffer_cell     BUFx2_ASAP7_75t_R
 
 # Hold margin added at the SRAM inputs on top of hold_margin, which the
 # flow's function mode reads; 0 adds none.
