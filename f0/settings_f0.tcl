@@ -84,6 +84,10 @@ set repair_port_buffers        1
 # ----------------------------------------------------------------------------
 # The eight link banks form one group with one target, their mean offset on
 # D0. D0's own offsets, measured on C0's row of banks, differ by up to 8 ps.
+# FL6's gates, chosen at SS alone, spread 11.2 ps at SS and 17.9 ps at FF, so
+# the banks' gates and buffers are chosen at both corners.
+set link_gate_both_corners 1
+
 array set sram_clock_offset {
     u_link_banks.u_link_bank0.u_macro    48.5
     u_link_banks.u_link_bank1.u_macro    48.5

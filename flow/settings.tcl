@@ -179,6 +179,10 @@ set sram_leaf_trials     12
 set sram_clock_buffer    BUFx4f_ASAP7_75t_L
 set link_bank_skew       15.0
 
+# With 1, the link banks' gates and pin buffers are chosen from their clock
+# arrivals at SS and FF together.
+set link_gate_both_corners 0
+
 # SRAM clock gates in the wrappers, and the tree nets tried for each gate
 set sram_clock_gates     0
 set sram_gate_trials     16

@@ -12,6 +12,16 @@
 # no measure of C0's. Each macro's target is instead the mean arrival at the
 # core_clk registers plus the macro's offset from that mean on C0.
 
+# Late clock arrival at a macro pin in one scene, for the link banks when
+# both corners are balanced
+proc corner_arrival {inst_name scene} {
+    estimate_parasitics -placement
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 \
+        [get_pins [string map {[ \\[ ] \\]} $inst_name]/clk]]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "no rising clock arrival at $inst_name/clk" }
+    return $late
+}
+
 # Targets
 set register_pins [all_registers -clock core_clk -clock_pins]
 set arrival_sum 0.0
@@ -95,10 +105,12 @@ dict for {name gate_entry} $sram_gates {
     set root       [lindex [lsearch -inline -index 0 $sram_clock_pins $name] 1]
     set target     [dict get $gate_targets $name]
     set trials {}
+    set both [expr {$link_gate_both_corners && [string match $link_bank_pattern $name]}]
     foreach net [gate_candidates $leaves $root [pin_center $gate_clock] $sram_gate_trials] {
         if {[$gate_clock getNet] ne "NULL"} { $gate_clock disconnect }
         $gate_clock connect $net
-        lappend trials [list [clock_arrival $name] $net]
+        lappend trials [expr {$both ? [list [clock_arrival $name] $net [corner_arrival $name fast]] \
+                                    : [list [clock_arrival $name] $net]}]
     }
     if {![llength $trials]} { error "no tree net for the gate of $name" }
     set best [nearest_trial $trials $target]
@@ -115,6 +127,7 @@ set link_choices [dict filter $gate_choices key *link_bank*]
 set link_targets {}
 dict for {name choice} $link_choices { lappend link_targets [dict get $gate_targets $name] }
 set link_target [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$link_targets]] / [llength $link_targets]}]
+set link_own_target $link_target
 
 proc link_spread {choices target} {
     set arrivals {}
@@ -137,6 +150,60 @@ dict for {name choice} $link_choices {
     $gate_clock connect [lindex [nearest_trial $trials $link_target] 1]
 }
 
+# With link_gate_both_corners the banks take the trials that leave the least
+# spread at SS and FF together, the larger of the two counting, because
+# wire and cell delays scale apart between the corners.
+proc nearest_both {trials target_slow target_fast} {
+    set best [lindex $trials 0]
+    set best_cost 1e9
+    foreach trial $trials {
+        set cost [expr {max(abs([lindex $trial 0] - $target_slow), abs([lindex $trial 2] - $target_fast))}]
+        if {$cost < $best_cost} { set best $trial; set best_cost $cost }
+    }
+    return $best
+}
+
+proc both_spread {choices target_slow target_fast} {
+    set slow {}
+    set fast {}
+    dict for {name choice} $choices {
+        set trial [nearest_both [lindex $choice 1] $target_slow $target_fast]
+        lappend slow [lindex $trial 0]
+        lappend fast [lindex $trial 2]
+    }
+    expr {max([tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow], \
+              [tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast])}
+}
+
+# The common target is looked for first among the trials within the
+# allowance of the banks' own target, so that the banks keep their place
+# against the registers, and among all trials only when none of those holds
+# the allowance.
+if {$link_gate_both_corners} {
+    foreach window [list $link_bank_skew 1e9] {
+        set best_spread 1e9
+        dict for {name choice} $link_choices {
+            foreach trial [lindex $choice 1] {
+                if {abs([lindex $trial 0] - $link_own_target) > $window} continue
+                set spread [both_spread $link_choices [lindex $trial 0] [lindex $trial 2]]
+                if {$spread < $best_spread} {
+                    set best_spread $spread
+                    set link_target [lindex $trial 0]
+                    set link_target_fast [lindex $trial 2]
+                }
+            }
+        }
+        if {$best_spread <= $link_bank_skew} break
+    }
+    dict for {name choice} $link_choices {
+        lassign $choice gate_clock trials
+        $gate_clock disconnect
+        $gate_clock connect [lindex [nearest_both $trials $link_target $link_target_fast] 1]
+    }
+    puts [format "link bank targets %.1f ps at SS, %.1f ps at FF, trial spread %.1f ps" \
+        $link_target $link_target_fast $best_spread]
+}
+
 # The tree's levels lie 20 to 30 ps apart, so each link bank's buffer is then
 # sized towards the common target, a few ps a step.
 dict for {name choice} $link_choices {
@@ -144,9 +211,11 @@ dict for {name choice} $link_choices {
     set sizes {}
     foreach master $link_buffer_sizes {
         $buffer swapMaster [[ord::get_db] findMaster $master]
-        lappend sizes [list [clock_arrival $name] $master]
+        lappend sizes [expr {$link_gate_both_corners ? [list [clock_arrival $name] $master [corner_arrival $name fast]] \
+                                                     : [list [clock_arrival $name] $master]}]
     }
-    set best [nearest_trial $sizes $link_target]
+    set best [expr {$link_gate_both_corners ? [nearest_both $sizes $link_target $link_target_fast] \
+                                            : [nearest_trial $sizes $link_target]}]
     $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
 }
 
@@ -161,4 +230,10 @@ dict for {name gate_entry} $sram_gates {
 }
 set link_spread [expr {[tcl::mathfunc::max {*}$link_arrivals] - [tcl::mathfunc::min {*}$link_arrivals]}]
 puts [format "gated link bank clock spread %.1f ps" $link_spread]
+if {$link_gate_both_corners} {
+    set fast_arrivals {}
+    dict for {name choice} $link_choices { lappend fast_arrivals [corner_arrival $name fast] }
+    puts [format "gated link bank clock spread at FF %.1f ps" \
+        [expr {[tcl::mathfunc::max {*}$fast_arrivals] - [tcl::mathfunc::min {*}$fast_arrivals]}]]
+}
 if {$link_spread > $link_bank_skew} { puts "WARNING: gated link bank clocks spread over $link_bank_skew ps" }
