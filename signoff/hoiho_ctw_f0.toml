@@ -32,7 +32,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["f0/models/fakeram_256x128.sv"]
+model = ["f0/models/f0_link_probe_pkg.sv", "f0/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -9,6 +9,7 @@ module f0_link_word_tb;
   import ctw_ref_pkg::*;
   import ctw_tb_pkg::*;
   import ctw_scoreboard_pkg::*;
+  import f0_link_probe_pkg::*;
 
   // ==========================================================================
   // Clocks and resets
@@ -216,24 +217,12 @@ module f0_link_word_tb;
   // Link words
   // ==========================================================================
 
-  // The macros' contents, by bank and row, as the link banks hold them
-  function automatic logic [127:0] link_word(int bank, int row);
-    case (bank)
-      0:       return dut.u_link_banks.u_link_bank0.u_macro.mem[row];
-      1:       return dut.u_link_banks.u_link_bank1.u_macro.mem[row];
-      2:       return dut.u_link_banks.u_link_bank2.u_macro.mem[row];
-      3:       return dut.u_link_banks.u_link_bank3.u_macro.mem[row];
-      4:       return dut.u_link_banks.u_link_bank4.u_macro.mem[row];
-      5:       return dut.u_link_banks.u_link_bank5.u_macro.mem[row];
-      6:       return dut.u_link_banks.u_link_bank6.u_macro.mem[row];
-      default: return dut.u_link_banks.u_link_bank7.u_macro.mem[row];
-    endcase
-  endfunction
+  // The words are read from the probe's copy, which every write of a link
+  // bank macro updates, so the bench needs no path into the design.
+  localparam logic [15:0] LAST_ENTRY = 16'hC000;
 
   function automatic logic [15:0] stored_entry(bit [13:0] segment);
-    logic [127:0] word;
-    word = link_word(int'(segment[2:0]), int'(segment[13:6]));
-    return word[16 * segment[5:3] +: 16];
+    return link_entry_at(segment);
   endfunction
 
   function automatic string word_name(bit [13:0] segment);
@@ -260,16 +249,18 @@ module f0_link_word_tb;
     else note($sformatf("%s: all %0d link entries hold the free list", step, POOL_SEGMENTS));
   endfunction
 
-  // Each stored chain links its segments in order and ends on its tail, and
-  // the free list runs from its head through its count to an entry with the
-  // end flag, on segments of no stored chain. Called with the block idle.
+  // Each stored chain links its segments in order and ends on its tail.
+  // Every other segment is free, in the list or in the free-ID cache, and
+  // its entry has good parity and leads through free segments only to an
+  // entry with the end flag. The list head is not seen at the ports, so
+  // the list is checked by this closure. Called with the block idle.
   function automatic void check_link_words(string step);
     bit          owner [int];
-    bit          listed [int];
+    byte         state [POOL_SEGMENTS];
     int          wrong;
     int          chains;
-    int          count;
-    bit [13:0]   segment;
+    int          free_count;
+    int          ends;
     logic [15:0] entry;
 
     wrong  = 0;
@@ -294,109 +285,221 @@ module f0_link_word_tb;
       end
     end
 
-    count   = int'(dut.u_allocator.list_count);
-    segment = dut.u_allocator.free_head;
-    for (int i = 0; i < count; i++) begin
-      entry = stored_entry(segment);
-      if (owner.exists(int'(segment)) || listed.exists(int'(segment)) || ^entry !== 1'b0 ||
-          entry[14] !== (i == count - 1)) begin
-        wrong++;
-        fail($sformatf("%s: free list entry %0d of %0d at segment %0d (%s) is %04h%s", step, i, count, segment,
-                       word_name(segment), entry, owner.exists(int'(segment)) ? ", a stored segment" : ""));
-        break;
+    // Walk states: 0 not seen, 1 on the current path, 2 leads to an end
+    free_count = 0;
+    ends       = 0;
+    foreach (state[segment]) state[segment] = 0;
+    for (int start = 0; start < POOL_SEGMENTS && wrong < 8; start++) begin
+      int path [$];
+      int segment;
+      if (owner.exists(start) || state[start] != 0) continue;
+      segment = start;
+      forever begin
+        if (state[segment] == 2) break;
+        if (state[segment] == 1) begin
+          wrong++;
+          fail($sformatf("%s: free entries from segment %0d run in a loop through segment %0d", step, start, segment));
+          break;
+        end
+        entry = stored_entry(14'(segment));
+        if (^entry !== 1'b0) begin
+          wrong++;
+          fail($sformatf("%s: free segment %0d (%s) entry %04h has bad parity", step, segment,
+                         word_name(14'(segment)), entry));
+          break;
+        end
+        state[segment] = 1;
+        path.push_back(segment);
+        if (entry[14]) begin
+          ends++;
+          break;
+        end
+        if (owner.exists(int'(entry[13:0]))) begin
+          wrong++;
+          fail($sformatf("%s: free segment %0d (%s) entry %04h leads into stored segment %0d", step, segment,
+                         word_name(14'(segment)), entry, entry[13:0]));
+          break;
+        end
+        segment = int'(entry[13:0]);
       end
-      listed[int'(segment)] = 1;
-      segment = entry[13:0];
+      foreach (path[i]) state[path[i]] = 2;
+      free_count += path.size();
+    end
+    if (wrong == 0 && free_count > 0 && ends == 0) begin
+      wrong++;
+      fail($sformatf("%s: no free entry carries the end flag", step));
     end
     if (wrong == 0)
-      note($sformatf("%s: %0d stored chains of %0d segments and a free list of %0d checked in the link words", step,
-                     chains, owner.size(), count));
+      note($sformatf("%s: %0d stored chains of %0d segments and %0d free entries ending in %0d end flags checked",
+                     step, chains, owner.size(), free_count, ends));
   endfunction
 
   // ==========================================================================
   // Word write monitor
   // ==========================================================================
 
-  // Read from the link banks' port in the middle of each cycle. A word is
-  // named by its bank and row, and a write by its requester.
+  // Word writes come from the probe of the link bank macros. A write's
+  // requester is told by the field it changes: a release turns a chain's
+  // tail (the end flag) into a link to the free list, and every other word
+  // write is the tile writer's. A writer's write that stores the link the
+  // free list already held changes no field, and its field stays unknown.
+  localparam int NEAR_CYCLES     = 8;
+  localparam int HANDED_OUT_ROWS = 32;
+
   typedef struct {
-    bit        valid;
-    bit        release_write;
-    bit [13:0] segment;
-  } port_write_t;
+    longint read_cycle;
+    int     bank;
+    int     row;
+    bit     release_write;
+    int     field;
+  } word_write_t;
 
   int          pairs_release_first;
   int          pairs_writer_first;
-  int          releases_beside_waiting_link;
-  int          links_beside_waiting_release;
+  int          releases_beside_link;
+  int          links_beside_release;
   int          hops_beside_write;
   int          writes_dropped;
   int          core_resets_in_read;
   int          core_resets_in_write;
   int          dec_resets_in_write;
-  port_write_t last_merge;
-  bit          last_core_reset;
+  word_write_t recent_writes [$];
+  bit          trace_link;
 
-  function automatic bit same_word(bit [13:0] a, bit [13:0] b);
-    return a[2:0] == b[2:0] && a[13:6] == b[13:6];
+  // Accesses of the last few cycles, for the cycles before a rewrite starts
+  link_access_t recent_accesses [$];
+  longint       rewrite_cycle = -1;
+  int           rewrites_seen;
+
+  function automatic word_write_t classify(link_word_write_t record);
+    word_write_t write;
+    write.read_cycle    = record.read_cycle;
+    write.bank          = record.bank;
+    write.row           = record.row;
+    write.release_write = 0;
+    write.field         = -1;
+    for (int field = 0; field < 8; field++) begin
+      logic [15:0] old_entry;
+      logic [15:0] new_entry;
+      old_entry = record.old_word[16 * field +: 16];
+      new_entry = record.new_word[16 * field +: 16];
+      if (old_entry === new_entry) continue;
+      write.field = field;
+      if (old_entry === LAST_ENTRY && new_entry !== LAST_ENTRY) write.release_write = 1;
+    end
+    return write;
+  endfunction
+
+  function automatic void count_word_write(word_write_t write);
+    if (trace_link)
+      $display("[%0d] word write read at %0d bank %0d row %0d field %0d%s", core_cycle, write.read_cycle, write.bank,
+               write.row, write.field, write.release_write ? " release" : "");
+    foreach (recent_writes[i]) begin
+      word_write_t earlier;
+      longint      gap;
+      earlier = recent_writes[i];
+      gap     = write.read_cycle - earlier.read_cycle - 1;
+      if (earlier.bank != write.bank || earlier.row != write.row || gap < 1 || gap > NEAR_CYCLES) continue;
+      if (gap == 1) begin
+        if (earlier.release_write && !write.release_write) pairs_release_first++;
+        if (!earlier.release_write && write.release_write) pairs_writer_first++;
+      end
+      if (earlier.field >= 0 && write.field >= 0 && earlier.field == write.field) continue;
+      if (earlier.release_write && !write.release_write) releases_beside_link++;
+      if (!earlier.release_write && write.release_write) links_beside_release++;
+    end
+    recent_writes.push_back(write);
+    while (recent_writes.size() > 16) void'(recent_writes.pop_front());
+  endfunction
+
+  // A rewrite starts in the first cycle that writes row 0 of all eight
+  // banks. The access in the cycle before it tells where the core reset
+  // met a word write. Since a core reset the tiles take IDs below 2,048,
+  // rows 0 to 31, while the list reads refill the cache from ID 2,048, so a
+  // lone read of a lower row is a word write's read.
+  function automatic void check_rewrite_start();
+    longint cycle;
+    int     row_zero;
+    if (recent_accesses.size() == 0) return;
+    cycle    = recent_accesses[$].cycle;
+    row_zero = 0;
+    foreach (recent_accesses[i])
+      if (recent_accesses[i].cycle == cycle && recent_accesses[i].kind == LINK_WRITE && recent_accesses[i].row == 0)
+        row_zero++;
+    if (row_zero != LINK_BANKS || cycle == rewrite_cycle + 1) begin
+      if (row_zero == LINK_BANKS) rewrite_cycle = cycle;
+      return;
+    end
+    rewrite_cycle = cycle;
+    rewrites_seen++;
+    if (trace_link)
+      foreach (recent_accesses[i])
+        $display("[%0d] rewrite at %0d: access at %0d bank %0d %s row %0d", core_cycle, cycle, recent_accesses[i].cycle,
+                 recent_accesses[i].bank, recent_accesses[i].kind.name(), recent_accesses[i].row);
+    foreach (recent_accesses[i]) begin
+      link_access_t prior;
+      prior = recent_accesses[i];
+      if (prior.cycle != cycle - 1) continue;
+      if (prior.kind == LINK_READ && prior.row < HANDED_OUT_ROWS) core_resets_in_read++;
+      if (prior.kind == LINK_WRITE) begin
+        foreach (recent_accesses[j])
+          if (recent_accesses[j].cycle == cycle - 2 && recent_accesses[j].bank == prior.bank &&
+              recent_accesses[j].kind == LINK_READ && recent_accesses[j].row == prior.row)
+            core_resets_in_write++;
+      end
+    end
   endfunction
 
   always @(negedge core_clk) begin
-    bit        read_issue;
-    bit        merge_write;
-    bit        pending;
-    bit        release_write;
-    bit [13:0] segment;
-    bit        core_reset_now;
-
-    read_issue     = dut.u_link_banks.read_issue === 1'b1;
-    merge_write    = dut.u_link_banks.merge_write === 1'b1;
-    pending        = dut.u_link_banks.merge_pending === 1'b1;
-    release_write  = pending ? dut.u_link_banks.merge_alloc === 1'b1 : dut.u_link_banks.alloc_link_valid === 1'b1;
-    segment        = dut.u_link_banks.shared_id;
-    core_reset_now = dut.core_reset === 1'b1;
-
-    if (read_issue && last_merge.valid && same_word(segment, last_merge.segment)) begin
-      if (last_merge.release_write && !release_write) pairs_release_first++;
-      if (!last_merge.release_write && release_write) pairs_writer_first++;
+    bit new_cycle;
+    new_cycle = 0;
+    while (link_accesses.size() > 0) begin
+      recent_accesses.push_back(link_accesses.pop_front());
+      new_cycle = 1;
     end
+    while (recent_accesses.size() > 0 && recent_accesses[0].cycle + 4 < core_cycle) void'(recent_accesses.pop_front());
+    if (new_cycle) check_rewrite_start();
 
-    if (merge_write && release_write && dut.writer_link_valid === 1'b1 && same_word(segment, dut.writer_link_id) &&
-        segment[5:3] != dut.writer_link_id[5:3])
-      releases_beside_waiting_link++;
-    if (merge_write && !release_write && dut.alloc_link_valid === 1'b1 && dut.alloc_link_write === 1'b1 &&
-        same_word(segment, dut.alloc_link_id) && segment[5:3] != dut.alloc_link_id[5:3])
-      links_beside_waiting_release++;
-
-    if (pending && dut.u_link_banks.hop_owns === 1'b1) begin
+    while (link_word_writes.size() > 0) count_word_write(classify(link_word_writes.pop_front()));
+    while (link_dropped_writes.size() > 0) begin
+      link_dropped_write_t dropped;
+      dropped = link_dropped_writes.pop_front();
       writes_dropped++;
-      if (dut.u_link_banks.hop_enable[segment[2:0]] === 1'b1 && dut.u_link_banks.hop_row[10:3] == segment[13:6] &&
-          dut.u_link_banks.hop_row[2:0] != segment[5:3])
-        hops_beside_write++;
+      if (dropped.next_kind == LINK_READ && dropped.next_row == dropped.row) hops_beside_write++;
     end
-
-    if (core_reset_now && !last_core_reset) begin
-      if (read_issue) core_resets_in_read++;
-      if (pending) core_resets_in_write++;
-    end
-
-    last_merge.valid         = merge_write && !core_reset_now;
-    last_merge.release_write = release_write;
-    last_merge.segment       = segment;
-    last_core_reset          = core_reset_now;
   end
 
-  // Taken at the port, where the decoder reset starts
-  always @(negedge dec_rst_n) begin
-    if (dut.u_link_banks.read_issue === 1'b1 || dut.u_link_banks.merge_pending === 1'b1) dec_resets_in_write++;
+  // A decoder reset falls inside a word write when the read before it and
+  // the write after it belong to one word write, so the read is stamped
+  // with the last rising edge before the reset or the next one.
+  longint dec_reset_cycles [$];
+  longint rise_cycle;
+
+  always @(posedge core_clk) rise_cycle = core_cycle;
+
+  always @(negedge dec_rst_n) dec_reset_cycles.push_back(rise_cycle);
+
+  always @(negedge core_clk) begin
+    while (dec_reset_cycles.size() > 0 && dec_reset_cycles[0] + 3 < core_cycle) begin
+      longint cycle;
+      cycle = dec_reset_cycles.pop_front();
+      if (trace_link) $display("[%0d] decoder reset after the edge of %0d", core_cycle, cycle);
+      foreach (recent_writes[i])
+        if (recent_writes[i].read_cycle == cycle || recent_writes[i].read_cycle == cycle + 1) begin
+          dec_resets_in_write++;
+          break;
+        end
+    end
   end
 
   function automatic void print_cases();
+    note($sformatf("word writes at the link banks: %0d, dropped and retried: %0d", link_word_write_count,
+                   link_dropped_write_count));
     note($sformatf("word pairs: %0d release then link, %0d link then release", pairs_release_first,
                    pairs_writer_first));
-    note($sformatf("same word, other field: %0d releases with a link waiting, %0d links with a release waiting",
-                   releases_beside_waiting_link, links_beside_waiting_release));
-    note($sformatf("writes dropped for a hop: %0d, %0d with the hop on another entry of the word", writes_dropped,
+    note($sformatf("same word, other field, within %0d cycles: %0d releases then a link, %0d links then a release",
+                   NEAR_CYCLES, releases_beside_link, links_beside_release));
+    note($sformatf("writes dropped for a hop: %0d, %0d with the hop on the same word", writes_dropped,
                    hops_beside_write));
     note($sformatf("resets: %0d core resets in a read cycle, %0d in a write cycle, %0d decoder resets in a word write",
                    core_resets_in_read, core_resets_in_write, dec_resets_in_write));
@@ -692,8 +795,8 @@ module f0_link_word_tb;
     b_latency_cycles = 2;
     release_rounds(96, 0);
     settle("after the rounds");
-    require_case("release with a link write waiting on the word", releases_beside_waiting_link, 1);
-    require_case("link write with a release waiting on the word", links_beside_waiting_release, 1);
+    require_case("release with a link write waiting on the word", releases_beside_link, 1);
+    require_case("link write with a release waiting on the word", links_beside_release, 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -720,37 +823,56 @@ module f0_link_word_tb;
     end
     wait_reads();
     settle("after the walks");
-    require_case("hop on another entry of a word under write", hops_beside_write, 4);
+    require_case("write dropped for a hop and retried", writes_dropped, 4);
+    require_case("hop on the word of a write dropped for it", hops_beside_write, 1);
   endtask
 
   // --------------------------------------------------------------------------
   // reset_in_write: core and decoder resets within a word write
   // --------------------------------------------------------------------------
-  // Each reset is taken on the port in the last data cycle of a segment,
-  // which a link write follows one or two cycles later (the tail's or the
-  // next segment's). The core reset reaches the logic two edges after the
-  // port, so the offsets sweep it over the read and the write cycle of that
-  // word write.
-  localparam int FRONT_DATA = 4;
+  // The word write that links a segment reads its word in the cycle of
+  // the segment's last W beat, or in the cycle before it for a tile's tail.
+  // The W beats come at the packer's pace, so the last beat is predicted
+  // from the spacing of the last two. The core reset reaches the logic two
+  // edges after the port, so it is asserted two edges ahead of the
+  // predicted read (lead 2) or one (lead 1), and a decoder reset after the
+  // edge of the read or the one before it. Where each reset met the word
+  // write is then read from the link bank accesses, not from the aim.
+  localparam int AIM_FROM_BEAT = SEGMENT_BEATS - 8;
 
-  task automatic reset_at_link(bit core, int offset);
+  int     segment_beats;
+  longint beat_cycle;
+  longint beat_spacing;
+  longint predicted_read = -1;
+
+  always @(posedge core_clk) begin
+    if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+      segment_beats++;
+      beat_spacing = core_cycle - beat_cycle;
+      beat_cycle   = core_cycle;
+      if (segment_beats >= AIM_FROM_BEAT && segment_beats < SEGMENT_BEATS)
+        predicted_read = core_cycle + (SEGMENT_BEATS - segment_beats) * beat_spacing;
+      if (axi_wlast === 1'b1) begin
+        segment_beats  = 0;
+        predicted_read = -1;
+      end
+    end
+  end
+
+  task automatic reset_at_link(bit core, int lead);
     int waited;
     waited = 0;
-    @(negedge core_clk);
-    while (!(int'(dut.u_tile_writer.front_state) == FRONT_DATA && dut.u_tile_writer.segment_full === 1'b1) &&
-           waited < 20000) begin
+    do begin
       @(negedge core_clk);
       waited++;
-    end
+    end while (!(predicted_read >= 0 && rise_cycle >= predicted_read - lead) && waited < 20000);
     if (waited >= 20000) fail("no segment written for the reset");
-    repeat (offset) @(negedge core_clk);
+    abandon_pending();
     if (core) begin
-      note($sformatf("core reset %0d cycles after a segment's last beat", offset));
-      abandon_pending();
+      note($sformatf("core reset %0d edges ahead of a predicted word write read", lead));
       hold_reset(1'b1, 1'b0);
     end else begin
-      note($sformatf("decoder reset %0d cycles after a segment's last beat", offset));
-      abandon_pending();
+      note($sformatf("decoder reset %0d edges ahead of a predicted word write read", lead));
       hold_reset(1'b0, 1'b1);
     end
   endtask
@@ -764,7 +886,7 @@ module f0_link_word_tb;
     power_up(16'(random_below(60000)));
     for (int step = 0; step < 8; step++) begin
       repeat (3) send_tile(random_below(11), version);
-      reset_at_link(1'b1, step % 4);
+      reset_at_link(1'b1, 1 + step % 2);
       wait_core(INIT_CYCLES);
       configure_block(16'(random_below(60000)));
       next_segment = 0;
@@ -780,7 +902,7 @@ module f0_link_word_tb;
       check_link_words($sformatf("core reset %0d", step));
 
       repeat (3) send_tile(random_below(11), version);
-      reset_at_link(1'b0, 1 + step % 4);
+      reset_at_link(1'b0, step % 2);
       send_next_tile(16'(random_below(60000)));
       repeat (2) send_tile(random_below(11), version);
       settle($sformatf("decoder reset %0d", step));
@@ -788,6 +910,25 @@ module f0_link_word_tb;
     require_case("core reset in the read cycle of a word write", core_resets_in_read, 1);
     require_case("core reset in the write cycle of a word write", core_resets_in_write, 1);
     require_case("decoder reset in a word write", dec_resets_in_write, 1);
+  endtask
+
+  // The last row of every bank is written once more by the rewrite after a
+  // core reset, which the reset holds at row 0.
+  task automatic wait_rewrite();
+    int last_row [LINK_BANKS];
+    int waited;
+    bit done;
+    foreach (last_row[bank]) last_row[bank] = link_row_writes[bank][LINK_ROWS - 1];
+    hold_reset(1'b1, 1'b0);
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      done = 1;
+      foreach (last_row[bank]) if (link_row_writes[bank][LINK_ROWS - 1] == last_row[bank]) done = 0;
+      waited++;
+    end while (!done && waited < 4 * LINK_ROWS);
+    if (!done) fail($sformatf("rewrite not finished %0d cycles after the core reset", waited));
+    @(negedge core_clk);
   endtask
 
   // --------------------------------------------------------------------------
@@ -810,8 +951,7 @@ module f0_link_word_tb;
     // A core reset in mid-traffic, then the words as the rewrite left them
     repeat (2) send_full_tile(next_tile_id, version);
     wait_core(1500);
-    hold_reset(1'b1, 1'b0);
-    wait (dut.u_link_banks.links_ready === 1'b1);
+    wait_rewrite();
     check_rewritten_list("after the core reset");
     wait_decoder();
     configure_block(16'(random_below(60000)));
@@ -969,8 +1109,12 @@ module f0_link_word_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "word_pair";
     if (!$value$plusargs("seed=%d", test_seed)) test_seed = 1;
+    trace_link   = $test$plusargs("trace_link");
+    link_history = 1;
     seed_random(test_seed);
     #1;
+    if (link_banks_seen != LINK_BANKS)
+      fail($sformatf("%0d link bank macros found, %0d expected", link_banks_seen, LINK_BANKS));
     note($sformatf("test %s, seed %0d, core_clk %.3f ns", test_name, test_seed, core_period_ns));
     case (test_name)
       "word_pair":        test_word_pair();

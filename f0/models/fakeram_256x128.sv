@@ -12,6 +12,7 @@ module fakeram_256x128 (
 );
 
   import ctw_tb_pkg::*;
+  import f0_link_probe_pkg::*;
 
   logic [127:0] mem [256];
 
@@ -20,16 +21,18 @@ module fakeram_256x128 (
   // ==========================================================================
 
   // Only the link banks serve the bench's fault injection, which names a
-  // segment by row ID[13:6] and field ID[5:3] of its word.
+  // segment by row ID[13:6] and field ID[5:3] of its word. The bank number
+  // follows u_link_bank in the instance path, which the flattened netlists
+  // keep in their escaped names.
   string instance_name;
   bit    link_bank;
+  int    bank_number;
 
   initial begin
     instance_name = $sformatf("%m");
-    link_bank     = 0;
-    for (int i = 0; i + 11 <= instance_name.len(); i++) begin
-      if (instance_name.substr(i, i + 10) == "u_link_bank") link_bank = 1;
-    end
+    bank_number   = link_bank_of(instance_name);
+    link_bank     = bank_number >= 0;
+    if (link_bank) link_register(bank_number);
   end
 
   // ==========================================================================
@@ -51,6 +54,7 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if (link_bank && $isunknown({we_in, addr_in})) fail($sformatf("%m: enabled with unknown address or write enable"));
+      if (link_bank) link_access(bank_number, we_in === 1'b1, int'(addr_in), mem[addr_in], wd_in);
       if (we_in) mem[addr_in] <= wd_in;
       rd_out <= link_bank ? read_word(addr_in) : mem[addr_in];
     end else begin
