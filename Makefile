@@ -2506,7 +2506,7 @@ f0-own-bench: $(F0_SRC)/applied
 # Bad copies of F0's RTL, each a patch on a copy of its sources. Every
 # copy must fail at least one run, and every run must fail on at least one
 # copy. The table of which run caught which copy is left in catches.txt.
-F0_BAD_CASES := f0_merge_zeroes_fields f0_field_select_off_by_one f0_write_not_dropped
+F0_BAD_CASES := f0_merge_zeroes_fields f0_field_select_off_by_one f0_write_not_dropped f0_rewrite_whole_init
 
 # $(call f0_bad_copy,CASE,DIR)
 f0_bad_copy = rm -rf $(2) && mkdir -p $(2) && cp -r $(F0_SRC)/rtl $(2)/rtl && \

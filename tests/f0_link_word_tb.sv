@@ -931,6 +931,20 @@ module f0_link_word_tb;
     @(negedge core_clk);
   endtask
 
+  // The rewrite writes each word once and the banks then stay idle for the
+  // rest of the initialization, whose 2,048 cycles the ports still wait.
+  task automatic check_rewrite_once();
+    int writes [LINK_BANKS];
+    foreach (writes[bank]) writes[bank] = link_row_writes[bank][0];
+    wait_core(1800);
+    foreach (writes[bank]) begin
+      if (link_row_writes[bank][0] != writes[bank])
+        fail($sformatf("bank %0d row 0 written %0d times more after the rewrite, before any request", bank,
+                       link_row_writes[bank][0] - writes[bank]));
+    end
+    note("rewrite: every bank idle after its 256 words until the end of the initialization");
+  endtask
+
   // --------------------------------------------------------------------------
   // rewrite_order: the whole-word rewrite and the list order after it
   // --------------------------------------------------------------------------
@@ -953,6 +967,7 @@ module f0_link_word_tb;
     wait_core(1500);
     wait_rewrite();
     check_rewritten_list("after the core reset");
+    check_rewrite_once();
     wait_decoder();
     configure_block(16'(random_below(60000)));
 
