@@ -15,8 +15,10 @@ grade (specification section 12), B6 and B7 from the review of B0's AW port regi
 description of the change, rows G are findings on releases 1.0 and 1.1, rows C come
 from the review of the C0 rectangle (specification section 13), rows P from the review
 of the D0 low-power stepping (specification section 14), rows Q from the review of the
-plan for the D1 metal-only stepping (specification section 15), and rows K from the review
-of the plan for the E0 area-recovery stepping (specification section 16).
+plan for the D1 metal-only stepping (specification section 15), rows K from the review
+of the plan for the E0 area-recovery stepping (specification section 16), and rows N from
+the review of the plan for the F0 derivative on 256x128 link banks (specification section
+17).
 Where the covering run has not been made yet, the cover names the run that will cover
 it.
 
@@ -634,3 +636,60 @@ it.
        14.4 ps under the 20 ps margin, with the flow's and sign-off's reference pins
        printed side by side), and sign-off hold at FF of ES1 at the R edge registers'
        D pins, +21.75 ps
+   * - N1
+     - The locked testbench fails any core port that is active within 2,048 core_clk
+       cycles of core_rst_n's release. A 256-cycle rewrite with the tag clear would raise
+       init_done at about 257 cycles and the AXI4 R ready at about 260, so every test,
+       the workload run among them, fails and power cannot be measured.
+     - High
+     - The whole-word rewrite takes the first 256 cycles and the banks' gates stay shut
+       after it, but the shared port and links_ready keep E0's 2,048 cycles, so every
+       core port follows E0's initialization.
+     - Every run of the locked bench on F0's RTL with F0's model (make f0-bench, 12 runs)
+       and on the synthesized and final netlists in the gate-level check of sign-off
+       runs FS1 and FS2; make f0-lockstep, whose random runs with core resets compare
+       every response after each reset with E0's
+   * - N2
+     - Sized from E0's routed cell area without taps, the rectangle would place about
+       (6,258 + 24,594) / 47,952 um2 = 64.3%, under the 65.0% that the floorplan check
+       holds the placed layout to.
+     - High
+     - The rectangle is sized from the placed count with taps of the first trial
+       placement, and the die-area goal is 47,500 um2.
+     - make f0-floorplan-check on each layout's placed and final DEF (FL1 placed 64.91%
+       and failed, FL2 65.22%, FL3 65.16%, FL5 65.17% on 217.836 x 216.000 um), and
+       die_area_um2 of 47,053 in sign-off runs FS1 and FS2 (F0 closure record section 2)
+   * - N3
+     - A lockstep bench that compares AXI4 bursts and report words exactly fails on
+       correct RTL, because a word write moves the timing of releases, so E0 can report
+       N + 8 free where F0 reports N, and later segment IDs differ.
+     - Medium
+     - The lockstep bench compares each tile's stored data as read back, every
+       compositor response per context in order and each report against the range that
+       the pending deferred frees allow.
+     - make f0-lockstep (locked-style, four random runs with core and decoder resets and
+       a pool wrap, no mismatch) and make f0-lockstep-bad (a merge that zeroes the word's
+       other fields and a field select off by one, both caught)
+   * - N4
+     - Within 47,500 um2 a wider rectangle is a lower one with a thinner strip, and the
+       right edge below the free-ID and tag stacks already holds the compositor's 314
+       pins, so the plan's remedies for an overflowing bottom strip do not fit.
+     - Medium
+     - The strip is judged at a trial global route before the outline and pin file are
+       fixed. The remedies are the band's order, the pin spans and the strip's placement.
+     - Trial layout FL1 (F0 closure record section 2): 13 gcell edges over by one track
+       each with free tracks left, ten of them in the head-cache data channel and none in
+       the strip, so the band's order and the pin spans were kept
+   * - N5
+     - E0's scripts and checks find the link banks by master name (fakeram7_2048x39), so
+       on F0 the hop-loop paths, the 877 ps bound's endpoints and the link banks' hold
+       class would measure nothing.
+     - Medium
+     - The flow, the path report, the endpoint classes, the spare channels, the floorplan
+       check and the SRAM gate table find the banks by instance name
+       (u_link_banks.u_link_bank*), and each stops when it finds none.
+     - The hop-loop report on FL1's first placed database (bank 5 to bank 4, +43.3 ps
+       against the 877 ps bound) and make f0-paths (1,024 read data, 8 enable and 64
+       address pins found); make f0-hop-loop-bad, make f0-floorplan-check-bad and make
+       link-bank-names-bad, with no link bank found, all fail as required
+

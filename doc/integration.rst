@@ -1015,3 +1015,78 @@ Liberty check of make liberty-check-e0, D0's models had 8,214 arcs moved at SS a
 at FF. E0's own views passed that check at SS, TT and FF. The scan ports and the shift
 constraints are D0's, and a test program must take E0's chain contents, whose order
 differs from D0's (the scan shift check of make e0-own-checks traces them from the routed netlist).
+
+14 F0 cost-down derivative
+==========================
+
+F0 is a full-mask derivative with E0's function on a smaller rectangle, with its link
+banks on eight 256x128 macros. It is not a drop-in for E0: its outline, pin positions
+and macro places are its own, and its ports behave as E0's except in the cycles where a
+chain release or a link write waits for a word write (Hoiho-CTW Interface, section 10).
+The F0 figures below come from the whole sign-off run FS2 of layout FL6.
+
+The following table sets F0 beside E0. Every item that the table does not list is E0's,
+as section 13 gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - E0
+     - F0
+   * - Outline
+     - 331.020 x 212.220 um, 70,249 um2
+     - 217.836 x 216.000 um, 47,053 um2
+   * - Macros
+     - 18, link banks on fakeram7_2048x39
+     - 18, link banks on fakeram_256x128, stacked two high in one band
+   * - Ports, order within each interface
+     - D0's pin-order file
+     - f0/hoiho_ctw_f0_pins.csv, C0's order on F0's spans
+   * - Port behaviour
+     - D1's, cycle for cycle
+     - E0's, but for the waits for a word write
+   * - Cell area
+     - 6,246.5 um2
+     - 6,345.7 um2
+   * - Worst setup at SS, hold at FF
+     - +66.8 ps, +15.4 ps
+     - +45.2 ps, +12.1 ps
+   * - Power (workload, TT)
+     - 68.8 mW
+     - 51.5 mW
+   * - IR drop per rail
+     - 0.66%
+     - 0.85%
+   * - Clock trees, insertion delay at SS
+     - core_clk 319 ps, dec_clk 165 ps
+     - core_clk 270 ps, dec_clk 207 ps
+   * - Port skew at SS
+     - 23.5 ps
+     - 20.2 ps
+   * - Views
+     - build/views/e0/
+     - build/views/f0/
+
+The following table gives the pin groups, with the placed span from the first to the
+last pin centre in FL6. Every pin is 0.024 um wide and reaches 0.4 um into the block, and
+signals use M1 to M7 as in E0.
+
+===============  ============  ======  =================  ======================  ======
+Edge             Group         Pins    Allowed span (um)  Placed span (um)        Layer
+===============  ============  ======  =================  ======================  ======
+bottom           axi_write     339     2 to 112           2.172 to 111.852        M5
+bottom           clock         2       113 to 117         114.012 and 115.980     M5
+bottom           axi_read      313     118 to 216         118.140 to 215.820      M5
+left             decoder       69      4 to 40            4.284 to 39.756         M4
+right            response      285     2 to 102           2.172 to 101.820        M4
+right            request       29      104 to 126         104.364 to 125.628      M4
+top              test          34      Three windows      60.300 to 158.460       M5
+===============  ============  ======  =================  ======================  ======
+
+The test pins stand in the channels of the two link-bank pairs and of the head-cache data
+pair. The compositor's pins stand on the right edge below the tag and free-ID stacks,
+which end at 130.0 um. The SoC takes F0's own views: its clock trees, port timing and
+chain contents differ from E0's, and the liberty check of make liberty-check-f0 passed on
+F0's views at SS, TT and FF.

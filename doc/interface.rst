@@ -814,3 +814,53 @@ transfer.
 C0 is a layout of the B0 RTL at a core_clk period of 937 ps and behaves at every port as
 B0 does in this section. D0 has C0's interface and behaves as C0 at every port, cycle for
 cycle. Only the clocking inside the block differs, so a verifier of C0 checks D0 unchanged.
+
+10 F0 derivative
+================
+
+F0 holds the link entries in 128-bit words of eight entries, so a link write reads its
+word and writes it back with one field replaced in the next cycle (Hoiho-CTW
+Specification, section 17.3). F0 behaves as E0 at every port, with E0's packets, status
+word, orders and outcomes, except in the cycles where a chain release or a link write of
+the tile writer waits for a word write. Such a wait moves later AXI4 traffic of the tile
+writer and the allocator by a few cycles. It can change which free segment a later tile
+takes and the moment at which a release reaches the free count of a report. That count
+lies, as in E0, anywhere between the free segments before and after the deferred frees
+still pending at the capture.
+It never changes a tile's stored data, a response or the order of responses within a
+context. The core ports keep E0's initialization of 2,048 cycles and the reset handshake
+after every core reset.
+
+The following table gives the outcome wherever a link write and a read can meet on one
+word or one bank inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two link writes to one word back to back
+     - The second reads the word after the first has written it, so both entries are
+       stored. Writes to one bank never overlap.
+   * - A walk reads another entry of a word under write
+     - The walk reads its own entry, which the write does not change. A walk that starts
+       in the write's second cycle takes the banks, and the write is made again from a
+       new read once the walk has ended.
+   * - A walk and a link write need the same bank
+     - The walk goes first, as in E0. The write waits, and the walk's latency is E0's.
+   * - A chain release and a writer link write fall in one word
+     - The release goes first, as in E0, and each write replaces only its own entry.
+   * - The free-ID cache's refill reads the list head under a release
+     - The refill and the release share one sequencer, so no refill read meets a release
+       in progress.
+   * - A core reset in the middle of a word write
+     - The write is lost with every other transfer in progress, and the whole-word
+       rewrite of the free list restores every entry (section 7).
+   * - A decoder reset in the middle of a word write
+     - The write completes. The decoder reset does not reach the link banks.
+
+A verifier of E0 checks F0 unchanged except that it must not compare AXI4 burst
+addresses, segment IDs or a report's free count cycle for cycle with E0's, but only each
+tile's stored data as read back, every compositor response per context in order and each
+report's free count against the range that the pending deferred frees allow.

@@ -47,6 +47,14 @@ EL2    E0 draft, ports held      routed      n/a     n/a       n/a    n/a       
 EL3    E0 draft, SRAM gates      global      n/a     n/a       n/a    n/a        n/a    n/a       70,249        not recorded  stopped in routing, e0_closure
 EL4    5eaae1b, single inputs    routed      +66.8   0         +15.4  0          0      40,889    70,249        6,247         sign-off whole run ES1 (record), e0_closure
 EM1    EL4 at measured margins   routed      +89.4   0         +11.0  0          0      40,291    70,249        6,189         flow timing, e0_closure
+FL1    F0 first floorplan        routed      +56.7   0         +17.7  0          2      42,303    47,308        not recorded  flow timing, f0_closure
+FL2    F0, 217.836 um wide       routed      +44.5   0         +16.3  0          0      42,598    47,053        not recorded  flow timing, f0_closure
+FL3    F0, fitted estimates      routed      +45.7   0         +19.4  0          0      42,323    47,053        6,401         sign-off whole run FS1 (failed), f0_closure
+FL4    F0, slew margin 25%       routed      +32.5   0         +19.1  0          0      42,326    47,053        6,417         flow timing, so_f0_fl4, f0_closure
+FL5    F0, rows removed          routed      +28.5   0         +16.8  0          0      42,193    47,053        not recorded  flow timing, so_f0_fl5, f0_closure
+FL6    F0, port buffers          routed      +59.2   0         +16.6  0          0      42,196    47,053        6,363         sign-off run so_f0_fl6, f0_closure
+FL7    F0, gates at SS and FF    routed      +14.9   0         +17.2  0          0      42,306    47,053        not recorded  flow timing, f0_closure
+FL8    7cdfe7a, gates near own   routed      +45.2   0         +12.1  0          0      42,189    47,053        6,346         sign-off whole run FS2 (record), f0_closure
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
 Die area is the bounding box of the L, as sign-off reads it, and cell area is the
@@ -90,3 +98,12 @@ stands as an area reference only. EL2 and EL3 were stopped before their figures 
 taken. EL4 is the layout that E0 signs off, and EM1 builds EL4's flow at the hold class
 margins measured on EL4 and was not signed off. EL0's and EM1's rows give the layout
 tool's routed timing, and EL1's and EL4's sign-off's.
+
+Rows FL1 to FL8 are F0, E0's function with its link banks on eight 256x128 macros, on
+its own rectangle. FL1 is the trial placement and global route that fixed the
+rectangle and the pin file (217.836 x 216.000 um from FL2 on). FL3's figures are those
+of the whole run FS1, which failed electrical, IR and mutants, FL6's those of the run
+so_f0_fl6 with ``--only electrical,slack,ir``, and FL8's those of the whole run FS2,
+which ended in SIGNOFF PASS. The other rows give the layout tool's routed timing, and
+FL7's WNS is the hop loop against the flow's 877 ps bound, its worst class.
+

@@ -14,36 +14,39 @@ a full-mask derivative on a rectangle at 65% utilization, D0 is the
 low-power stepping of C0, D1 is a metal-only change of D0, and E0 is the
 area-recovery stepping of D1 on D0's rectangle. Release 1.5 (run R10 of
 commit 8857fc7) rebuilt all seven to their release DEFs, and each
-ended in SIGNOFF PASS with the release bars. The Hoiho-CTW Release History
-in `doc/` describes each stepping and release with its figures.
+ended in SIGNOFF PASS with the release bars. F0, the cost-down derivative
+of E0 with its link banks on eight 256x128 macros on a 47,053 um2
+rectangle, is signed off (run FS2) and not yet released: release 1.6, which
+adds it, has not been run. The Hoiho-CTW Release History in `doc/`
+describes each stepping and release with its figures.
 
-![Routed layout of E0, run EL4, 331.020 x 212.220 um](doc/hoiho_ctw_e0_layout.png)
+![Routed layout of F0, run FL8, 217.836 x 216.000 um](doc/hoiho_ctw_f0_layout.png)
 
 ## Targets and results
 
 The following table compares the specification's targets with each released
-stepping. Every figure comes from the whole sign-off run at the head of its
+stepping and with F0. Every figure comes from the whole sign-off run at the head of its
 column (setup at SS, hold at FF, extracted parasitics, 5% OCV) unless a note
 says otherwise. The SRAM views are typical only, so timing and power are
 estimates.
 
-| Target | Specification | A0 | A1 | B0 | C0 | D0 | D1 | E0 |
-|---|---|---|---|---|---|---|---|---|
-| Layout, commit | | L8, 18d4d39 | E2, ea7594e | BL2, 500c2b5 | CL2, afc99ec | DL8, 6082fc3 | D1E4, 5e24dab | EL4, 5eaae1b |
-| Sign-off run | | L8 whole run | S2 at 979b00b | BL2 whole run | CS2 at 6444f11 | DS2 | D1S1 at f7a1977 | ES1 |
-| core_clk period (ps) | 937, B0 833 | 937 | 937 | 833 | 937 | 937 | 937 | 937 |
-| Die area (um2) | at most 104,200 (L), from C0 on at most 71,000 (rectangle) | 103,315 | 103,315 | 103,315 | 70,249 | 70,249 | 70,249 | 70,249 |
-| Utilization placed, final (%) | 53 over the L, from C0 on at least 65.0 | 53.4, 54.0 | A0's | 53.6, 54.3 | 66.03, 66.73 | 66.06, 67.96 | D0's | 66.10, 66.91 |
-| Standard-cell area (um2) | E0 at most 6,300 | 6,024.2 | 6,024.2 | 6,257.7 | 6,120.1 | 6,985.8 | 6,985.8 | 6,246.5 |
-| Power, workload at TT (mW) | D0 and D1 at most 80, E0 at most 70 | 123.9 [1] | 123.9 [1] | 139.3 [1] | 124.3 | 69.5 | 69.5 | 68.8 |
-| Setup slack, function (ps) | 0 or more, 3% uncertainty | +78.9 | +79.5 | +39.6 | +67.1 | +6.6 | +5.9 | +66.8 |
-| Hold slack (ps) | 0 or more, 8 ps uncertainty | +7.7 | +7.7 | +7.1 | +14.2 | +13.6 | +13.6 | +15.4 |
-| Static IR drop, worst rail (%) | at most 2.5 | 0.81 | 0.81 | 0.90 | 0.91 | 0.73 | 0.73 | 0.66 |
-| SLVT share (%) | at most 25 | 5.40 | A0's | 9.52 | 1.79 | 1.70 | D0's | 3.80 |
-| Spares (% of instances) | 2 | 2.16 | 16 and 8 used | 2.11 | 2.17 | 2.04 | 13 used | 2.51 |
-| Mutants caught, all and control (%) | 85 and 70 | 96.7, 95 | 96.7, 95 | 93.3, 95 | 96.7, 95 | 100, 95 [2] | 100, 100 [2] | 100, 100 [3] |
-| Coverage, lines and branches (%) | 90 and 90 | 98.3, 95.7 | 98.3, 95.7 | 98.4, 95.8 | 98.4, 95.8 | 99.1, 97.0 [4] | 99.1, 97.2 | 99.1, 97.2 |
-| Release 1.5 (R10) | SIGNOFF PASS | 29 checks | 30 checks | 29 checks | 29 checks | 29 checks | 30 checks | 29 checks |
+| Target | Specification | A0 | A1 | B0 | C0 | D0 | D1 | E0 | F0 |
+|---|---|---|---|---|---|---|---|---|---|
+| Layout, commit | | L8, 18d4d39 | E2, ea7594e | BL2, 500c2b5 | CL2, afc99ec | DL8, 6082fc3 | D1E4, 5e24dab | EL4, 5eaae1b | FL8, 7cdfe7a |
+| Sign-off run | | L8 whole run | S2 at 979b00b | BL2 whole run | CS2 at 6444f11 | DS2 | D1S1 at f7a1977 | ES1 | FS2 at d79a84c |
+| core_clk period (ps) | 937, B0 833 | 937 | 937 | 833 | 937 | 937 | 937 | 937 | 937 |
+| Die area (um2) | at most 104,200 (L), from C0 on at most 71,000 (rectangle), F0 at most 47,500 | 103,315 | 103,315 | 103,315 | 70,249 | 70,249 | 70,249 | 70,249 | 47,053 |
+| Utilization placed, final (%) | 53 over the L, from C0 on at least 65.0 | 53.4, 54.0 | A0's | 53.6, 54.3 | 66.03, 66.73 | 66.06, 67.96 | D0's | 66.10, 66.91 | 65.17, 66.22 |
+| Standard-cell area (um2) | E0 at most 6,300, F0 at most 6,700 | 6,024.2 | 6,024.2 | 6,257.7 | 6,120.1 | 6,985.8 | 6,985.8 | 6,246.5 | 6,345.7 |
+| Power, workload at TT (mW) | D0 and D1 at most 80, E0 at most 70, F0 at most 55 | 123.9 [1] | 123.9 [1] | 139.3 [1] | 124.3 | 69.5 | 69.5 | 68.8 | 51.5 |
+| Setup slack, function (ps) | 0 or more, 3% uncertainty | +78.9 | +79.5 | +39.6 | +67.1 | +6.6 | +5.9 | +66.8 | +45.2 |
+| Hold slack (ps) | 0 or more, 8 ps uncertainty | +7.7 | +7.7 | +7.1 | +14.2 | +13.6 | +13.6 | +15.4 | +12.1 |
+| Static IR drop, worst rail (%) | at most 2.5 | 0.81 | 0.81 | 0.90 | 0.91 | 0.73 | 0.73 | 0.66 | 0.85 |
+| SLVT share (%) | at most 25 | 5.40 | A0's | 9.52 | 1.79 | 1.70 | D0's | 3.80 | 4.78 |
+| Spares (% of instances) | 2 | 2.16 | 16 and 8 used | 2.11 | 2.17 | 2.04 | 13 used | 2.51 | 2.54 |
+| Mutants caught, all and control (%) | 85 and 70 | 96.7, 95 | 96.7, 95 | 93.3, 95 | 96.7, 95 | 100, 95 [2] | 100, 100 [2] | 100, 100 [3] | 100, 90 [5] |
+| Coverage, lines and branches (%) | 90 and 90 | 98.3, 95.7 | 98.3, 95.7 | 98.4, 95.8 | 98.4, 95.8 | 99.1, 97.0 [4] | 99.1, 97.2 | 99.1, 97.2 | 99.1, 97.4 |
+| Release 1.5 (R10) | SIGNOFF PASS | 29 checks | 30 checks | 29 checks | 29 checks | 29 checks | 30 checks | 29 checks | not released, FS2 28 checks |
 
 1. From the sign-off runs of release run R4.
 2. With the extra benches, D1's with the release bench. The locked testbench
@@ -53,6 +56,9 @@ estimates.
    final else of a block whose clock gate opens only when one of the block's
    conditions holds. The locked testbench alone covers 98.2% and 95.2%, and
    DS2 read 99.2% and 91.3% without the exclusions.
+5. With every bench. The locked testbench alone catches 90% and 80%, which
+   the release bars count. FS2's control survivors 106 and 112 are covered
+   in the F0 closure record.
 
 Every stepping meets tile_cycles (1,024), read_beats_pct (100) and
 eighth_segment_cycles (12), has its routed netlist proved equivalent to its
@@ -73,15 +79,22 @@ following weaknesses stay open.
 - D0's and D1's worst setup path is the AXI4 W ready input (+6.6 and
   +5.9 ps), whose slack moved by 49 ps between D0's layouts.
 - The link banks' gated clocks spread over the plan's 15 ps on D0 (15.8 ps
-  at FF) and on E0 (22.0 ps at SS).
+  at FF) and on E0 (22.0 ps at SS, for the causes in the E0 closure record,
+  section 9). F0 holds 7.4 ps at SS and 9.1 ps at FF in the layout tool's
+  extraction, not traced with sign-off's.
 - E0 was not downsized, and its comparison layout EM1 at the measured hold
-  margins (58 um2 less) was not signed off. The layout tool's own extraction
-  reads the AO32x1 and AO332x1 cones up to 21.9 ps slower than sign-off at
-  SS, for a cause not found.
+  margins (58 um2 less) was not signed off. The layout tool's routed
+  extraction reads capacitance 7% high on M2 to M5 against sign-off's, on the
+  same rules, and no flow value corrects it (E0 closure record, section 10).
+  F0's estimates take per-layer values fitted to sign-off's extraction.
 - The power total counts the SRAMs twice, from their views and from the
   macro power table of the limits.
-- CI rehearsal C8 took 32.7 minutes beside the release build, against the
-  20 minutes that CI aims at.
+- F0 is signed off but not released: release 1.6 (all eight configurations
+  from one clean checkout) has not been run. F0's extra bench was not seen
+  to run on a netlist, and its mutant 112 (the packer's issue end) survives
+  as A0's 108 does.
+- CI was changed to about 20 minutes of steps and not yet timed on an idle
+  machine.
 
 ## Build and test
 
@@ -93,7 +106,7 @@ that each runs, is in `tools/`. `build/` may be a link to a cache folder.
 
 The main targets are listed in the following table. Every other stepping
 builds in its own folder by a prefix (`a1-`, `b0-`, `c0-`, `d0-`, `d1-`,
-`e0-`), and the Hoiho-CTW Release History (section 7) lists those targets.
+`e0-`, `f0-`), and the Hoiho-CTW Release History (section 7) lists those targets.
 
 | Command | What it does |
 |---|---|
@@ -104,30 +117,25 @@ builds in its own folder by a prefix (`a1-`, `b0-`, `c0-`, `d0-`, `d1-`,
 | `make release` | `make signoff` with the release bars, which compare every figure with `runs/signoff.csv` (written by `make signoff SIGNOFF_FLAGS=--record`) |
 | `make own-checks` | Floorplan, spare, Vt-share, scan-shift and four-state checks, each also run on a bad input |
 | `make bench-long` | The exhaustion run of the testbench over all 16,384 segments |
-| `make views` | Hand-off views of A0 and A1 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), `views-b0` to `views-e0` for the others |
+| `make views` | Hand-off views of A0 and A1 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), `views-b0` to `views-f0` for the others |
 | `make paths` | Worst path of each class at SS and FF on the routed layout |
 | `make model` | The Murphi protocol models, outside CI |
 
-CI starts at `.ci/run`, which runs `make ci`. `scripts/ci.sh` runs 22 steps
-today:
+CI starts at `.ci/run`, which runs `make ci`. `scripts/ci.sh` runs 14 steps
+today. The released steppings, whose final DEFs the release DEF check holds,
+keep their function checks and drop their flow steps:
 
-- A0: sign-off's lock, design, bench, mutant and coverage checks, the flow
-  through global placement with its checks, equivalence of the placed
-  netlist, the spare, Vt-share and four-state checks, and the early sign-off
-  run on the placed DEF.
-- A1 and B0: the lock, design and bench checks on their patched sources, and
-  B0's early run on its synthesized netlist.
-- C0: the lock and design checks, the flow through placement with the
-  rectangle's checks, and the early run on the synthesized netlist.
-- D0: the lock, design and bench checks, the flow through placement held to
-  C0's floorplan, the lockstep bench against C0 with its bad copies, and the
-  early run on the synthesized netlist.
-- D1: the lock, design and bench checks, D1's bench on D0's RTL (which must
-  fail), the lockstep bench against D0, and the release bench on D0 and D1 with
-  mutant 98.
-- E0: the lock, design and bench checks, and the flow through the clock
-  tree with the chain order, scan port, chain end and cell area checks and
-  their bad inputs.
+- A0: sign-off's lock, design, bench, mutant and coverage checks.
+- A1, B0, D0, D1 and E0: the lock, design and bench checks on their patched
+  sources, and C0 the lock and design checks.
+- D0 and D1: the lockstep benches against C0 and D0 with their bad copies,
+  D1's bench on D0's RTL (which must fail) and the release bench on D0 and
+  D1 with mutant 98.
+- F0: the lock, design and bench checks, its own extra bench and the
+  lockstep bench against E0 with their bad copies and the locked model's
+  bad case, and the flow through placement with the floorplan check, the
+  constraint, spare, Vt-share and four-state checks, the path report without
+  link banks and the placed netlist's equivalence, each with its bad input.
 
 ## Repository
 
@@ -135,7 +143,7 @@ today:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | Self-checking testbench, reference model, Murphi protocol models |
-| `eco/`, `b0/`, `c0/`, `d0/`, `d1/`, `e0/` | Patches, design descriptions and settings of A1 and the later steppings |
+| `eco/`, `b0/`, `c0/`, `d0/`, `d1/`, `e0/`, `f0/` | Patches, design descriptions, settings and models of A1 and the later steppings |
 | `constraints/` | SDC by mode (`func`, `shift`), with a file for each speed grade |
 | `flow/` | Floorplan, scan, power grid, placement, spares, clock tree, routing, ECO and finishing scripts with their settings |
 | `tools/` | Tool-specific scripts, make include and notes |
