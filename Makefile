@@ -492,8 +492,8 @@ signoff-e0: signoff-checks-e0
 signoff-checks-f0: f0-final
 	$(MAKE) release-defs-f0
 	$(MAKE) f0-paths f0-clock-gate-table f0-hop-loop-bad
-	$(MAKE) f0-floorplan-check CHECK_DEF=$(F0)/place/$(TOP).def
-	$(MAKE) f0-floorplan-check f0-floorplan-check-bad CHECK_DEF=$(F0)/final/$(TOP).def
+	$(MAKE) f0-floorplan-check f0-floorplan-check-bad CHECK_DEF=$(F0)/place/$(TOP).def
+	$(MAKE) f0-floorplan-check CHECK_DEF=$(F0)/final/$(TOP).def
 	$(MAKE) f0-own-checks SCAN_DB=$(F0)/route/$(TOP).odb CHECK_DEF=$(F0)/final/$(TOP).def SCAN_REPORT=$(F0)/cts/cts.log
 	$(MAKE) f0-scan-checks
 	$(MAKE) f0-equiv-final
@@ -2037,17 +2037,18 @@ f0-clock-gate-table:
 	@cat $(F0)/route/reports/clock_gates.rpt
 
 # F0's chains, scan ports, chain ends and cell area, as E0's, with E0's
-# routed chains as the reference
+# routed chains as the reference. The links are timed with F0's settings,
+# whose wire estimates the restitch used.
 F0_AREA_FIGURE := $(shell awk -F, '$$1 == "$(TOP)_f0" && $$2 == "cell_area_um2" { print $$3 }' runs/signoff.csv)
 
 f0-scan-checks: $(F0_SRC)/applied
-	$(MAKE) e0-chain-order e0-chain-order-bad CHAIN_ORDER_DB=$(F0)/cts/$(TOP)_stitched.odb CHAIN_ORDER_STEP=$(E0_STITCH_STEP) \
+	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-order e0-chain-order-bad CHAIN_ORDER_DB=$(F0)/cts/$(TOP)_stitched.odb CHAIN_ORDER_STEP=$(E0_STITCH_STEP) \
 	    E0_CHECKS=$(F0)/checks/stitched
-	$(MAKE) e0-chain-order CHAIN_ORDER_DB=$(F0)/route/$(TOP).odb CHAIN_ORDER_REFERENCE=$(E0)/route/$(TOP).odb \
+	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-order CHAIN_ORDER_DB=$(F0)/route/$(TOP).odb CHAIN_ORDER_REFERENCE=$(E0)/route/$(TOP).odb \
 	    E0_CHECKS=$(F0)/checks/routed
-	$(MAKE) e0-scan-ports e0-scan-ports-bad SCAN_PORTS_DB=$(F0)/cts/$(TOP).odb E0_CHECKS=$(F0)/checks/cts
-	$(MAKE) e0-scan-ports SCAN_PORTS_DB=$(F0)/route/$(TOP).odb E0_CHECKS=$(F0)/checks/routed
-	$(MAKE) e0-chain-ends e0-chain-ends-bad CHAIN_ENDS_DB=$(F0)/route/$(TOP).odb CHAIN_ENDS_CONFIG=signoff/$(TOP)_f0.toml \
+	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-scan-ports e0-scan-ports-bad SCAN_PORTS_DB=$(F0)/cts/$(TOP).odb E0_CHECKS=$(F0)/checks/cts
+	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-scan-ports SCAN_PORTS_DB=$(F0)/route/$(TOP).odb E0_CHECKS=$(F0)/checks/routed
+	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-ends e0-chain-ends-bad CHAIN_ENDS_DB=$(F0)/route/$(TOP).odb CHAIN_ENDS_CONFIG=signoff/$(TOP)_f0.toml \
 	    E0_CHECKS=$(F0)/checks/routed
 	$(MAKE) f0-cell-area
 	$(MAKE) cell-area-classes-bad AREA_DEF=$(F0)/final/$(TOP).def AREA_FIGURE=$(F0_AREA_FIGURE) \
@@ -2208,7 +2209,8 @@ e0-clock-gate-table:
 	cell-area-classes cell-area-classes-bad
 
 E0_CHECKS      ?= $(BUILD)/e0_checks
-E0_CHECK_GRADE := GRADE_SETTINGS="flow/settings_c0.tcl flow/settings_d0.tcl"
+E0_CHECK_SETTINGS ?= flow/settings_c0.tcl flow/settings_d0.tcl
+E0_CHECK_GRADE     = GRADE_SETTINGS="$(E0_CHECK_SETTINGS)"
 
 CHAIN_ORDER_DB        ?= $(BUILD)/d0/cts/$(TOP).odb
 CHAIN_ORDER_REFERENCE ?= $(BUILD)/d0/cts/$(TOP).odb
@@ -2616,7 +2618,7 @@ f0-lockstep-bad: f0-lockstep-e0
 # Makefile's own default points at A0's placement.
 F0_CHECK_DEF      := $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(F0)/place/$(TOP).def)
 F0_CHECK_SETTINGS := $(SETTINGS) $(F0_GRADE)
-F0_FLOORPLAN_BAD  := $(F0)/checks/floorplan
+F0_FLOORPLAN_BAD  := $(F0)/checks/floorplan/$(notdir $(patsubst %/,%,$(dir $(F0_CHECK_DEF))))
 LINK_NAMES_BAD    := $(BUILD)/checks/link_bank_names
 
 # $(call f0_floorplan_fails,DEF,LOG,WHAT,SETTINGS) runs the floorplan check,

@@ -35,6 +35,8 @@ FL7    Link-bank gates and buffers chosen at SS and FF      217.836   n/a      n
        together over every trial                            x 216.0                      (flow)    (flow)
 FL8    FL7 with the common target searched first near the   217.836   65.17%   6,345.7   +45.2     +12.1     0
        banks' own target                                    x 216.0
+FL9    FL8 with the restitch splitting clock leaves whose   217.836   n/a      n/a       +30.8     +17.7     0
+       flops spread over one step (not kept)                x 216.0                      (flow)    (flow)
 =====  ===================================================  ========  =======  ========  ========  ========  ========
 
 FL3's figures are those of the whole sign-off run FS1, FL6's those of the
@@ -327,7 +329,9 @@ gives the ports the same list, and mutant 112, the packer's issue end stuck at 0
 which is A0's mutant 108 and rests on the project's own proof (make pack-proof). The
 rewrite_order run now holds every bank idle from the end of the rewrite to the end of
 the initialization, and make f0-own-bench-bad takes a copy with mutant 106's fault,
-which that run catches (bank 1 row 0 written 6 times more). MUTANT_RERUN
+which that run catches (bank 1 row 0 written 6 times more). A run of the mutants check alone with the changed bench (so_f0_mut, at a974dc8, ``--only
+mutants``) caught 30 of 30 and 19 of 20, with 112 the only survivor, and 90% and 80%
+again by the locked testbench alone.
 
 The hold margin of each class was measured again on FL8 (``make hold-classes`` with
 F0's build, settings and FS2's output), as the following table gives in ps. Each class
@@ -348,6 +352,20 @@ Every class needs less than its margin (20 ps, 30 ps at the SRAM inputs), and th
 link banks need 9.6 ps against E0's 28.7 ps, so F0 keeps E0's margins, which leave
 room that was not traded for area. The worst hold at sign-off, +12.1 ps at FF, is a
 scan input of the FIFO, whose class read 13.2 ps in the routed flow.
+
+The chain order check on F0's stitched database fails (``make f0-scan-checks``), and
+so does ``make signoff-checks-f0``, which runs it. On FL8 nine of 300 links into a later
+clock run more than the 4 ps step and its 1 ps tolerance into it, at worst 9.35 ps
+(chain 11, position 19, u_allocator.hold[63] to hold[62], 66.5 um apart), with hold
+slack before repair of +3.1 to +69.6 ps but one link of chain 10 at -0.89 ps. On the
+routed database the check passes (364 links into a later clock, none below 0 ps of
+hold through it), the scan port and chain end checks pass after the tree and routed, and
+E0's stitched database of the same scripts passes (192 links). The links run from a
+group of one arrival into a later group that the restitch should have toured first.
+FL9 split every clock leaf whose flops spread over one step into runs of their own,
+and left seven such links (worst 6.5 ps, chain 14, u_in_fifo.storage[635] to
+storage[2]), so that cause was not the one, and FL9 was not kept. The cause is not
+found, and the failing check stays in.
 
 Not examined: the link banks' clock spread with sign-off's SPEF, the extra bench on a
 netlist, the protocol model with two walker contexts and words of eight entries, the

@@ -55,6 +55,7 @@ FL5    F0, rows removed          routed      +28.5   0         +16.8  0         
 FL6    F0, port buffers          routed      +59.2   0         +16.6  0          0      42,196    47,053        6,363         sign-off run so_f0_fl6, f0_closure
 FL7    F0, gates at SS and FF    routed      +14.9   0         +17.2  0          0      42,306    47,053        not recorded  flow timing, f0_closure
 FL8    7cdfe7a, gates near own   routed      +45.2   0         +12.1  0          0      42,189    47,053        6,346         sign-off whole run FS2 (record), f0_closure
+FL9    F0, leaves split          routed      +30.8   0         +17.7  0          0      41,953    47,053        not recorded  flow timing, f0_closure
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
 Die area is the bounding box of the L, as sign-off reads it, and cell area is the
@@ -105,5 +106,6 @@ rectangle and the pin file (217.836 x 216.000 um from FL2 on). FL3's figures are
 of the whole run FS1, which failed electrical, IR and mutants, FL6's those of the run
 so_f0_fl6 with ``--only electrical,slack,ir``, and FL8's those of the whole run FS2,
 which ended in SIGNOFF PASS. The other rows give the layout tool's routed timing, and
-FL7's WNS is the hop loop against the flow's 877 ps bound, its worst class.
+FL7's WNS is the hop loop against the flow's 877 ps bound, its worst class. FL9 ran
+the restitch with long leaves split and was not kept.
 

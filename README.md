@@ -56,9 +56,9 @@ estimates.
    final else of a block whose clock gate opens only when one of the block's
    conditions holds. The locked testbench alone covers 98.2% and 95.2%, and
    DS2 read 99.2% and 91.3% without the exclusions.
-5. With every bench. The locked testbench alone catches 90% and 80%, which
-   the release bars count. FS2's control survivors 106 and 112 are covered
-   in the F0 closure record.
+5. With every bench in FS2. The locked testbench alone catches 90% and 80%,
+   which the release bars count. FS2's survivor 106 is caught by the changed
+   extra bench (run so_f0_mut: 30 of 30, 19 of 20), and 112 is A0's 108.
 
 Every stepping meets tile_cycles (1,024), read_beats_pct (100) and
 eighth_segment_cycles (12), has its routed netlist proved equivalent to its
@@ -90,7 +90,10 @@ following weaknesses stay open.
 - The power total counts the SRAMs twice, from their views and from the
   macro power table of the limits.
 - F0 is signed off but not released: release 1.6 (all eight configurations
-  from one clean checkout) has not been run. F0's extra bench was not seen
+  from one clean checkout) has not been run, and `make signoff-checks-f0`,
+  which the release runs, fails at F0's chain order check on the stitched
+  database (9 of 300 links over the 4 ps step, worst 9.35 ps, cause not
+  found). F0's extra bench was not seen
   to run on a netlist, and its mutant 112 (the packer's issue end) survives
   as A0's 108 does.
 - CI was changed to about 20 minutes of steps and not yet timed on an idle
