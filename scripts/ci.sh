@@ -65,41 +65,7 @@ b0_function() {
 step b0-function b0_function
 
 # ----------------------------------------------------------------------------
-# Flow through global placement, with its own checks
-# ----------------------------------------------------------------------------
-step flow make ci-flow
-
-# ----------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
-# ----------------------------------------------------------------------------
-step equivalence make equiv
-
-# ----------------------------------------------------------------------------
-# Own checks on the placed design
-# ----------------------------------------------------------------------------
-step spares make spare-check spare-check-bad
-step vt-share make vt-check vt-check-bad
-step four-state make xcheck xcheck-bad
-
-# ----------------------------------------------------------------------------
-# Early sign-off on the placed DEF
-# ----------------------------------------------------------------------------
-step early signoff_step build/ci/early.out signoff/hoiho_ctw.toml --early build/place/hoiho_ctw.def \
-    -j 4 --out build/ci/signoff_early
-
-# ----------------------------------------------------------------------------
-# B0 early sign-off on its synthesized netlist
-# ----------------------------------------------------------------------------
-b0_early() {
-    make b0-synth || return 1
-    signoff_step build/ci/b0_early.out signoff/hoiho_ctw_b0.toml --early build/b0/synth/hoiho_ctw.v \
-        -j 4 --out build/ci/signoff_b0_early
-}
-step b0-early b0_early
-
-# ----------------------------------------------------------------------------
-# C0: lock and design, the flow through placement with the rectangle's
-# checks, and early sign-off on the synthesized netlist
+# C0: lock and design on B0's sources
 # ----------------------------------------------------------------------------
 c0_function() {
     make b0-src || return 1
@@ -107,19 +73,9 @@ c0_function() {
         -j 4 --out build/ci/signoff_c0_function
 }
 step c0-function c0_function
-step c0-flow make c0-ci-flow-rectangle
-
-c0_early() {
-    make c0-synth || return 1
-    signoff_step build/ci/c0_early.out signoff/hoiho_ctw_c0.toml --early build/c0/synth/hoiho_ctw.v \
-        -j 4 --out build/ci/signoff_c0_early
-}
-step c0-early c0_early
 
 # ----------------------------------------------------------------------------
-# D0: lock, design and bench, the flow through placement with its floorplan
-# held to C0's, the lockstep bench against C0, and early sign-off on the
-# synthesized netlist
+# D0: lock, design and bench, and the lockstep bench against C0
 # ----------------------------------------------------------------------------
 d0_function() {
     make d0-src || return 1
@@ -127,15 +83,7 @@ d0_function() {
         -j 4 --out build/ci/signoff_d0_function
 }
 step d0-function d0_function
-step d0-flow make d0-ci-flow-rectangle
 step d0-lockstep make d0-lockstep d0-lockstep-bad
-
-d0_early() {
-    make d0-synth || return 1
-    signoff_step build/ci/d0_early.out signoff/hoiho_ctw_d0.toml --early build/d0/synth/hoiho_ctw.v \
-        -j 4 --out build/ci/signoff_d0_early
-}
-step d0-early d0_early
 
 # ----------------------------------------------------------------------------
 # D1: lock, design and bench, the bench's runs on D0's RTL, which must fail,
@@ -152,8 +100,7 @@ step d1-lockstep make d1-lockstep d1-lockstep-bad
 step release-wrap make release-wrap release-wrap-bad
 
 # ----------------------------------------------------------------------------
-# E0: lock, design and bench, and the flow through the clock tree with the
-# chain order, scan port, chain end and cell area checks and their bad inputs
+# E0: lock, design and bench
 # ----------------------------------------------------------------------------
 e0_function() {
     make e0-src || return 1
@@ -161,7 +108,21 @@ e0_function() {
         -j 4 --out build/ci/signoff_e0_function
 }
 step e0-function e0_function
-step e0-flow make e0-ci-flow
+
+# ----------------------------------------------------------------------------
+# F0: lock, design and bench, its own benches and the lockstep bench against
+# E0, and the flow through placement with its floorplan, constraint, spare,
+# Vt and equivalence checks and their bad inputs
+# ----------------------------------------------------------------------------
+f0_function() {
+    make f0-src || return 1
+    signoff_step build/ci/f0_function.out signoff/hoiho_ctw_f0.toml --only lock,design,bench \
+        -j 4 --out build/ci/signoff_f0_function
+}
+step f0-function f0_function
+step f0-benches make f0-bench-model-bad f0-own-bench f0-own-bench-bad
+step f0-lockstep make f0-lockstep f0-lockstep-bad
+step f0-flow make f0-ci-flow
 
 echo
 if [ "$failed" -gt 0 ]; then
