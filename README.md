@@ -96,8 +96,6 @@ following weaknesses stay open.
   found). F0's extra bench was not seen
   to run on a netlist, and its mutant 112 (the packer's issue end) survives
   as A0's 108 does.
-- CI was changed to about 20 minutes of steps and not yet timed on an idle
-  machine.
 
 ## Build and test
 
@@ -125,7 +123,8 @@ builds in its own folder by a prefix (`a1-`, `b0-`, `c0-`, `d0-`, `d1-`,
 | `make model` | The Murphi protocol models, outside CI |
 
 CI starts at `.ci/run`, which runs `make ci`. `scripts/ci.sh` runs 14 steps
-today. The released steppings, whose final DEFs the release DEF check holds,
+today, which took 22.3 minutes on an idle machine (rehearsal C9, a clean clone
+of ee1d046 without a HOME: 14 passed). The released steppings, whose final DEFs the release DEF check holds,
 keep their function checks and drop their flow steps:
 
 - A0: sign-off's lock, design, bench, mutant and coverage checks.
