@@ -12,8 +12,8 @@ F0 lays out E0's function with its link banks on eight fakeram_256x128 macros
 placed and routed, the hop loop within the flow's 877 ps bound and the link
 banks' gated clocks within 15 ps of each other at SS and FF. Every layout below
 ran the whole flow from synthesis (``make f0-final``) at 8 threads, except FL4,
-which ran at 4 threads in a folder of its own. FL1 to FL8 share the synthesis
-of f0/f0_rtl.patch (32,765 cells, section 6). The following table lists them.
+which ran at 4 threads in a folder of its own. FL1 to FL9 share the synthesis
+of f0/f0_rtl.patch (32,765 cells, section 7). The following table lists them.
 
 =====  ===================================================  ========  =======  ========  ========  ========  ========
 Run    Change                                               Die       Placed   Cell      Setup SS  Hold FF   Router
