@@ -2254,7 +2254,7 @@ e0_must_fail = if $(1) > $(2); then status=0; else status=$$?; fi; \
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-E0_LINK_INPUTS := flow/scan_links.tcl $(SETTINGS) $(SDC_FILES)
+E0_LINK_INPUTS := flow/scan_links.tcl flow/estimate_rc.tcl $(SETTINGS) $(SDC_FILES)
 
 $(CHAIN_ORDER_DIR)/links.tsv: $(CHAIN_ORDER_DB) $(E0_LINK_INPUTS)
 	@mkdir -p $(@D)

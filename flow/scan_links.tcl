@@ -56,6 +56,7 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] estimate_rc.tcl]
 
 # A routed database is extracted as the routing stage does, others are
 # estimated from placement as the clock-tree stage does.

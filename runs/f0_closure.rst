@@ -354,18 +354,23 @@ room that was not traded for area. The worst hold at sign-off, +12.1 ps at FF, i
 scan input of the FIFO, whose class read 13.2 ps in the routed flow.
 
 The chain order check on F0's stitched database fails (``make f0-scan-checks``), and
-so does ``make signoff-checks-f0``, which runs it. On FL8 nine of 300 links into a later
-clock run more than the 4 ps step and its 1 ps tolerance into it, at worst 9.35 ps
-(chain 11, position 19, u_allocator.hold[63] to hold[62], 66.5 um apart), with hold
-slack before repair of +3.1 to +69.6 ps but one link of chain 10 at -0.89 ps. On the
-routed database the check passes (364 links into a later clock, none below 0 ps of
-hold through it), the scan port and chain end checks pass after the tree and routed, and
-E0's stitched database of the same scripts passes (192 links). The links run from a
-group of one arrival into a later group that the restitch should have toured first.
-FL9 split every clock leaf whose flops spread over one step into runs of their own,
-and left seven such links (worst 6.5 ps, chain 14, u_in_fifo.storage[635] to
-storage[2]), so that cause was not the one, and FL9 was not kept. The cause is not
-found, and the failing check stays in.
+so does ``make signoff-checks-f0``, which runs it. At first the check timed the links
+with the platform's wire values while the restitch had used F0's fitted ones, and it
+read nine of 300 links into a later clock more than the 4 ps step and its 1 ps
+tolerance into it (worst 9.35 ps). With the check's timing on F0's values
+(flow/scan_links.tcl reads the stepping's wire estimates, which E0 leaves empty), FL8
+reads two of 204 such links, at worst 6.35 ps (chain 9, position 4,
+u_allocator.list_count[9] to u_walker.context_busy[19], hold +24.2 ps before repair)
+and 5.84 ps (chain 11, u_allocator.hold[63] to hold[62], +50.9 ps), and one link of
+chain 10 at -0.72 ps of hold through its later clock. The restitch had ranked these
+capture flops as earlier than the check reads them, so its clock arrivals, taken in
+the tree stage's session with both corners loaded, still differ from the check's, taken
+at FF alone, by up to 6 ps on a few flops, for a cause not found. On the routed
+database the chain order check passes (364 links into a later clock, none below 0 ps
+of hold through it), the scan port and chain end checks pass after the tree and
+routed, and E0's stitched database passes (192 links). FL9 split every clock leaf
+whose flops spread over one step into runs of their own and still left seven links over
+the step under the first timing, so it was not kept. The failing check stays in.
 
 Not examined: the link banks' clock spread with sign-off's SPEF, the extra bench on a
 netlist, the protocol model with two walker contexts and words of eight entries, the

@@ -92,7 +92,7 @@ following weaknesses stay open.
 - F0 is signed off but not released: release 1.6 (all eight configurations
   from one clean checkout) has not been run, and `make signoff-checks-f0`,
   which the release runs, fails at F0's chain order check on the stitched
-  database (9 of 300 links over the 4 ps step, worst 9.35 ps, cause not
+  database (2 of 204 links over the 4 ps step, worst 6.35 ps, cause not
   found). F0's extra bench was not seen
   to run on a netlist, and its mutant 112 (the packer's issue end) survives
   as A0's 108 does.
