@@ -372,6 +372,13 @@ routed, and E0's stitched database passes (192 links). FL9 split every clock lea
 whose flops spread over one step into runs of their own and still left seven links over
 the step under the first timing, so it was not kept. The failing check stays in.
 
+With the scripts of commit 08bcb48 every released stepping's final DEF was built again in
+build/ and equalled its release hash: A0 bbeeb972, A1 200a5472, B0 c5db5a7b, C0
+20b1172e, D0 eefa895d, D1 5af77fb3 and E0 4a9e4fea (runs/release_1_0_defs.sha256 to
+runs/release_1_5_defs.sha256), and F0's FL8 built again to ed65ef18
+(runs/release_1_6_defs.sha256). These were builds of the working folder, not the
+release run, which has not been made.
+
 Not examined: the link banks' clock spread with sign-off's SPEF, the extra bench on a
 netlist, the protocol model with two walker contexts and words of eight entries, the
 layout at other thread counts, and lower hold margins for F0.
