@@ -2038,11 +2038,12 @@ f0-clock-gate-table:
 
 # F0's chains, scan ports, chain ends and cell area, as E0's, with E0's
 # routed chains as the reference. The links are timed with F0's settings,
-# whose wire estimates the restitch used.
+# whose wire estimates the restitch used, and held to F0's grouping step.
+F0_STITCH_STEP := $(shell awk '$$2 == "scan_arrival_step" { print $$3 }' f0/settings_f0.tcl)
 F0_AREA_FIGURE := $(shell awk -F, '$$1 == "$(TOP)_f0" && $$2 == "cell_area_um2" { print $$3 }' runs/signoff.csv)
 
 f0-scan-checks: $(F0_SRC)/applied
-	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-order e0-chain-order-bad CHAIN_ORDER_DB=$(F0)/cts/$(TOP)_stitched.odb CHAIN_ORDER_STEP=$(E0_STITCH_STEP) \
+	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-order e0-chain-order-bad CHAIN_ORDER_DB=$(F0)/cts/$(TOP)_stitched.odb CHAIN_ORDER_STEP=$(F0_STITCH_STEP) \
 	    E0_CHECKS=$(F0)/checks/stitched
 	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-order CHAIN_ORDER_DB=$(F0)/route/$(TOP).odb CHAIN_ORDER_REFERENCE=$(E0)/route/$(TOP).odb \
 	    E0_CHECKS=$(F0)/checks/routed

@@ -98,3 +98,17 @@ array set sram_clock_offset {
     u_link_banks.u_link_bank6.u_macro    48.5
     u_link_banks.u_link_bank7.u_macro    48.5
 }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# FL8's restitch grouped whole clock leaves by their latest flops, and two
+# leaves whose flops spread 4.3 and 5.8 ps let links run 6.35 and 5.84 ps into
+# a later clock. The flops are grouped by their own arrivals, each leaf's
+# flops toured together within a group (FL12). Within a 4 ps group a spare
+# flop 1.9 um from its capture still read -0.72 ps of hold through a clock
+# 1.06 ps later, so the tour takes the nearest leaf and flop whose clock comes
+# at most 1 ps after the last flop's (FL14: 94 links into a later clock
+# against FL12's 214, and 126 fewer hold buffers).
+set scan_restitch_by_flop 1
+set scan_tour_later_ps    1.0

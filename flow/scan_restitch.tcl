@@ -6,7 +6,8 @@
 # chain the flops are ordered by the late clock arrival at FF at their clock
 # leaf, latest first, so that every link runs into an equal or earlier clock
 # and needs no hold buffer. Leaves whose arrivals lie within
-# scan_arrival_step of each other form one group, ordered by location.
+# scan_arrival_step of each other form one group, ordered by location. With
+# scan_restitch_by_flop the groups are formed by the flops' own arrivals.
 
 set block [ord::get_db_block]
 
@@ -134,35 +135,62 @@ proc tour {items start} {
     return $order
 }
 
-proc order_chain {flops start scene step} {
+# Flops {inst place arrival} by clock leaf, as {leaf latest members},
+# latest leaf first
+proc leaf_entries {timed} {
     set leaves [dict create]
-    foreach inst $flops {
-        set leaf [[[$inst findITerm CLK] getNet] getName]
-        dict lappend leaves $leaf [list $inst [inst_center $inst] [late_arrival [$inst getName] $scene]]
+    foreach member $timed {
+        dict lappend leaves [[[[lindex $member 0] findITerm CLK] getNet] getName] $member
     }
-
-    # Leaf arrival is its latest flop's.
     set ranked {}
     dict for {leaf members} $leaves {
         set latest [tcl::mathfunc::max {*}[lmap member $members { lindex $member 2 }]]
         lappend ranked [list $leaf $latest $members]
     }
-    set ranked [lsort -real -decreasing -index 1 $ranked]
+    return [lsort -real -decreasing -index 1 $ranked]
+}
 
-    # Leaves within one step of a group's latest are toured together.
-    set groups {}
-    set group {}
-    foreach entry $ranked {
-        if {[llength $group] && [lindex $group 0 1] - [lindex $entry 1] > $step} {
-            lappend groups $group
-            set group {}
-        }
-        lappend group $entry
+# A leaf ranks by its latest flop, so the flops of a long leaf may spread
+# over more than one step. With by_flop the flops are grouped by their own
+# arrivals instead, and within a group the flops of each leaf are toured
+# together, so that a leaf whose flops spread over a group's bound is split
+# there and no link runs more than the step into a later clock.
+proc order_chain {flops start scene step by_flop later} {
+    set timed {}
+    foreach inst $flops {
+        lappend timed [list $inst [inst_center $inst] [late_arrival [$inst getName] $scene]]
     }
-    if {[llength $group]} { lappend groups $group }
+
+    set groups {}
+    if {$by_flop} {
+        set group {}
+        set top ""
+        foreach member [lsort -real -decreasing -index 2 $timed] {
+            if {$top ne "" && $top - [lindex $member 2] > $step} {
+                lappend groups [leaf_entries $group]
+                set group {}
+                set top ""
+            }
+            if {$top eq ""} { set top [lindex $member 2] }
+            lappend group $member
+        }
+        if {[llength $group]} { lappend groups [leaf_entries $group] }
+    } else {
+        # Leaves within one step of a group's latest are toured together.
+        set group {}
+        foreach entry [leaf_entries $timed] {
+            if {[llength $group] && [lindex $group 0 1] - [lindex $entry 1] > $step} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        if {[llength $group]} { lappend groups $group }
+    }
 
     set order {}
     set point $start
+    if {$later ne ""} { return [bounded_order $groups $start $later] }
     foreach group $groups {
         set leaf_items [lmap entry $group {
             set members [lindex $entry 2]
@@ -174,6 +202,55 @@ proc order_chain {flops start scene step} {
             set run [tour [lmap member [lindex $leaf_item 0] { list $member [lindex $member 1] }] $point]
             foreach item $run { lappend order [lindex $item 0] }
             set point [lindex $run end 1]
+        }
+    }
+    return $order
+}
+
+# Index of the item {payload place arrival ...} nearest a point among those
+# whose arrival is at most later ps after the given one, or of the nearest of
+# all where none is
+proc bounded_next {items point arrival later} {
+    set best ""
+    set best_distance ""
+    foreach pass {bounded all} {
+        for {set index 0} {$index < [llength $items]} {incr index} {
+            if {$pass eq "bounded" && [lindex $items $index 2] > $arrival + $later} continue
+            set candidate [distance $point [lindex $items $index 1]]
+            if {$best eq "" || $candidate < $best_distance} { set best $index; set best_distance $candidate }
+        }
+        if {$best ne ""} { return $best }
+    }
+    error "no item to tour"
+}
+
+# Within each group the next leaf and the next flop of a leaf are the nearest
+# whose clock comes at most later ps after the last flop's, so that a link
+# runs into a later clock only where the group leaves no other.
+proc bounded_order {groups start later} {
+    set order {}
+    set point $start
+    set arrival 1e9
+    foreach group $groups {
+        set leaf_items [lmap entry $group {
+            set members [lindex $entry 2]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 0 }]] / [llength $members]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 1 }]] / [llength $members]}]
+            set latest [tcl::mathfunc::max {*}[lmap member $members { lindex $member 2 }]]
+            list $members [list $x $y] $latest
+        }]
+        while {[llength $leaf_items]} {
+            set index [bounded_next $leaf_items $point $arrival $later]
+            set members [lindex $leaf_items $index 0]
+            set leaf_items [lreplace $leaf_items $index $index]
+            while {[llength $members]} {
+                set index [bounded_next $members $point $arrival $later]
+                set member [lindex $members $index]
+                set members [lreplace $members $index $index]
+                lappend order $member
+                set point [lindex $member 1]
+                set arrival [lindex $member 2]
+            }
         }
     }
     return $order
@@ -234,7 +311,7 @@ puts $report [format "%-6s %6s %6s %9s %9s %8s" chain flops leaves first_ps last
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lassign [walk_chain $chain] flops link_buffers head_buffer tail_buffer
     lappend stale_buffers {*}$link_buffers
-    set order [choose_last [order_chain $flops [inst_center $head_buffer] fast $scan_arrival_step]]
+    set order [choose_last [order_chain $flops [inst_center $head_buffer] fast $scan_arrival_step $scan_restitch_by_flop $scan_tour_later_ps]]
     if {[llength $order] != [llength $flops]} { error "chain $chain lost flops in the order" }
 
     set arrivals [lmap item $order { lindex $item 2 }]

@@ -113,9 +113,17 @@ set scan_dec_chains  {14 15}
 # Chain order at placement: by location, or by clock gate (gates). With
 # scan_restitch the chains are stitched again after the tree by clock
 # arrival, leaves within scan_arrival_step ps of each other toured together.
-set scan_order        location
-set scan_restitch     0
-set scan_arrival_step 4.0
+# With scan_restitch_by_flop the flops are grouped by their own arrivals
+# instead of their leaves' latest, each leaf's flops toured together within a
+# group, so that no link runs into a clock later than its launch by more than
+# the step.
+set scan_order            location
+set scan_restitch         0
+set scan_arrival_step     4.0
+set scan_restitch_by_flop 0
+# With scan_tour_later_ps a group's next leaf and next flop are the nearest
+# whose clock comes at most that much after the last flop's.
+set scan_tour_later_ps    ""
 
 # ----------------------------------------------------------------------------
 # Spares
