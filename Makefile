@@ -2039,10 +2039,11 @@ f0-clock-gate-table:
 # F0's chains, scan ports, chain ends and cell area, as E0's, with E0's
 # routed chains as the reference. The links are timed with F0's settings,
 # whose wire estimates the restitch used, and held to F0's grouping step.
-F0_STITCH_STEP := $(shell awk '$$2 == "scan_arrival_step" { print $$3 }' f0/settings_f0.tcl)
+F0_STITCH_STEP := $(shell awk '$$1 == "set" && $$2 == "scan_arrival_step" { step = $$3 } END { print step }' $(SETTINGS) $(F0_GRADE))
 F0_AREA_FIGURE := $(shell awk -F, '$$1 == "$(TOP)_f0" && $$2 == "cell_area_um2" { print $$3 }' runs/signoff.csv)
 
 f0-scan-checks: $(F0_SRC)/applied
+	@test -n "$(F0_STITCH_STEP)" || { echo "no scan_arrival_step in F0's settings"; exit 1; }
 	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-order e0-chain-order-bad CHAIN_ORDER_DB=$(F0)/cts/$(TOP)_stitched.odb CHAIN_ORDER_STEP=$(F0_STITCH_STEP) \
 	    E0_CHECKS=$(F0)/checks/stitched
 	$(MAKE) E0_CHECK_SETTINGS="$(F0_GRADE)" e0-chain-order CHAIN_ORDER_DB=$(F0)/route/$(TOP).odb CHAIN_ORDER_REFERENCE=$(E0)/route/$(TOP).odb \

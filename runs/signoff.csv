@@ -114,16 +114,16 @@ hoiho_ctw_e0,wire_length_um,479725
 hoiho_ctw_f0,bench_eighth_segment_cycles,12
 hoiho_ctw_f0,bench_read_beats_pct,100
 hoiho_ctw_f0,bench_tile_cycles,1024
-hoiho_ctw_f0,cell_area_um2,6345.68
+hoiho_ctw_f0,cell_area_um2,6370.21
 hoiho_ctw_f0,core_area_um2,46934.9
 hoiho_ctw_f0,die_area_um2,47052.6
 hoiho_ctw_f0,excepted_endpoints,326
 hoiho_ctw_f0,exceptions,17
-hoiho_ctw_f0,hold_slack_ns,0.012079
+hoiho_ctw_f0,hold_slack_ns,0.013433
 hoiho_ctw_f0,max_delays_ns,0.937
 hoiho_ctw_f0,period_ns,0.937
-hoiho_ctw_f0,power_mw,51.5264
-hoiho_ctw_f0,setup_slack_ns,0.045238
+hoiho_ctw_f0,power_mw,51.5603
+hoiho_ctw_f0,setup_slack_ns,0.0336
 hoiho_ctw_f0,synth_cells,32747
 hoiho_ctw_f0,timed_endpoints,40687
-hoiho_ctw_f0,wire_length_um,527722
+hoiho_ctw_f0,wire_length_um,527234
