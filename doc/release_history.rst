@@ -29,6 +29,7 @@ C0        Rectangle at 65%, 937 ps             CL2       afc99ec    build/c0    
 D0        Low-power stepping of C0             DL8       6082fc3    build/d0      14
 D1        Metal-only change of D0              D1E4      5e24dab    build/d1      15
 E0        Area-recovery stepping of D1         EL4       5eaae1b    build/e0      16
+F0        Cost-down derivative of E0           FL14      c2a6236    build/f0      17
 ========  ===================================  ========  =========  ============  =========
 
 1.1 A0 and A1
@@ -106,6 +107,19 @@ repaired at C0's 20 ps, and at 30 ps at the SRAM inputs, with the constraints re
 the parasitics, and the layout sessions time each input of a gate alone, as sign-off
 does. Its hold buffers fall from D0's 12,849 to 3,778, and 589 of them lie on the chains
 against D0's 7,828 (E0 area-recovery closure, sections 2 and 6).
+
+1.7 F0
+------
+
+F0 is a full-mask derivative of E0 with its 16,384 link entries in eight 256x128 macros,
+eight entries to a word, on a rectangle of its own (``f0/``, layout FL14), built in
+``build/f0``. Its ports behave as E0's but for the cycles where a chain release or a link
+write waits for a word write, and its outline, pins and macro places are its own, so it
+is not a drop-in for E0 (Hoiho-CTW Interface, section 10). It holds die_area_um2 47,053
+(goal at most 47,500), 6,370.2 um2 of standard cells (goal at most 6,700) and
+51.6 mW (goal at most 55). The restitch groups its flops by their own clock arrivals
+and bounds each tour step at 1 ps into a later clock, so its chain order check passes on
+the stitched database (F0 derivative closure, section 9).
 
 2 Releases
 ==========
@@ -186,6 +200,8 @@ D1        D1S1 with ``--record`` at commit f7a1977 on      D1 metal change on D0
           D1E4 (change of 5e24dab)                         section 4
 E0        ES1 with ``--record`` on EL4 (commit 5eaae1b)    E0 area-recovery closure,
                                                            sections 1 and 8
+F0        FS3 with ``--record`` at commit c2a6236 on       F0 derivative closure, sections
+          FL14 (layout of c2a6236)                         1, 8 and 9
 ========  ===============================================  ==================================
 
 3.1 Targets
@@ -193,8 +209,9 @@ E0        ES1 with ``--record`` on EL4 (commit 5eaae1b)    E0 area-recovery clos
 
 The specification's targets are those of A0 and A1. The following table gives them with
 each other stepping's difference and the status over all steppings. D0's targets are C0's
-with the power goal, D1's are D0's, and E0's are D0's with a cell area goal and a tighter
-power goal.
+with the power goal, D1's are D0's, E0's are D0's with a cell area goal and a tighter
+power goal, and F0's are E0's with a smaller rectangle, a looser cell area goal and a
+tighter power goal.
 
 =============================  =============================  ===========================  ==========
 Target                         A0 and A1                      Other steppings              Status
@@ -215,10 +232,12 @@ SLVT share                     at most 25% of cells           the same          
 Outline                        4:3 with a 40% x 40% notch,    B0 103,320 um2, A0's box.    met
                                die area at most 104,200 um2   C0 and D0 a rectangle of
                                                               aspect 1.4 to 1.6, at most
-                                                              71,000 um2
-Utilization                    53% over the L                 C0 and D0 at least 65.0%     met
-                                                              over the rectangle, placed
-                                                              and routed
+                                                              71,000 um2. F0 a rectangle
+                                                              of aspect 1.0 to 1.6, at
+                                                              most 47,500 um2
+Utilization                    53% over the L                 C0, D0 and F0 at least       met
+                                                              65.0% over the rectangle,
+                                                              placed and routed
 Signal layers                  M1 to M7                       the same                     met
 Static IR drop                 2.5% per rail                  B0 with 4.5 and 2.25 mW per  met
                                                               macro, C0 and D0 with 4
@@ -234,11 +253,13 @@ DRC, LVS                       no error beyond a stock block  the same          
 Mutants                        85% of all, 70% of control     the same                     met
 Coverage                       90% of lines and branches      the same                     met
 Equivalence, routed netlist    proved                         the same                     met
-Standard-cell area             none                           E0 at most 6,300 um2         E0 met,
+Standard-cell area             none                           E0 at most 6,300 um2, F0 at  E0, F0
+                                                              most 6,700 um2               met,
                                                                                            others
                                                                                            recorded
 Power (workload, TT)           none                           D0 at most 80 mW, E0 at      D0, D1,
-                                                              most 70 mW                   E0 met,
+                                                              most 70 mW, F0 at most       E0, F0
+                                                              55 mW                        met,
                                                                                            others
                                                                                            recorded
 Macro power table              4 and 2 mW a macro             B0 4.5 and 2.25 mW           recorded

@@ -12,8 +12,10 @@ F0 lays out E0's function with its link banks on eight fakeram_256x128 macros
 placed and routed, the hop loop within the flow's 877 ps bound and the link
 banks' gated clocks within 15 ps of each other at SS and FF. Every layout below
 ran the whole flow from synthesis (``make f0-final``) at 8 threads, except FL4,
-which ran at 4 threads in a folder of its own. FL1 to FL9 share the synthesis
-of f0/f0_rtl.patch (32,765 cells, section 7). The following table lists them.
+which ran at 4 threads in a folder of its own, and FL13, which ran at 8 threads
+in a copy of the build folder beside FL14. FL1 to FL14 share the synthesis of
+f0/f0_rtl.patch (32,765 cells, section 7), and FL10 to FL14 change only the
+restitch after the clock tree (section 9). The following table lists them.
 
 =====  ===================================================  ========  =======  ========  ========  ========  ========
 Run    Change                                               Die       Placed   Cell      Setup SS  Hold FF   Router
@@ -37,11 +39,21 @@ FL8    FL7 with the common target searched first near the   217.836   65.17%   6
        banks' own target                                    x 216.0
 FL9    FL8 with the restitch splitting clock leaves whose   217.836   n/a      n/a       +30.8     +17.7     0
        flops spread over one step (not kept)                x 216.0                      (flow)    (flow)
+FL10   FL8 with each flop toured alone by its own           217.836   n/a      n/a       +20.7     +15.4     0
+       arrival, 4 ps groups (not kept)                      x 216.0                      (flow)    (flow)
+FL11   FL10 with 1 ps groups (not kept)                     217.836   n/a      6,432.9   +21.1     +17.7     n/a
+                                                            x 216.0                      (flow)    (flow)
+FL12   Flops grouped by their own arrivals, each leaf's     217.836   n/a      6,399.1   +23.1     +16.9     n/a
+       flops toured together, 4 ps groups (not kept)        x 216.0                      (flow)    (flow)
+FL13   FL12 with 1 ps groups (not kept)                     217.836   n/a      6,416.6   +32.0     +16.5     0
+                                                            x 216.0                      (flow)    (flow)
+FL14   FL12 with each tour step at most 1 ps into a later   217.836   65.17%   6,370.2   +33.6     +13.4     0
+       clock where the group allows                         x 216.0
 =====  ===================================================  ========  =======  ========  ========  ========  ========
 
 FL3's figures are those of the whole sign-off run FS1, FL6's those of the
-sign-off run so_f0_fl6 with ``--only electrical,slack,ir``, and FL8's those of
-the whole run FS2. The other rows give the layout tool's routed timing, with
+sign-off run so_f0_fl6 with ``--only electrical,slack,ir``, FL8's those of
+the whole run FS2 and FL14's those of the whole run FS3. The other rows give the layout tool's routed timing, with
 the cell area from scripts/cell_area_classes.py where it was counted. Utilization counts cells,
 taps and macros over the rectangle, as the floorplan check does, on the placed
 DEF. FL1's and FL2's databases were not kept, so their cell area by class was
@@ -105,6 +117,7 @@ FL5    +28.5             +117.1            u_link_bank1 ce_in
 FL6    +26.3 (all)       n/a               u_link_bank1 ce_in
 FL7    +14.9             +15.8             u_link_bank2 ce_in
 FL8    +22.0             +113.7            u_link_bank0 ce_in
+FL14   +27.7             +71.5             u_link_bank4 ce_in
 =====  ================  ================  =====================================
 
 FL6's worst class of all was an AXI4 W data input at +26.3 ps, so its hop loop
@@ -138,6 +151,7 @@ FL4    10.1        11.5
 FL6    11.2        17.9
 FL7    9.5         6.8
 FL8    7.4         9.1
+FL14   9.4         10.1
 =====  ==========  ==========
 
 FL2's upper head-cache data macros came 42 ps after their target, since no
@@ -149,7 +163,8 @@ at both corners and takes the common target pair that leaves the least of the
 larger spread (link_gate_both_corners). Searched over every trial, FL7 took a
 target that put the banks 85 ps after the registers' mean and cost the hop loop
 14 ps. FL8 looks first within the allowance of the banks' own target and lands
-them 51 to 57 ps after the mean at SS, against their 48.5 ps target. The gate
+them 51 to 57 ps after the mean at SS, against their 48.5 ps target. FL14 has FL8's
+gate step and another restitch, whose chains change the leaves' loads. The gate
 table times with the layout tool's extraction, which E0's closure record,
 section 9, found up to 5 ps light at FF on long M7 leaves. F0's banks sit on
 leaves of the strip and the channels, which were not traced with sign-off's
@@ -353,24 +368,8 @@ link banks need 9.6 ps against E0's 28.7 ps, so F0 keeps E0's margins, which lea
 room that was not traded for area. The worst hold at sign-off, +12.1 ps at FF, is a
 scan input of the FIFO, whose class read 13.2 ps in the routed flow.
 
-The chain order check on F0's stitched database fails (``make f0-scan-checks``), and
-so does ``make signoff-checks-f0``, which runs it. At first the check timed the links
-with the platform's wire values while the restitch had used F0's fitted ones, and it
-read nine of 300 links into a later clock more than the 4 ps step and its 1 ps
-tolerance into it (worst 9.35 ps). With the check's timing on F0's values
-(flow/scan_links.tcl reads the stepping's wire estimates, which E0 leaves empty), FL8
-reads two of 204 such links, at worst 6.35 ps (chain 9, position 4,
-u_allocator.list_count[9] to u_walker.context_busy[19], hold +24.2 ps before repair)
-and 5.84 ps (chain 11, u_allocator.hold[63] to hold[62], +50.9 ps), and one link of
-chain 10 at -0.72 ps of hold through its later clock. The restitch had ranked these
-capture flops as earlier than the check reads them, so its clock arrivals, taken in
-the tree stage's session with both corners loaded, still differ from the check's, taken
-at FF alone, by up to 6 ps on a few flops, for a cause not found. On the routed
-database the chain order check passes (364 links into a later clock, none below 0 ps
-of hold through it), the scan port and chain end checks pass after the tree and
-routed, and E0's stitched database passes (192 links). FL9 split every clock leaf
-whose flops spread over one step into runs of their own and still left seven links over
-the step under the first timing, so it was not kept. The failing check stays in.
+The chain order check on F0's stitched database failed on FL8, and so did ``make
+signoff-checks-f0``, which runs it; section 9 gives the cause and FL14, which passes.
 
 With the scripts of commit 08bcb48 every released stepping's final DEF was built again in
 build/ and equalled its release hash: A0 bbeeb972, A1 200a5472, B0 c5db5a7b, C0
@@ -382,3 +381,71 @@ release run, which has not been made.
 Not examined: the link banks' clock spread with sign-off's SPEF, the extra bench on a
 netlist, the protocol model with two walker contexts and words of eight entries, the
 layout at other thread counts, and lower hold margins for F0.
+
+9 Chain order
+=============
+
+After the clock tree the restitch orders each chain's flops by their late clock
+arrival at FF, latest first, so that a link runs into an equal or earlier clock. The
+chain order check of the stitched database (``make f0-scan-checks``) fails a link that
+runs more than the grouping step and 1 ps into a later clock, and a link more than
+1 ps into a later clock whose hold there is below 0 ps but would meet it with equal
+clocks. On FL8 it read two links of the first kind, 6.35 ps (chain 9,
+u_allocator.list_count[9] to u_walker.context_busy[19]) and 5.84 ps (chain 11,
+u_allocator.hold[63] to hold[62]), and one of the second, -0.72 ps of hold through a
+clock 1.06 ps later (chain 10, spare_c34_flop_4 to u_axi_read.beat_data[110], 1.9 um
+of wire). At first the check timed the links with the platform's wire values while the
+restitch had used F0's fitted ones (nine links over the step, worst 9.35 ps); since
+commit 08bcb48 flow/scan_links.tcl reads the stepping's wire estimates.
+
+The reading in the first F0 closure notes, that the restitch's arrivals differ from the
+check's, was wrong. On FL8's stitched database a session set up as the tree stage's
+(both corners, both modes, F0's wire estimates) and one set up as the check's (FF alone,
+shift mode) read the same late arrival at every one of the 8,726 flops, with and without
+the tree stage's routing layers. The cause is the grouping: the restitch ranked each
+clock leaf by its latest flop and toured the leaves of a group by location, so a leaf
+whose flops spread over more than the step brought its early flops into a group with
+leaves up to a step later than its latest. Leaf clknet_leaf_1__10760 spread 4.31 ps
+(list_count[11] at 179.43 ps, the others near 175.2 ps) and was toured before leaf
+_10817 (181.5 to 183.0 ps) of the same group, and leaf clknet_leaf_0__10734 spread
+5.84 ps with hold[62] alone at 184.01 ps, toured by location after hold[63] at
+178.17 ps.
+
+Two settings, both off by default, change the restitch for F0 (flow/scan_restitch.tcl).
+With ``scan_restitch_by_flop`` the groups are formed from the flops' own arrivals and
+each leaf's flops in a group are toured together, so that no link runs more than the
+step into a later clock. With ``scan_tour_later_ps`` the next leaf and the next flop of
+a tour are the nearest whose clock comes at most that much after the last flop's, and
+the nearest of all only where the group leaves none. The check holds F0 to the step
+of its own settings (4 ps) and fails when it finds none. The following table gives the
+trials, each a whole ``make f0-final`` from the same sources at 8 threads. Links are
+those of the stitched database more than 1 ps into a later clock, with the check's
+two kinds of failure, and the chain wire is the check's pin-to-pin length.
+
+=====  ==================================  ======  ====  ======  ========  ========  ======
+Run    Restitch                            Later   Over  Below   Wire      Cell      Hold
+                                           links   step  0 ps    (um)      area      buf.
+=====  ==================================  ======  ====  ======  ========  ========  ======
+FL8    leaves by their latest, 4 ps        204     2     1       27,420.7  6,345.7   3,564
+FL10   each flop alone, 4 ps               534     0     1       22,987.3  n/a       n/a
+FL11   each flop alone, 1 ps               0       0     0       34,133.4  6,432.9   4,632
+FL12   flops by own arrival, leaves        214     0     1       27,720.2  6,399.1   3,753
+       together, 4 ps
+FL13   FL12 with 1 ps groups               0       0     0       36,662.3  6,416.6   3,856
+FL14   FL12 with tour steps at most 1 ps   94      0     0       31,336.6  6,370.2   3,627
+       later
+=====  ==================================  ======  ====  ======  ========  ========  ======
+
+FL10 held 43,599 routed cells against FL8's 42,189, and its final DEF was not kept, so
+its cell area was not counted. FL11 passes the check but adds 1,068 hold buffers: its
+routed database reads 568 links more than 1 ps into a later clock where the stitched one
+read none, so the tree's routed arrivals between leaves, a few ps off the estimates, are
+the likely cost of touring each flop alone; that was not traced further. FL14 keeps
+the leaves together, passes the check and costs 24.5 um2 of cells against FL8, 63 hold
+buffers of them, within the goal of 6,700 um2. FL14 is kept. Its routed database reads
+379 links more than 1 ps into a later clock (FL8 364), none below 0 ps of hold through
+it, and the scan port and chain end checks pass after the tree and routed.
+
+With the scripts of commit c2a6236 E0 was built again in build/ and its final DEF
+equalled its release hash 4a9e4fea, so the two settings leave the released steppings'
+restitch as it was; F0's FL14 built twice to ee4b18b1 (runs/release_1_6_defs.sha256).
