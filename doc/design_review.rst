@@ -647,7 +647,7 @@ it.
        core port follows E0's initialization.
      - Every run of the locked bench on F0's RTL with F0's model (make f0-bench, 12 runs)
        and on the synthesized and final netlists in the gate-level check of sign-off
-       runs FS1 and FS2; make f0-lockstep, whose random runs with core resets compare
+       runs FS1, FS2 and FS3; make f0-lockstep, whose random runs with core resets compare
        every response after each reset with E0's
    * - N2
      - Sized from E0's routed cell area without taps, the rectangle would place about
@@ -657,8 +657,9 @@ it.
      - The rectangle is sized from the placed count with taps of the first trial
        placement, and the die-area goal is 47,500 um2.
      - make f0-floorplan-check on each layout's placed and final DEF (FL1 placed 64.91%
-       and failed, FL2 65.22%, FL3 65.16%, FL5 65.17% on 217.836 x 216.000 um), and
-       die_area_um2 of 47,053 in sign-off runs FS1 and FS2 (F0 closure record section 2)
+       and failed, FL2 65.22%, FL3 65.16%, FL5 and FL14 65.17% on 217.836 x 216.000
+       um), and die_area_um2 of 47,053 in sign-off runs FS1, FS2 and FS3 (F0 closure
+       record section 2)
    * - N3
      - A lockstep bench that compares AXI4 bursts and report words exactly fails on
        correct RTL, because a word write moves the timing of releases, so E0 can report

@@ -1023,7 +1023,7 @@ F0 is a full-mask derivative with E0's function on a smaller rectangle, with its
 banks on eight 256x128 macros. It is not a drop-in for E0: its outline, pin positions
 and macro places are its own, and its ports behave as E0's except in the cycles where a
 chain release or a link write waits for a word write (Hoiho-CTW Interface, section 10).
-The F0 figures below come from the whole sign-off run FS2 of layout FL6.
+The F0 figures below come from the whole sign-off run FS3 of layout FL14.
 
 The following table sets F0 beside E0. Every item that the table does not list is E0's,
 as section 13 gives it.
@@ -1049,22 +1049,22 @@ as section 13 gives it.
      - E0's, but for the waits for a word write
    * - Cell area
      - 6,246.5 um2
-     - 6,345.7 um2
+     - 6,370.2 um2
    * - Worst setup at SS, hold at FF
      - +66.8 ps, +15.4 ps
-     - +45.2 ps, +12.1 ps
+     - +33.6 ps, +13.4 ps
    * - Power (workload, TT)
      - 68.8 mW
-     - 51.5 mW
+     - 51.6 mW
    * - IR drop per rail
      - 0.66%
      - 0.85%
    * - Clock trees, insertion delay at SS
      - core_clk 319 ps, dec_clk 165 ps
-     - core_clk 270 ps, dec_clk 207 ps
+     - core_clk 268 ps, dec_clk 207 ps
    * - Port skew at SS
      - 23.5 ps
-     - 20.2 ps
+     - 21.5 ps
    * - Views
      - build/views/e0/
      - build/views/f0/

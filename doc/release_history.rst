@@ -282,12 +282,14 @@ C0          +67.1       +505.8      +14.2       14.9        262         38.0    
 D0          +6.6        +359.2      +13.6       27.2        288         45.2        25.9
 D1          +5.9        +359.2      +13.6       27.2        288         45.2        25.9
 E0          +66.8       +519.7      +15.4       23.5        319         43.4        29.1
+F0          +33.6       +452.5      +13.4       21.5        268         34.5        31.5
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 B0's worst setup path runs from axi_wready to the W skid register, and D0's (+6.6 ps) and
 D1's (+5.9 ps, D1S1) from axi_wready to the W data register. E0's worst setup endpoint is
 u_tile_writer.b_count[5] (ES1), and its worst hold endpoint a scan input of the input
-FIFO. D1's clock tree is D0's, unchanged, as its frozen check shows.
+FIFO. F0's worst setup path runs from axi_wready to the W data register and its worst hold
+path is a chain link into u_tile_writer.link_entry[5] (FS3). D1's clock tree is D0's, unchanged, as its frozen check shows.
 
 3.3 Hop loop
 ------------
@@ -306,6 +308,7 @@ C0        +130.1      +185.0      +411.6      +70.1       ``make c0-paths``, CL2
 D0        +108.3      +133.5      +430.3      +48.3       ``make d0-paths``, DL8
 D1        +108.3      +133.5      n/a         +48.3       ``make d1-paths``, D1E4
 E0        +134.9      +138.7      +364.2      +74.9       ``make e0-paths``, EL4
+F0        +87.7       +71.5       +411.6      +27.7       ``make f0-paths``, FL14
 ========  ==========  ==========  ==========  ==========  =================================
 
 On A0 every path into the enables keeps +139.9 ps (``make a1-timing``). D1's hop loop is
@@ -335,14 +338,17 @@ D1        D0's (frozen check)      D0's (frozen     D0's cells      16 chains   
                                    check)                                           none added
 E0        D0's                     66.10%, 66.91%   3.80% (1,552    16 chains of    40,889
                                                     of 40,889)      8,709 flops
+F0        217.836 x 216.000,       65.17%, 66.27%   7.27% (3,057    16 chains of    42,040
+          aspect 1.0085, 47,053                     of 42,040)      8,726 flops
 ========  =======================  ===============  ==============  ==============  ==========
 
 B0's outline, blockages, 1,073 pins and 18 macros equal A0's final DEF, D0's equal C0's
-and E0's equal D0's (floorplan check). Utilization of C0, D0 and E0 is counted over the
-rectangle. From B0 on, all 16 chains shift on the routed netlist, D1's by ``make
-d1-scan-shift``, and E0's chains are ordered by clock arrival. Of D0's instances 12,849
-are hold buffers, and of E0's 3,778. Every stepping routes its signals on M2 to M7 with 0
-router violations and passes DRC and LVS.
+and E0's equal D0's (floorplan check). F0's rectangle, pins and macro places are its
+own. Utilization of C0, D0, E0 and F0 is counted over the rectangle. From B0 on, all 16
+chains shift on the routed netlist, D1's by ``make d1-scan-shift``, and E0's and F0's
+chains are ordered by clock arrival. Of D0's instances 12,849 are hold buffers, of E0's
+3,778 and of F0's 3,627. Every stepping routes its signals on M2 to M7 with 0 router
+violations and passes DRC and LVS.
 
 The following table gives the static IR drop and the spare cells.
 
@@ -361,6 +367,8 @@ D1        VDD 0.73%,      1,003 of D0's 1,016 free after the         n/a
           VSS 0.73%       change, 13 used (``make d1-spares-left``)
 E0        0.66%           2.51%, 1,027 in 66 clusters, clusters in   19.0 um
                           every pin channel
+F0        0.85%           2.54%, 1,069 in 50 clusters, clusters in   18.9 um
+                          every channel
 ========  ==============  =========================================  ==========
 
 The 2% spare share is a target of base layouts, so the D1 row gives its free spares.
@@ -385,6 +393,9 @@ D1        100% (93.3% by the        100% (90%)  99.1%, 97.2%          ``make d1-
                                                                       patch
 E0        100%                      100%        99.1%, 97.2%          ``make e0-equiv-final``,
                                                                       to D1's RTL
+F0        100% (90% by the locked   95% (80%)   99.1%, 97.4%          ``make f0-equiv-final``,
+          bench alone)                                                to E0's RTL with the
+                                                                      F0 patch
 ========  ========================  ==========  ====================  ======================
 
 Every proof ended EQUIVALENT. D0's coverage comes from a coverage run on D0's RTL after
@@ -411,9 +422,12 @@ C0        6,120.1       124.3 (CS2)   56.0        54.1        14.2 (4.7, 8.1, 1.
 D0        6,985.8       69.5 (DS2)    56.0        6.0         7.5 (3.0, 2.7, 1.8)
 D1        6,985.8       69.5 (D1S1)   56.0        6.0         7.5 (3.0, 2.7, 1.8)
 E0        6,246.5       68.8 (ES1)    56.0        6.0         6.8 (2.5, 2.8, 1.5)
+F0        6,370.2       51.6 (FS3)    40.0        4.5         7.1 (2.8, 2.8, 1.5)
 ========  ============  ============  ==========  ==========  ============================
 
-E0's cell area by class (``make e0-cell-area``) equals sign-off's. The power shares of A0,
+E0's and F0's cell area by class (``make e0-cell-area``, ``make f0-cell-area``) equals
+sign-off's. F0's eight 256x128 link banks count 2 mW each in the macro power table
+against 4 mW for E0's 2048x39 banks, which gives 16 of the 17.2 mW that F0 saves. The power shares of A0,
 A1 and B0 are those of the sign-off runs of release run R4 (Review findings on release
 1.1, section 1).
 

@@ -303,41 +303,58 @@ field register adds three flops.
 8 Results
 =========
 
-The whole sign-off run FS2 of FL8 with ``--record`` at commit d79a84c ended in SIGNOFF
-PASS with 28 checks. The following lines are from its log.
+F0 is kept at FL14. The whole sign-off run FS3 of FL14 with ``--record``, on commit
+c2a6236 (35 minutes at ``-j 12``, beside F0's own checks), ended in SIGNOFF PASS with
+28 checks. The following lines are from its log.
 
 ::
 
-    PASS  electrical   13 of 13 items passed, 331 s
-    PASS  slack        36 of 36 items passed, 340 s
-    PASS  ir           2 of 2 items passed, 1056 s
-    PASS  mutants      2 of 2 items passed, 1924 s
+    PASS  electrical   13 of 13 items passed, 300 s
+    PASS  slack        36 of 36 items passed, 310 s
+    PASS  routing      5 of 5 items passed, 828 s
+    PASS  power        4 of 4 items passed, 908 s
+    PASS  ir           2 of 2 items passed, 1145 s
+    PASS  mutants      2 of 2 items passed, 2061 s
             note: all: 90.0% by the design's own bench alone, which is what binds at a release
             note: control: 80.0% by the design's own bench alone, which is what binds at a release
-    figures: ... die_area_um2=47053 core_area_um2=46935 cell_area_um2=6345.7 power_mw=51.526
-             period_ns=0.937 setup_slack_ns=0.045238 hold_slack_ns=0.012079 ...
+            note: survivor 112 (control): ... u_pack.issue_end stuck at 0 in 'issuing <= 1'b0;' ...
+    figures: ... synth_cells=32747 die_area_um2=47053 core_area_um2=46935 cell_area_um2=6370.2
+             wire_length_um=5.2723e+05 power_mw=51.56 period_ns=0.937 setup_slack_ns=0.0336
+             hold_slack_ns=0.013433 ...
     SIGNOFF PASS hoiho_ctw_f0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The following table sets F0's figures against its goals.
+The following table sets F0's figures against its goals, FS3's and those of F0's own
+checks on FL14 (``make f0-paths``, ``make f0-clock-gate-table``, the floorplan, Vt and
+spare checks), beside FL8's of FS2.
 
-==============================  ==================  ==========================
-Figure                          Goal                FL8
-==============================  ==================  ==========================
-Die area                        at most 47,500 um2  47,053 um2
-Aspect                          1.0 to 1.6          1.0085
-Utilization, placed and final   at least 65.0%      65.17%, 66.22%
-Cell area                       at most 6,700 um2   6,345.7 um2
-Power on the workload           at most 55 mW       51.5 mW
-Setup at SS, hold at FF         0 or more           +45.2 ps, +12.1 ps
-IR drop per rail                at most 2.5%        0.85%
-Hop loop against 877 ps         0 or more           +22.0 ps
-Link banks' clocks, SS and FF   within 15 ps        7.4 ps, 9.1 ps
-SLVT share                      at most 25%         4.78%
-Spares                          2%                  2.54%, 50 clusters
-Hold buffers                    n/a                 3,564 (E0 3,778)
-==============================  ==================  ==========================
+==============================  ==================  ==========================  ==========================
+Figure                          Goal                FL14                        FL8
+==============================  ==================  ==========================  ==========================
+Die area                        at most 47,500 um2  47,053 um2                  47,053 um2
+Aspect                          1.0 to 1.6          1.0085                      1.0085
+Utilization, placed and final   at least 65.0%      65.17%, 66.27%              65.17%, 66.22%
+Cell area                       at most 6,700 um2   6,370.2 um2                 6,345.7 um2
+Power on the workload           at most 55 mW       51.6 mW                     51.5 mW
+Setup at SS, hold at FF         0 or more           +33.6 ps, +13.4 ps          +45.2 ps, +12.1 ps
+IR drop per rail                at most 2.5%        0.85%                       0.85%
+Hop loop against 877 ps         0 or more           +27.7 ps                    +22.0 ps
+Link banks' clocks, SS and FF   within 15 ps        9.4 ps, 10.1 ps             7.4 ps, 9.1 ps
+SLVT share                      at most 25%         7.27%                       4.78%
+Spares                          2%                  2.54%, 50 clusters          2.54%, 50 clusters
+Hold buffers                    n/a                 3,627 (E0 3,778)            3,564
+Stitched chain order check      pass                pass                        fail
+==============================  ==================  ==========================  ==========================
 
-FS2's mutants were caught 30 of 30 and 18 of 20 with every bench, and 27 and 16 by the
+FS3's worst setup path runs from axi_wready to u_axi_write.axi_wdata[4] (+33.6 ps), and
+its worst hold at FF in both modes is the chain link from u_link_banks.merge_alloc to
+u_tile_writer.link_entry[5] (+13.4 ps). The shift mode reads +452.5 ps of setup at SS.
+The core_clk tree reaches the registers at 268 ps on the mean at SS with 34.5 ps of
+skew, dec_clk at 207 ps, and the port skew is 21.5 ps at SS. FS3's mutants were caught
+30 of 30 and 19 of 20 with every bench, 90% and 80% by the locked testbench alone, and
+the only survivor is mutant 112. Lines and branches read 99.1% and 97.4%, and the
+routed netlist is proved equivalent to the synthesized one.
+
+On FL8, FS2's mutants were caught 30 of 30 and 18 of 20 with every bench, and 27 and 16 by the
 locked testbench alone. The control survivors were mutant 106, the rewrite's row bound
 stuck at 1, which writes the free list over again for the whole initialization and
 gives the ports the same list, and mutant 112, the packer's issue end stuck at 0,
@@ -368,8 +385,10 @@ link banks need 9.6 ps against E0's 28.7 ps, so F0 keeps E0's margins, which lea
 room that was not traded for area. The worst hold at sign-off, +12.1 ps at FF, is a
 scan input of the FIFO, whose class read 13.2 ps in the routed flow.
 
-The chain order check on F0's stitched database failed on FL8, and so did ``make
-signoff-checks-f0``, which runs it; section 9 gives the cause and FL14, which passes.
+These margins were measured on FL8 and not again on FL14, whose flow and margins are
+FL8's but for the restitch. The chain order check on F0's stitched database failed on
+FL8, and so did ``make signoff-checks-f0``, which runs it; section 9 gives the cause and
+FL14, which passes, with every other own check of ``make signoff-checks-f0`` on FL14.
 
 With the scripts of commit 08bcb48 every released stepping's final DEF was built again in
 build/ and equalled its release hash: A0 bbeeb972, A1 200a5472, B0 c5db5a7b, C0
@@ -436,8 +455,8 @@ FL14   FL12 with tour steps at most 1 ps   94      0     0       31,336.6  6,370
        later
 =====  ==================================  ======  ====  ======  ========  ========  ======
 
-FL10 held 43,599 routed cells against FL8's 42,189, and its final DEF was not kept, so
-its cell area was not counted. FL11 passes the check but adds 1,068 hold buffers: its
+FL10's routing stage counted 43,599 cells, against FL14's 42,040 by the same count, and
+its final DEF was not kept, so its cell area was not counted. FL11 passes the check but adds 1,068 hold buffers: its
 routed database reads 568 links more than 1 ps into a later clock where the stitched one
 read none, so the tree's routed arrivals between leaves, a few ps off the estimates, are
 the likely cost of touring each flop alone; that was not traced further. FL14 keeps

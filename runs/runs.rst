@@ -56,6 +56,11 @@ FL6    F0, port buffers          routed      +59.2   0         +16.6  0         
 FL7    F0, gates at SS and FF    routed      +14.9   0         +17.2  0          0      42,306    47,053        not recorded  flow timing, f0_closure
 FL8    7cdfe7a, gates near own   routed      +45.2   0         +12.1  0          0      42,189    47,053        6,346         sign-off whole run FS2 (record), f0_closure
 FL9    F0, leaves split          routed      +30.8   0         +17.7  0          0      41,953    47,053        not recorded  flow timing, f0_closure
+FL10   F0, each flop alone       routed      +20.7   0         +15.4  0          0      n/a       47,053        not recorded  flow timing, f0_closure
+FL11   F0, flops alone, 1 ps     routed      +21.1   0         +17.7  0          n/a    43,263    47,053        6,433         flow timing, f0_closure
+FL12   F0, flops grouped, leaves routed      +23.1   0         +16.9  0          n/a    42,337    47,053        6,399         flow timing, f0_closure
+FL13   F0, FL12 at 1 ps          routed      +32.0   0         +16.5  0          0      42,512    47,053        6,417         flow timing, f0_closure
+FL14   c2a6236, bounded tour     routed      +33.6   0         +13.4  0          0      42,168    47,053        6,370         sign-off whole run FS3 (record), f0_closure
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
 Die area is the bounding box of the L, as sign-off reads it, and cell area is the
@@ -100,12 +105,16 @@ taken. EL4 is the layout that E0 signs off, and EM1 builds EL4's flow at the hol
 margins measured on EL4 and was not signed off. EL0's and EM1's rows give the layout
 tool's routed timing, and EL1's and EL4's sign-off's.
 
-Rows FL1 to FL8 are F0, E0's function with its link banks on eight 256x128 macros, on
+Rows FL1 to FL14 are F0, E0's function with its link banks on eight 256x128 macros, on
 its own rectangle. FL1 is the trial placement and global route that fixed the
 rectangle and the pin file (217.836 x 216.000 um from FL2 on). FL3's figures are those
 of the whole run FS1, which failed electrical, IR and mutants, FL6's those of the run
 so_f0_fl6 with ``--only electrical,slack,ir``, and FL8's those of the whole run FS2,
 which ended in SIGNOFF PASS. The other rows give the layout tool's routed timing, and
 FL7's WNS is the hop loop against the flow's 877 ps bound, its worst class. FL9 ran
-the restitch with long leaves split and was not kept.
+the restitch with long leaves split and was not kept. FL10 to FL14 change the
+restitch's grouping and tour after the clock tree (F0 closure record, section 9), and
+FL14's figures are those of the whole run FS3, which ended in SIGNOFF PASS. Their
+cells and cell areas were counted by scripts/cell_area_classes.py on each final DEF as
+sign-off counts them, and FL10's DEF was not kept.
 

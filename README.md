@@ -20,7 +20,7 @@ rectangle, is signed off (run FS2) and not yet released: release 1.6, which
 adds it, has not been run. The Hoiho-CTW Release History in `doc/`
 describes each stepping and release with its figures.
 
-![Routed layout of F0, run FL8, 217.836 x 216.000 um](doc/hoiho_ctw_f0_layout.png)
+![Routed layout of F0, run FL14, 217.836 x 216.000 um](doc/hoiho_ctw_f0_layout.png)
 
 ## Targets and results
 
@@ -32,19 +32,19 @@ estimates.
 
 | Target | Specification | A0 | A1 | B0 | C0 | D0 | D1 | E0 | F0 |
 |---|---|---|---|---|---|---|---|---|---|
-| Layout, commit | | L8, 18d4d39 | E2, ea7594e | BL2, 500c2b5 | CL2, afc99ec | DL8, 6082fc3 | D1E4, 5e24dab | EL4, 5eaae1b | FL8, 7cdfe7a |
-| Sign-off run | | L8 whole run | S2 at 979b00b | BL2 whole run | CS2 at 6444f11 | DS2 | D1S1 at f7a1977 | ES1 | FS2 at d79a84c |
+| Layout, commit | | L8, 18d4d39 | E2, ea7594e | BL2, 500c2b5 | CL2, afc99ec | DL8, 6082fc3 | D1E4, 5e24dab | EL4, 5eaae1b | FL14, c2a6236 |
+| Sign-off run | | L8 whole run | S2 at 979b00b | BL2 whole run | CS2 at 6444f11 | DS2 | D1S1 at f7a1977 | ES1 | FS3 at c2a6236 |
 | core_clk period (ps) | 937, B0 833 | 937 | 937 | 833 | 937 | 937 | 937 | 937 | 937 |
 | Die area (um2) | at most 104,200 (L), from C0 on at most 71,000 (rectangle), F0 at most 47,500 | 103,315 | 103,315 | 103,315 | 70,249 | 70,249 | 70,249 | 70,249 | 47,053 |
-| Utilization placed, final (%) | 53 over the L, from C0 on at least 65.0 | 53.4, 54.0 | A0's | 53.6, 54.3 | 66.03, 66.73 | 66.06, 67.96 | D0's | 66.10, 66.91 | 65.17, 66.22 |
-| Standard-cell area (um2) | E0 at most 6,300, F0 at most 6,700 | 6,024.2 | 6,024.2 | 6,257.7 | 6,120.1 | 6,985.8 | 6,985.8 | 6,246.5 | 6,345.7 |
-| Power, workload at TT (mW) | D0 and D1 at most 80, E0 at most 70, F0 at most 55 | 123.9 [1] | 123.9 [1] | 139.3 [1] | 124.3 | 69.5 | 69.5 | 68.8 | 51.5 |
-| Setup slack, function (ps) | 0 or more, 3% uncertainty | +78.9 | +79.5 | +39.6 | +67.1 | +6.6 | +5.9 | +66.8 | +45.2 |
-| Hold slack (ps) | 0 or more, 8 ps uncertainty | +7.7 | +7.7 | +7.1 | +14.2 | +13.6 | +13.6 | +15.4 | +12.1 |
+| Utilization placed, final (%) | 53 over the L, from C0 on at least 65.0 | 53.4, 54.0 | A0's | 53.6, 54.3 | 66.03, 66.73 | 66.06, 67.96 | D0's | 66.10, 66.91 | 65.17, 66.27 |
+| Standard-cell area (um2) | E0 at most 6,300, F0 at most 6,700 | 6,024.2 | 6,024.2 | 6,257.7 | 6,120.1 | 6,985.8 | 6,985.8 | 6,246.5 | 6,370.2 |
+| Power, workload at TT (mW) | D0 and D1 at most 80, E0 at most 70, F0 at most 55 | 123.9 [1] | 123.9 [1] | 139.3 [1] | 124.3 | 69.5 | 69.5 | 68.8 | 51.6 |
+| Setup slack, function (ps) | 0 or more, 3% uncertainty | +78.9 | +79.5 | +39.6 | +67.1 | +6.6 | +5.9 | +66.8 | +33.6 |
+| Hold slack (ps) | 0 or more, 8 ps uncertainty | +7.7 | +7.7 | +7.1 | +14.2 | +13.6 | +13.6 | +15.4 | +13.4 |
 | Static IR drop, worst rail (%) | at most 2.5 | 0.81 | 0.81 | 0.90 | 0.91 | 0.73 | 0.73 | 0.66 | 0.85 |
-| SLVT share (%) | at most 25 | 5.40 | A0's | 9.52 | 1.79 | 1.70 | D0's | 3.80 | 4.78 |
+| SLVT share (%) | at most 25 | 5.40 | A0's | 9.52 | 1.79 | 1.70 | D0's | 3.80 | 7.27 |
 | Spares (% of instances) | 2 | 2.16 | 16 and 8 used | 2.11 | 2.17 | 2.04 | 13 used | 2.51 | 2.54 |
-| Mutants caught, all and control (%) | 85 and 70 | 96.7, 95 | 96.7, 95 | 93.3, 95 | 96.7, 95 | 100, 95 [2] | 100, 100 [2] | 100, 100 [3] | 100, 90 [5] |
+| Mutants caught, all and control (%) | 85 and 70 | 96.7, 95 | 96.7, 95 | 93.3, 95 | 96.7, 95 | 100, 95 [2] | 100, 100 [2] | 100, 100 [3] | 100, 95 [5] |
 | Coverage, lines and branches (%) | 90 and 90 | 98.3, 95.7 | 98.3, 95.7 | 98.4, 95.8 | 98.4, 95.8 | 99.1, 97.0 [4] | 99.1, 97.2 | 99.1, 97.2 | 99.1, 97.4 |
 | Release 1.5 (R10) | SIGNOFF PASS | 29 checks | 30 checks | 29 checks | 29 checks | 29 checks | 30 checks | 29 checks | not released, FS2 28 checks |
 
@@ -56,9 +56,8 @@ estimates.
    final else of a block whose clock gate opens only when one of the block's
    conditions holds. The locked testbench alone covers 98.2% and 95.2%, and
    DS2 read 99.2% and 91.3% without the exclusions.
-5. With every bench in FS2. The locked testbench alone catches 90% and 80%,
-   which the release bars count. FS2's survivor 106 is caught by the changed
-   extra bench (run so_f0_mut: 30 of 30, 19 of 20), and 112 is A0's 108.
+5. With every bench in FS3. The locked testbench alone catches 90% and 80%,
+   which the release bars count. The one survivor, 112, is A0's 108.
 
 Every stepping meets tile_cycles (1,024), read_beats_pct (100) and
 eighth_segment_cycles (12), has its routed netlist proved equivalent to its
@@ -89,13 +88,11 @@ following weaknesses stay open.
   F0's estimates take per-layer values fitted to sign-off's extraction.
 - The power total counts the SRAMs twice, from their views and from the
   macro power table of the limits.
-- F0 is signed off but not released: release 1.6 (all eight configurations
-  from one clean checkout) has not been run, and `make signoff-checks-f0`,
-  which the release runs, fails at F0's chain order check on the stitched
-  database (2 of 204 links over the 4 ps step, worst 6.35 ps, cause not
-  found). F0's extra bench was not seen
-  to run on a netlist, and its mutant 112 (the packer's issue end) survives
-  as A0's 108 does.
+- F0's extra bench was not seen to run on a netlist, and its mutant 112
+  (the packer's issue end) survives as A0's 108 does. F0's hold margins by
+  class were measured on FL8, not on FL14, and were not lowered. Its
+  restitch, which passes the chain order check, costs 24.5 um2 of cells
+  against FL8 (F0 closure record, section 9).
 
 ## Build and test
 
