@@ -2541,6 +2541,52 @@ f0-own-bench-bad: $(F0_SRC)/applied
 	if [ $$failed -ne 0 ]; then exit 1; fi
 	@echo "every bad copy caught, and every run caught one"
 
+# F0's own bench on F0's routed netlist, each run as on the RTL. The netlist's
+# LVT and SLVT cells take the RVT cells' models, whose function is the same,
+# and the link banks keep F0's model, which finds them by instance path.
+.PHONY: f0-own-bench-netlist
+F0_NETLIST_BENCH := $(F0_BENCH)/own_netlist
+F0_GATE_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+$(F0_NETLIST_BENCH)/$(TOP).v: $(F0)/final/$(TOP).v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+
+# $(call f0_netlist_files,LIST,NETLIST)
+f0_netlist_files = test -n "$(F0_GATE_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
+	printf '%s\n' $(F0_OWN_BENCH) $(F0_MODELS) $(2) $(addprefix -v ,$(F0_GATE_MODELS)) tests/$(F0_OWN_TOP).sv > $(1)
+
+f0-own-bench-netlist: $(F0_NETLIST_BENCH)/$(TOP).v
+	@$(call f0_netlist_files,$(F0_NETLIST_BENCH)/files.f,$<)
+	@failed=0; \
+	for test in $(F0_OWN_TESTS); do \
+	    log=$(F0_NETLIST_BENCH)/$$test.log; \
+	    $(call f0_bench_run,$(F0_NETLIST_BENCH)/files.f,$(F0_OWN_TOP),$$log,+test=$$test $(SIM_GATE_OPTIONS),$$test); \
+	    { grep -E 'ERROR|^\[[0-9]+\] (word pairs|same word|writes dropped|resets|list order|pool full)' $$log || true; } \
+	        | head -8 | sed 's/^/    /'; \
+	    if [[ "$$line" != "BENCH PASS" || $$status -ne 0 ]] || grep -q 'ERROR' $$log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "F0's own bench failed on the routed netlist, logs in $(F0_NETLIST_BENCH)"; exit 1; fi
+	@echo "F0's own bench passed on the routed netlist"
+
+# The bad netlist swaps bits 0 and 1 of field 0 of link bank 0's write data,
+# the low bits of the next ID, so that a link written there points elsewhere;
+# some run must fail on it. A swap of bit 0 of fields 0 and 1 passed every
+# run, likely because the IDs given out in order make those two bits equal.
+.PHONY: f0-own-bench-netlist-bad
+f0-own-bench-netlist-bad: $(F0_NETLIST_BENCH)/$(TOP).v scripts/swap_bus_nets.py
+	@mkdir -p $(F0_NETLIST_BENCH)/bad
+	python3 scripts/swap_bus_nets.py $< $(F0_NETLIST_BENCH)/bad/$(TOP).v u_link_banks.u_link_bank0.u_macro wd_in 0 1
+	@$(call f0_netlist_files,$(F0_NETLIST_BENCH)/bad/files.f,$(F0_NETLIST_BENCH)/bad/$(TOP).v)
+	@caught=0; \
+	for test in $(F0_OWN_TESTS); do \
+	    log=$(F0_NETLIST_BENCH)/bad/$$test.log; \
+	    $(call f0_bench_run,$(F0_NETLIST_BENCH)/bad/files.f,$(F0_OWN_TOP),$$log,+test=$$test $(SIM_GATE_OPTIONS),bad netlist $$test); \
+	    if [[ "$$line" != "BENCH PASS" || $$status -ne 0 ]]; then caught=1; { grep -m2 'ERROR' $$log || true; } | sed 's/^/    /'; fi; \
+	done; \
+	if [ $$caught -eq 0 ]; then echo "every run passed on the bad netlist"; exit 1; fi
+	@echo "bad netlist caught as expected"
+
 # ----------------------------------------------------------------------------
 # Lockstep bench of F0 against E0
 # ----------------------------------------------------------------------------

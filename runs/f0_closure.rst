@@ -268,10 +268,25 @@ before a writer's first try, so it is an upper bound. The free list is checked
 for closure (every free segment leads through free segments to an end flag
 without a loop), which would miss a lost entry that still ends on an end flag.
 The resets of reset_in_write are aimed from the spacing of the W beats and reach
-their cases on the seeds run, not on every seed. The bench was built and run in
-Verilator on the RTL, and its build against the synthesized netlist finished in
-9 minutes but its run did not end within 25 minutes, so it is not known to run
-on a netlist.
+their cases on the seeds run, not on every seed. A first build in Verilator
+against the synthesized netlist finished in 9 minutes but its run did not end
+within 25 minutes.
+
+``make f0-own-bench-netlist`` runs the same six runs in the simulator on FL14's routed
+netlist (build/f0/final/hoiho_ctw.v), its LVT and SLVT cells on the kit's RVT models
+of the same function, with F0's model on the link banks, which finds them by their
+escaped instance paths: all six passed, in 5.6 minutes at 4 threads. Each run printed
+the same counts as on the RTL (word pairs, same-word writes, dropped writes, resets,
+list order, tiles, responses, reports); rewrite_order printed them one to two ns
+earlier than the RTL run, which was not traced. ``make f0-own-bench-netlist-bad``
+swaps bits 0 and 1 of field 0 of link bank 0's write data in a copy of the netlist
+(scripts/swap_bus_nets.py), the low bits of the next ID: hop_under_write,
+reset_in_write, rewrite_order and exhaustion failed on it (rewrite_order: "entry of
+segment 0 (bank 0 row 0 field 0) is 8002, expected 8001"), word_pair and
+free_beside_link passed. A first bad copy that swapped bit 0 of fields 0 and 1 passed
+all six runs, likely because the IDs given out in order make those two bits equal; the
+bench does not catch every fault of the write data. These two targets ran after the
+release run, outside ``make signoff-checks-f0``.
 
 The protocol model found no lost or stale entry with one walker context (two
 contexts took 495 s, over the five minutes that a model run is given). It holds

@@ -88,8 +88,10 @@ following weaknesses stay open.
   F0's estimates take per-layer values fitted to sign-off's extraction.
 - The power total counts the SRAMs twice, from their views and from the
   macro power table of the limits.
-- F0's extra bench was not seen to run on a netlist, and its mutant 112
-  (the packer's issue end) survives as A0's 108 does. F0's hold margins by
+- F0's mutant 112 (the packer's issue end) survives as A0's 108 does. F0's
+  own bench runs on the routed netlist only by `make f0-own-bench-netlist`,
+  outside the release, and missed a bad netlist whose swapped bits carry
+  equal values in its runs. F0's hold margins by
   class were measured on FL8, not on FL14, and were not lowered. Its
   restitch, which passes the chain order check, costs 24.5 um2 of cells
   against FL8 (F0 closure record, section 9).
