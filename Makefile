@@ -203,6 +203,22 @@ $(BUILD)/route/reports/gates_%.tsv: $(BUILD)/route/$(TOP).odb flow/clock_gates.t
 	$(call run_layout,flow/clock_gates.tcl,$(@D)/gates_$*.log,GATE_CORNER=$* GATE_DB=$< GATE_REPORT=$@) \
 	    || { tail -20 $(@D)/gates_$*.log; exit 1; }
 
+# The same lists with the parasitics of the SPEF files SS.spef and FF.spef in
+# GATE_SPEF_DIR, such as a sign-off run's
+.PHONY: clock-gates-spef
+GATE_SPEF_DIR ?=
+
+clock-gates-spef: $(BUILD)/route/$(TOP).odb flow/clock_gates.tcl
+	@test -n "$(GATE_SPEF_DIR)" || { echo "GATE_SPEF_DIR names no folder"; exit 1; }
+	@mkdir -p $(BUILD)/route/reports/spef
+	@for corner in slow fast; do \
+	    spef=$(GATE_SPEF_DIR)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	    test -f $$spef || { echo "no SPEF $$spef"; exit 1; }; \
+	    log=$(BUILD)/route/reports/spef/gates_$$corner.log; \
+	    $(call run_layout,flow/clock_gates.tcl,$$log,GATE_CORNER=$$corner GATE_DB=$< \
+	        GATE_REPORT=$(BUILD)/route/reports/spef/gates_$$corner.tsv GATE_SPEF=$$spef) || { tail -20 $$log; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -2035,6 +2051,20 @@ f0-clock-gate-table:
 	    $(addprefix $(E0)/route/reports/gates_,slow.tsv fast.tsv) > $(F0)/route/reports/clock_gates.rpt \
 	    || { cat $(F0)/route/reports/clock_gates.rpt; exit 1; }
 	@cat $(F0)/route/reports/clock_gates.rpt
+
+# F0's SRAM gate table with sign-off's parasitics at SS and FF, from the
+# output folder of the sign-off run that F0_SPEF_DIR names, against the
+# table of the layout tool's own extraction
+.PHONY: f0-clock-gate-table-spef
+F0_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)_f0/parasitics
+
+f0-clock-gate-table-spef:
+	$(MAKE) f0-clock-gates
+	$(F0_MAKE) clock-gates-spef GATE_SPEF_DIR=$(F0_SPEF_DIR)
+	python3 scripts/clock_gate_table.py $(addprefix $(F0)/route/reports/spef/gates_,slow.tsv fast.tsv) \
+	    $(addprefix $(F0)/route/reports/gates_,slow.tsv fast.tsv) > $(F0)/route/reports/spef/clock_gates.rpt \
+	    || { cat $(F0)/route/reports/spef/clock_gates.rpt; exit 1; }
+	@cat $(F0)/route/reports/spef/clock_gates.rpt
 
 # F0's chains, scan ports, chain ends and cell area, as E0's, with E0's
 # routed chains as the reference. The links are timed with F0's settings,

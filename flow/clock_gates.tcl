@@ -12,9 +12,17 @@ foreach lib $libs { read_liberty $lib }
 read_db $::env(GATE_DB)
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
-foreach {layer resistance} $upper_layer_res { set_layer_rc -layer $layer -resistance $resistance }
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+
+# With GATE_SPEF the parasitics are read from that file, such as sign-off's
+# extraction at the corner, instead of the layout tool's own extraction.
+if {[info exists ::env(GATE_SPEF)] && $::env(GATE_SPEF) ne ""} {
+    if {![file readable $::env(GATE_SPEF)]} { error "cannot read $::env(GATE_SPEF)" }
+    read_spef $::env(GATE_SPEF)
+} else {
+    source $platform_dir/setRC.tcl
+    foreach {layer resistance} $upper_layer_res { set_layer_rc -layer $layer -resistance $resistance }
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+}
 
 set block [ord::get_db_block]
 

@@ -79,8 +79,8 @@ following weaknesses stay open.
   +5.9 ps), whose slack moved by 49 ps between D0's layouts.
 - The link banks' gated clocks spread over the plan's 15 ps on D0 (15.8 ps
   at FF) and on E0 (22.0 ps at SS, for the causes in the E0 closure record,
-  section 9). F0 holds 7.4 ps at SS and 9.1 ps at FF in the layout tool's
-  extraction, not traced with sign-off's.
+  section 9). F0 holds 8.5 ps at SS and 11.5 ps at FF with sign-off's
+  extraction (`make f0-clock-gate-table-spef`).
 - E0 was not downsized, and its comparison layout EM1 at the measured hold
   margins (58 um2 less) was not signed off. The layout tool's routed
   extraction reads capacitance 7% high on M2 to M5 against sign-off's, on the
