@@ -134,10 +134,10 @@ SIGNOFF_FLAGS=--record`` writes.
 ``make signoff`` from a clean checkout builds A0 to GDS, the A1 change, the views of
 both, every own check and proof, and the sign-off command on A0 and on A1. It then builds
 B0, C0 and D0 to GDS and the D1 change on D0's routed database, with their views and own
-checks and the sign-off command on each. A0, A1, B0, C0, D0 and D1 are held to their
-released final DEFs, and E0, built from D1's sources with its own checks, to that of
-EL4. With ``make -j`` the steppings build side by side, and their sign-off runs go one at
-a time.
+checks and the sign-off command on each, then E0 from D1's sources and F0 from E0's with
+its patch, each with its own checks. Every stepping is held to its released final DEF
+(runs/release_1_0_defs.sha256 to runs/release_1_6_defs.sha256). With ``make -j`` the
+steppings build side by side, and their sign-off runs go one at a time.
 
 The following table lists the releases and the checks that each configuration passed.
 
@@ -153,6 +153,8 @@ Release  Adds      Commit    Run, time      Sign-off with the release bars
                                             D0 29, D1 30
 1.5      E0        8857fc7   R10, 216 min   SIGNOFF PASS, A0 29, A1 30, B0 29, C0 29,
                                             D0 29, D1 30, E0 29
+1.6      F0        c9a46ea   R11, 244 min   SIGNOFF PASS, A0 29, A1 30, B0 29, C0 29,
+                                            D0 29, D1 30, E0 29, F0 29
 =======  ========  ========  =============  ==============================================
 
 Release 1.0 is described in Release builds of A0 and A1, section 4.
@@ -178,6 +180,10 @@ Release 1.5 rebuilt A0 to D1 to the final DEFs of releases 1.0 to 1.4 and E0 to 
 layout EL4 (Release 1.5, section 3). The commits after it change CI's E0 step, its
 checks' bad cases, records and documents only. CI run C8 of commit 9d4d145 passed 22
 steps.
+
+Release 1.6 rebuilt A0 to E0 to the final DEFs of releases 1.0 to 1.5 and F0 to that of
+layout FL14 (Release 1.6, section 2). The commits after it add F0's netlist bench and the
+gate table with sign-off's SPEF, which no layout step reads, and records and documents.
 
 3 Targets and measured results
 ==============================

@@ -413,8 +413,9 @@ With the scripts of commit 08bcb48 every released stepping's final DEF was built
 build/ and equalled its release hash: A0 bbeeb972, A1 200a5472, B0 c5db5a7b, C0
 20b1172e, D0 eefa895d, D1 5af77fb3 and E0 4a9e4fea (runs/release_1_0_defs.sha256 to
 runs/release_1_5_defs.sha256), and F0's FL8 built again to ed65ef18
-(runs/release_1_6_defs.sha256). These were builds of the working folder, not the
-release run, which has not been made.
+(runs/release_1_6_defs.sha256). These were builds of the working folder. The release
+run R11 of c9a46ea rebuilt A0 to E0 to these hashes and F0 to FL14's (Release 1.6,
+section 2).
 
 Not examined: the protocol model with two walker contexts and words of eight entries,
 the layout at other thread counts, and lower hold margins for F0. FL14's link-bank

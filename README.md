@@ -8,24 +8,23 @@ segment of a stored tile to the compositor. It is one flat block,
 `hoiho_ctw`, of 40,000 to 50,000 standard cells and 18 SRAM macros on ASAP7,
 with core_clk at 1.067 GHz.
 
-Seven steppings have been released. A0 and its metal-only change A1 lie on
+Eight steppings have been released. A0 and its metal-only change A1 lie on
 an L-shaped outline, B0 is the 1.2 GHz speed grade on A0's floorplan, C0 is
 a full-mask derivative on a rectangle at 65% utilization, D0 is the
-low-power stepping of C0, D1 is a metal-only change of D0, and E0 is the
-area-recovery stepping of D1 on D0's rectangle. Release 1.5 (run R10 of
-commit 8857fc7) rebuilt all seven to their release DEFs, and each
-ended in SIGNOFF PASS with the release bars. F0, the cost-down derivative
-of E0 with its link banks on eight 256x128 macros on a 47,053 um2
-rectangle, is signed off (run FS2) and not yet released: release 1.6, which
-adds it, has not been run. The Hoiho-CTW Release History in `doc/`
-describes each stepping and release with its figures.
+low-power stepping of C0, D1 is a metal-only change of D0, E0 is the
+area-recovery stepping of D1 on D0's rectangle, and F0 is the cost-down
+derivative of E0 with its link banks on eight 256x128 macros on a 47,053 um2
+rectangle. Release 1.6 (run R11 of commit c9a46ea) rebuilt A0 to E0 to their
+release DEFs and F0 to that of layout FL14, and each ended in SIGNOFF PASS
+with the release bars. The Hoiho-CTW Release History in `doc/` describes
+each stepping and release with its figures.
 
 ![Routed layout of F0, run FL14, 217.836 x 216.000 um](doc/hoiho_ctw_f0_layout.png)
 
 ## Targets and results
 
 The following table compares the specification's targets with each released
-stepping and with F0. Every figure comes from the whole sign-off run at the head of its
+stepping. Every figure comes from the whole sign-off run at the head of its
 column (setup at SS, hold at FF, extracted parasitics, 5% OCV) unless a note
 says otherwise. The SRAM views are typical only, so timing and power are
 estimates.
@@ -46,7 +45,7 @@ estimates.
 | Spares (% of instances) | 2 | 2.16 | 16 and 8 used | 2.11 | 2.17 | 2.04 | 13 used | 2.51 | 2.54 |
 | Mutants caught, all and control (%) | 85 and 70 | 96.7, 95 | 96.7, 95 | 93.3, 95 | 96.7, 95 | 100, 95 [2] | 100, 100 [2] | 100, 100 [3] | 100, 95 [5] |
 | Coverage, lines and branches (%) | 90 and 90 | 98.3, 95.7 | 98.3, 95.7 | 98.4, 95.8 | 98.4, 95.8 | 99.1, 97.0 [4] | 99.1, 97.2 | 99.1, 97.2 | 99.1, 97.4 |
-| Release 1.5 (R10) | SIGNOFF PASS | 29 checks | 30 checks | 29 checks | 29 checks | 29 checks | 30 checks | 29 checks | not released, FS2 28 checks |
+| Release 1.6 (R11, c9a46ea) | SIGNOFF PASS | 29 checks | 30 checks | 29 checks | 29 checks | 29 checks | 30 checks | 29 checks | 29 checks |
 
 1. From the sign-off runs of release run R4.
 2. With the extra benches, D1's with the release bench. The locked testbench
