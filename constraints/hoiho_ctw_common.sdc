@@ -24,9 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAM views are typical only, so they carry twice the cell derate. Their
-# setup and hold times are only lengthened, since a shorter hold time would
-# help.
+# The SRAM views are typical only, so they carry twice the cell derate. The
+# late check derate lengthens their setup times, and their hold times keep
+# the views' values.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram*]
 

@@ -15,6 +15,7 @@ module ctw_axi_read #(
   output logic                      walk_ar_ready,
   input  logic [31:0]               walk_ar_addr,
   input  logic [CONTEXT_WIDTH-1:0]  walk_ar_context,
+  input  logic                      walk_hold,
 
   // Header line fills
   input  logic                      fill_ar_valid,
@@ -22,6 +23,7 @@ module ctw_axi_read #(
   input  logic [31:0]               fill_ar_addr,
   output logic                      fill_valid,
   output logic [255:0]              fill_data,
+  output logic                      fill_error,
 
   // Segment beats to the response unit
   output logic                      data_valid,
@@ -56,8 +58,8 @@ module ctw_axi_read #(
   // registered ready and the port's ready only ends the current address.
   logic address_load;
 
-  assign walk_ar_ready = ~axi_arvalid;
-  assign fill_ar_ready = ~axi_arvalid & ~walk_ar_valid;
+  assign walk_ar_ready = ~axi_arvalid & ~walk_hold;
+  assign fill_ar_ready = ~axi_arvalid & (~walk_ar_valid | walk_hold);
   assign address_load  = (walk_ar_valid & walk_ar_ready) | (fill_ar_valid & fill_ar_ready);
 
   always_ff @(posedge core_clk) begin
@@ -124,6 +126,7 @@ module ctw_axi_read #(
 
   assign fill_valid   = beat_valid & beat_fill;
   assign fill_data    = beat_data;
+  assign fill_error   = (beat_resp != 2'b00);
   assign data_valid   = beat_valid & beat_context;
   assign data_context = beat_id[CONTEXT_WIDTH-1:0];
   assign data_bits    = beat_data;

@@ -56,7 +56,6 @@ module ctw_config (
   logic        tile_set;
   logic        armed;
   logic        storing;
-  logic        position_known;
   logic [9:0]  tile_quads;
   logic [15:0] next_tile;
   logic [7:0]  drop_count;
@@ -82,7 +81,7 @@ module ctw_config (
   // ==========================================================================
 
   assign opcode     = fifo_data[63:60];
-  assign in_tile    = position_known && tile_quads != 10'd0;
+  assign in_tile    = storing;
   assign drained    = stage_empty && pack_idle && writer_idle && !quad_valid;
   assign quad_free  = !quad_valid || quad_ready;
   assign store_quad = fifo_start ? (armed && configured) : storing;
@@ -113,17 +112,16 @@ module ctw_config (
   // Tile position and storing
   // ==========================================================================
 
-  // A decoder reset empties the FIFO and clears its quad counter, so the
-  // position is relearned from the next tile-start flag.
+  // Only a tile being stored makes a packet inside a tile. Quads that are
+  // discarded, before configuration or after a reset, leave every packet
+  // outside, since the position in the decoder's span is not known then.
   always_ff @(posedge core_clk) begin
     if (core_reset || fifo_restart) begin
-      position_known <= 1'b0;
-      tile_quads     <= '0;
-      storing        <= 1'b0;
+      tile_quads <= '0;
+      storing    <= 1'b0;
     end else if (take_quad) begin
       if (fifo_start) begin
-        position_known <= 1'b1;
-        tile_quads     <= 10'd1;
+        tile_quads <= 10'd1;
       end else begin
         tile_quads <= tile_quads + 10'd1;
       end

@@ -31,6 +31,7 @@ module ctw_head_cache (
   output logic [31:0]   fill_ar_addr,
   input  logic          fill_valid,
   input  logic [255:0]  fill_data,
+  input  logic          fill_error,
 
   // Line write-back
   output logic          wb_valid,
@@ -279,7 +280,10 @@ module ctw_head_cache (
         wb_upper <= op_tile[1];
       end
     end else if (cache_state == CACHE_FILL_DATA && fill_valid) begin
-      write_line <= op_tile[1] ? fill_data[255:128] : fill_data[127:0];
+      // The data of an error beat is undefined, so both headers of the line
+      // are kept as invalid.
+      write_line <= (op_tile[1] ? fill_data[255:128] : fill_data[127:0])
+                  & ~{63'd0, fill_error, 63'd0, fill_error};
       write_data <= 1'b1;
       set_ways[write_way] <= '{dirty: 1'b0, valid: 1'b1, tag: op_tile[15:9]};
     end

@@ -25,6 +25,7 @@ module ctw_response #(
 
   input  logic                      error_valid,
   output logic                      error_ready,
+  output logic                      error_pending,
   input  logic [CONTEXT_WIDTH-1:0]  error_context,
   input  logic [7:0]                error_tag,
   input  logic [13:0]               error_head,
@@ -108,8 +109,11 @@ module ctw_response #(
   logic                      error_sent;
 
   // R beats never wait, so an error beat goes out in a cycle without one.
-  assign error_ready = ~error_held;
-  assign error_sent  = error_held & ~data_valid;
+  // While it is held no segment read is issued, so such a cycle comes at the
+  // latest after the beats of the reads already issued.
+  assign error_ready   = ~error_held;
+  assign error_pending = error_held;
+  assign error_sent    = error_held & ~data_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

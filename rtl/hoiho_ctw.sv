@@ -215,6 +215,7 @@ module hoiho_ctw #(
   logic [31:0]               fill_ar_addr;
   logic                      fill_valid;
   logic [255:0]              fill_data;
+  logic                      fill_error;
 
   logic                      result_valid;
   logic                      result_ready;
@@ -235,6 +236,7 @@ module hoiho_ctw #(
   logic                      open_final;
   logic                      error_valid;
   logic                      error_ready;
+  logic                      error_pending;
   logic [CONTEXT_WIDTH-1:0]  error_context;
   logic [7:0]                error_tag;
   logic [13:0]               error_head;
@@ -531,6 +533,7 @@ module hoiho_ctw #(
     .fill_ar_addr   (fill_ar_addr),
     .fill_valid     (fill_valid),
     .fill_data      (fill_data),
+    .fill_error     (fill_error),
     .wb_valid       (wb_valid),
     .wb_ready       (wb_ready),
     .wb_addr        (wb_addr),
@@ -599,11 +602,13 @@ module hoiho_ctw #(
     .walk_ar_ready   (walk_ar_ready),
     .walk_ar_addr    (walk_ar_addr),
     .walk_ar_context (walk_ar_context),
+    .walk_hold       (error_pending),
     .fill_ar_valid   (fill_ar_valid),
     .fill_ar_ready   (fill_ar_ready),
     .fill_ar_addr    (fill_ar_addr),
     .fill_valid      (fill_valid),
     .fill_data       (fill_data),
+    .fill_error      (fill_error),
     .data_valid      (data_valid),
     .data_context    (data_context),
     .data_bits       (data_bits),
@@ -640,6 +645,7 @@ module hoiho_ctw #(
     .open_final      (open_final),
     .error_valid     (error_valid),
     .error_ready     (error_ready),
+    .error_pending   (error_pending),
     .error_context   (error_context),
     .error_tag       (error_tag),
     .error_head      (error_head),
