@@ -281,9 +281,12 @@ module ctw_head_cache (
       end
     end else if (cache_state == CACHE_FILL_DATA && fill_valid) begin
       // The data of an error beat is undefined, so both headers of the line
-      // are kept as invalid.
-      write_line <= (op_tile[1] ? fill_data[255:128] : fill_data[127:0])
-                  & ~{63'd0, fill_error, 63'd0, fill_error};
+      // are installed as zero, which is invalid.
+      if (fill_error) begin
+        write_line <= '0;
+      end else begin
+        write_line <= op_tile[1] ? fill_data[255:128] : fill_data[127:0];
+      end
       write_data <= 1'b1;
       set_ways[write_way] <= '{dirty: 1'b0, valid: 1'b1, tag: op_tile[15:9]};
     end
