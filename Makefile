@@ -2865,3 +2865,46 @@ f0-model-bad:
 	done; \
 	echo "$$missed of $(words $(F0_PROTOCOL_CASES)) cases missed"; \
 	test $$missed -eq 0
+
+# ----------------------------------------------------------------------------
+# Extra benches of the packet, header fill and error beat mends
+# ----------------------------------------------------------------------------
+# Each bench runs on a source tree (rtl, tb and model) given by FIX_SRC. On
+# a stepping's sources it runs in the stepping's build folder, since its
+# report fields and pipeline follow that stepping. The bad cases put each
+# fault back into a copy of A0's RTL, and its own bench must fail there.
+.PHONY: fix-benches fix-benches-bad fix-benches-steppings
+
+include tests/fix_packet_discard_tb.mk tests/fix_fill_error_tb.mk tests/fix_error_beat_tb.mk
+
+FIX_BENCHES   := fix-packet-bench fix-fill-bench fix-error-beat-bench
+FIX_STEPPINGS := a1 b0 d0 d1 f0
+FIX_BAD_CASES := fix-packet-bench:fix_packet_inside_discarded_tile \
+	fix-fill-bench:fix_fill_error_data_installed fix-error-beat-bench:fix_error_beat_reads_go_on
+
+fix-benches: $(FIX_BENCHES)
+
+fix-benches-steppings: $(foreach stepping,$(FIX_STEPPINGS),$(BUILD)/$(stepping)/src/applied)
+	@for stepping in $(FIX_STEPPINGS); do \
+	    for bench in $(FIX_BENCHES); do \
+	        echo "$$stepping: $$bench"; \
+	        stamp=$$(case $$stepping in d1|f0) echo 1;; esac); \
+	        $(MAKE) --no-print-directory $$bench FIX_SRC=$(BUILD)/$$stepping/src BUILD=$(BUILD)/$$stepping \
+	            FIX_REPORT_STAMP=$$stamp || exit 1; \
+	    done; \
+	done
+	@echo "extra benches passed on $(FIX_STEPPINGS)"
+
+fix-benches-bad:
+	@for case in $(FIX_BAD_CASES); do \
+	    bench=$${case%%:*}; name=$${case#*:}; copy=$(BUILD)/fix_bad/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/rtl; \
+	    patch -s -p1 -F 0 --no-backup-if-mismatch -d $$copy < tests/cases/$$name.patch \
+	        || { echo "tests/cases/$$name.patch does not apply"; exit 1; }; \
+	    if $(MAKE) --no-print-directory $$bench FIX_SRC=. FIX_PACKET_RTL=$$copy/rtl FIX_FILL_RTL=$$copy/rtl \
+	        FIX_ERROR_BEAT_RTL=$$copy/rtl BUILD=$$copy > $$copy/bench.log 2>&1; then \
+	        echo "$$bench passed on $$name"; exit 1; fi; \
+	    grep -m 3 'ERROR' $$copy/bench.log | sed "s/^/$$name: /"; \
+	    grep -q 'BENCH FAIL' $$copy/bench.log || { echo "$$name: no BENCH FAIL line"; tail -5 $$copy/bench.log; exit 1; }; \
+	done
+	@echo "every bad copy failed its bench as expected"

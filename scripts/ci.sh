@@ -124,6 +124,12 @@ step f0-benches make f0-bench-model-bad f0-own-bench f0-own-bench-bad
 step f0-lockstep make f0-lockstep f0-lockstep-bad
 step f0-flow make f0-ci-flow
 
+# ----------------------------------------------------------------------------
+# Packet, header fill and error beat benches on every stepping's sources,
+# and on copies of A0's RTL with each fault put back
+# ----------------------------------------------------------------------------
+step fix-benches make fix-benches fix-benches-bad fix-benches-steppings
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
