@@ -1312,11 +1312,11 @@ D1_CHECKS   := $(D1)/checks
 .PHONY: d1-eco d1-final
 d1-eco: $(D1_ROUTE)/$(TOP).odb
 
-$(D1_ROUTE)/inputs.sha: $(D0)/route/$(TOP).odb flow/eco_d1.tcl $(SETTINGS) $(D1_GRADE) tools/tools.mk FORCE
+$(D1_ROUTE)/inputs.sha: $(D0)/route/$(TOP).odb flow/eco_d1_counts.tcl $(SETTINGS) $(D1_GRADE) tools/tools.mk FORCE
 	$(call stamp,$(D1_THREADS) $(TOOL_VERSIONS))
 
 $(D1_ROUTE)/$(TOP).odb: $(D1_ROUTE)/inputs.sha
-	$(call run_layout,flow/eco_d1.tcl,$(@D)/eco.log,NUM_CORES=$(D1_THREADS) BUILD_DIR=$(D0) D1_DIR=$(@D) \
+	$(call run_layout,flow/eco_d1_counts.tcl,$(@D)/eco.log,NUM_CORES=$(D1_THREADS) BUILD_DIR=$(D0) D1_DIR=$(@D) \
 	    GRADE_SETTINGS="$(D1_GRADE)") || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep '^eco:' $(@D)/eco.log
 
