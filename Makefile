@@ -351,74 +351,58 @@ signoff-checks: final a1-final
 	$(MAKE) views liberty-check liberty-check-bad
 	$(MAKE) bench-long pack-proof pack-proof-bad
 
-# A0 and A1 must rebuild to the final DEFs of release 1.0. The bad case
-# holds A1's DEF to A0's hash.
-.PHONY: release-defs release-defs-bad
-RELEASE_DEFS := runs/release_1_0_defs.sha256
+# Every stepping must rebuild to the final DEF that release 1.7 takes. Each
+# target checks its own lines of the list. The bad cases hold A1's and B0's
+# DEFs to A0's hash.
+RELEASE_DEFS := runs/release_1_7_defs.sha256
+
+# $(call release_defs,FOLDERS) checks the DEFs of build/FOLDER/final
+release_defs = for folder in $(1); do \
+	    grep -E "  build/$${folder%.}/?final/$(TOP).def$$" $(RELEASE_DEFS) \
+	        || { echo "$(RELEASE_DEFS) holds no DEF of build/$$folder"; exit 1; }; \
+	done | sha256sum --strict -c
+
+# $(call release_defs_bad,FOLDER) holds FOLDER's DEF to A0's hash
+define release_defs_bad
+	@mkdir -p $(CHECKS)
+	@sed -n 's|  build/final/|  build/$(1)/final/|p' $(RELEASE_DEFS) > $(CHECKS)/release_defs_bad_$(1).sha256
+	@test -s $(CHECKS)/release_defs_bad_$(1).sha256 || { echo "$(RELEASE_DEFS) holds no DEF of A0"; exit 1; }
+	@if sha256sum --strict -c $(CHECKS)/release_defs_bad_$(1).sha256 > $(CHECKS)/release_defs_bad_$(1).log 2>&1; then \
+	    echo "$(1)'s DEF passed for A0's"; exit 1; fi
+	@grep -qx 'build/$(1)/final/$(TOP).def: FAILED' $(CHECKS)/release_defs_bad_$(1).log \
+	    || { cat $(CHECKS)/release_defs_bad_$(1).log; exit 1; }
+	@echo "wrong $(1) DEF rejected as expected"
+endef
+
+.PHONY: release-defs release-defs-bad release-defs-b0 release-defs-b0-bad release-defs-c0 release-defs-d0 \
+        release-defs-d1 release-defs-e0 release-defs-f0
 
 release-defs: $(FINAL)/$(TOP).def $(BUILD)/a1/final/$(TOP).def
-	sha256sum --strict -c $(RELEASE_DEFS)
+	@$(call release_defs,. a1)
 
 release-defs-bad: $(FINAL)/$(TOP).def $(BUILD)/a1/final/$(TOP).def
-	@mkdir -p $(CHECKS)
-	@sed 's| build/final/| build/a1/final/|' $(RELEASE_DEFS) > $(CHECKS)/release_defs_bad.sha256
-	@if sha256sum --strict -c $(CHECKS)/release_defs_bad.sha256 > $(CHECKS)/release_defs_bad.log 2>&1; then \
-	    echo "A1's DEF passed for A0's"; exit 1; fi
-	@grep -qx 'build/a1/final/hoiho_ctw.def: FAILED' $(CHECKS)/release_defs_bad.log \
-	    || { cat $(CHECKS)/release_defs_bad.log; exit 1; }
-	@echo "wrong DEF rejected as expected"
+	$(call release_defs_bad,a1)
 
-# B0 must rebuild to the final DEF of release 1.1. The bad case holds B0's
-# DEF to A0's hash.
-.PHONY: release-defs-b0 release-defs-b0-bad
-RELEASE_DEFS_B0 := runs/release_1_1_defs.sha256
+release-defs-b0:
+	@$(call release_defs,b0)
 
-release-defs-b0: $(RELEASE_DEFS_B0)
-	sha256sum --strict -c $(RELEASE_DEFS_B0)
+release-defs-b0-bad:
+	$(call release_defs_bad,b0)
 
-release-defs-b0-bad: $(RELEASE_DEFS)
-	@mkdir -p $(CHECKS)
-	@sed -n 's| build/final/| build/b0/final/|p' $(RELEASE_DEFS) > $(CHECKS)/release_defs_b0_bad.sha256
-	@if sha256sum --strict -c $(CHECKS)/release_defs_b0_bad.sha256 > $(CHECKS)/release_defs_b0_bad.log 2>&1; then \
-	    echo "B0's DEF passed for A0's"; exit 1; fi
-	@grep -qx 'build/b0/final/hoiho_ctw.def: FAILED' $(CHECKS)/release_defs_b0_bad.log \
-	    || { cat $(CHECKS)/release_defs_b0_bad.log; exit 1; }
-	@echo "wrong B0 DEF rejected as expected"
+release-defs-c0:
+	@$(call release_defs,c0)
 
-# C0 must rebuild to the final DEF of layout CL2, which release 1.2 takes.
-.PHONY: release-defs-c0
-RELEASE_DEFS_C0 := runs/release_1_2_defs.sha256
+release-defs-d0:
+	@$(call release_defs,d0)
 
-release-defs-c0: $(RELEASE_DEFS_C0)
-	sha256sum --strict -c $(RELEASE_DEFS_C0)
+release-defs-d1:
+	@$(call release_defs,d1)
 
-# D0 must rebuild to the final DEF that release 1.3 takes.
-.PHONY: release-defs-d0
-RELEASE_DEFS_D0 := runs/release_1_3_defs.sha256
+release-defs-e0:
+	@$(call release_defs,e0)
 
-release-defs-d0: $(RELEASE_DEFS_D0)
-	sha256sum --strict -c $(RELEASE_DEFS_D0)
-
-# D1 must rebuild to the final DEF that release 1.4 takes.
-.PHONY: release-defs-d1
-RELEASE_DEFS_D1 := runs/release_1_4_defs.sha256
-
-release-defs-d1: $(RELEASE_DEFS_D1)
-	sha256sum --strict -c $(RELEASE_DEFS_D1)
-
-# E0 must rebuild to the final DEF that release 1.5 takes.
-.PHONY: release-defs-e0
-RELEASE_DEFS_E0 := runs/release_1_5_defs.sha256
-
-release-defs-e0: $(RELEASE_DEFS_E0)
-	sha256sum --strict -c $(RELEASE_DEFS_E0)
-
-# F0 must rebuild to the final DEF that release 1.6 takes.
-.PHONY: release-defs-f0
-RELEASE_DEFS_F0 := runs/release_1_6_defs.sha256
-
-release-defs-f0: $(RELEASE_DEFS_F0)
-	sha256sum --strict -c $(RELEASE_DEFS_F0)
+release-defs-f0:
+	@$(call release_defs,f0)
 
 # With make -k the A1 run goes ahead when the A0 run fails.
 signoff-a0: signoff-checks
