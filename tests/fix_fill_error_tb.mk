@@ -3,8 +3,9 @@
 # ============================================================================
 
 # The extra bench on the RTL folder FIX_FILL_RTL: a header fill answered
-# with SLVERR after a lookup and inside an install. Each run ends with its
-# verdict line and exits 1 when it fails.
+# with SLVERR after a lookup and inside an install, and with EXOKAY and
+# DECERR after a lookup. Each run ends with its verdict line and exits 1
+# when it fails.
 .PHONY: fix-fill-bench
 
 BUILD        ?= build
@@ -13,7 +14,7 @@ FIX_FILL_RTL ?= $(FIX_SRC)/rtl
 
 FIX_FILL_DIR   := $(BUILD)/fix_fill_error_tb
 FIX_FILL_TOP   := fix_fill_error_tb
-FIX_FILL_TESTS := fill_error_read fill_error_install
+FIX_FILL_TESTS := fill_error_read fill_error_install fill_error_codes
 
 # $(call fix_fill_json,EXPRESSION)
 fix_fill_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
@@ -39,7 +40,7 @@ fix-fill-bench:
 	    line=$${line:-BENCH NONE}; \
 	    printf '%-24s %s, exit %d, %d.%d s\n' $$test "$$line" $$status $$((milliseconds / 1000)) \
 	        $$((milliseconds % 1000 / 100)); \
-	    { grep -E 'ERROR|status report|SLVERR' $$log || true; } | head -8 | sed 's/^/    /'; \
+	    { grep -E 'ERROR|status report|SLVERR|EXOKAY|DECERR' $$log || true; } | head -8 | sed 's/^/    /'; \
 	    if [[ "$$line" != "BENCH PASS" || $$status -ne 0 ]] || grep -q 'ERROR' $$log; then failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "fix-fill-bench failed on $(FIX_FILL_RTL), logs in $(FIX_FILL_DIR)"; exit 1; fi

@@ -215,14 +215,27 @@ module fix_fill_error_tb;
   // ==========================================================================
 
   // The memory model answers header fills with OKAY only, so the R channel
-  // passes through this stage, which turns the beat of one chosen fill into
-  // SLVERR. Its data is either the memory's (the true headers) or a beat of
-  // the test's own. The memory model counts only the errors it sends
-  // itself, so the stage counts its own for the status word check.
+  // passes through this stage, which gives the beat of one chosen fill an
+  // error response (SLVERR unless the test picks EXOKAY or DECERR). Its data
+  // is either the memory's (the true headers) or a beat of the test's own.
+  // The memory model counts only the errors it sends itself, so the stage
+  // counts its own for the status word check.
   localparam logic [4:0] FILL_ID     = 5'd31;
+  localparam logic [1:0] RESP_EXOKAY = 2'b01;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  function automatic string response_name(bit [1:0] response);
+    case (response)
+      2'b00:   return "OKAY";
+      2'b01:   return "EXOKAY";
+      2'b10:   return "SLVERR";
+      default: return "DECERR";
+    endcase
+  endfunction
 
   bit         fault_armed;
+  bit [1:0]   fault_response = RESP_SLVERR;
   bit [31:0]  fault_address;
   bit         fault_true_data;
   bit [255:0] fault_data;
@@ -235,7 +248,7 @@ module fix_fill_error_tb;
   assign axi_rvalid = memory_rvalid;
   assign axi_rid    = memory_rid;
   assign axi_rlast  = memory_rlast;
-  assign axi_rresp  = fault_beat ? RESP_SLVERR : memory_rresp;
+  assign axi_rresp  = fault_beat ? fault_response : memory_rresp;
   assign axi_rdata  = (fault_beat && !fault_true_data) ? fault_data : memory_rdata;
 
   always @(posedge core_clk) begin
@@ -257,7 +270,8 @@ module fix_fill_error_tb;
 `else
         axi_errors_issued++;
 `endif
-        note($sformatf("header fill at %08h answered with SLVERR, data %064h", fault_address, axi_rdata));
+        note($sformatf("header fill at %08h answered with %s, data %064h", fault_address,
+                       response_name(axi_rresp), axi_rdata));
       end
     end
   end
@@ -529,10 +543,11 @@ module fix_fill_error_tb;
     end
   endtask
 
-  task automatic arm_fault(bit [15:0] tile, bit true_data, bit [255:0] data);
+  task automatic arm_fault(bit [15:0] tile, bit true_data, bit [255:0] data, bit [1:0] response = RESP_SLVERR);
     fault_address   = line_address(tile);
     fault_true_data = true_data;
     fault_data      = data;
+    fault_response  = response;
     fault_armed     = 1;
   endtask
 
@@ -630,6 +645,20 @@ module fix_fill_error_tb;
     end
     if (faults_injected < count) fail($sformatf("R error never injected on the header fill at %08h", fault_address));
   endtask
+
+  // The errors field counts from the core reset up to D0 and since the
+  // previous report from D1 on
+  function automatic void check_errors_counted(bit [63:0] earlier, bit [63:0] later, int count, string response);
+    int wanted;
+`ifdef REPORT_STAMP
+    wanted = count;
+`else
+    wanted = int'(earlier[62:56]) + count;
+`endif
+    if (int'(later[62:56]) != wanted)
+      fail($sformatf("status report: errors %0d after %0d header fill answered with %s, expected %0d", later[62:56],
+                     count, response, wanted));
+  endfunction
 
   // ==========================================================================
   // Tests
@@ -775,6 +804,64 @@ module fix_fill_error_tb;
     report(word);
   endtask
 
+  // --------------------------------------------------------------------------
+  // fill_error_codes: header fills answered with EXOKAY and with DECERR
+  // --------------------------------------------------------------------------
+  // The block never asks for exclusive access, so EXOKAY is an error like
+  // every response other than OKAY. Each fill brings the stored headers, so
+  // a block that takes its code for OKAY serves both tiles of the line.
+  task automatic test_fill_error_codes();
+    bit [1:0]    codes [2];
+    bit [15:0]   lines [2];
+    tile_version version;
+    read_request request;
+    bit [63:0]   earlier;
+    bit [63:0]   later;
+    bit [63:0]   word;
+    int          set;
+    int          fill;
+
+    codes[0] = RESP_EXOKAY;
+    codes[1] = RESP_DECERR;
+    power_up(16'h0);
+    set = LINE_SET_FIRST + random_below(48);
+    lines[0] = line_tile(set);
+    lines[1] = line_tile(set + 48);
+
+    foreach (lines[i]) begin
+      send_next_tile(lines[i]);
+      repeat (2) send_tile(random_below(11), version);
+    end
+    report(word);
+
+    foreach (lines[i]) begin
+      evict_dirty_line(lines[i]);
+      report(earlier);
+      note($sformatf("line of tiles %0h and %0h: fill answered with %s and the stored headers", lines[i],
+                     lines[i] + 16'd1, response_name(codes[i])));
+      arm_fault(lines[i], 1, '0, codes[i]);
+
+      // Both tiles of the line, first and last segments
+      read_watched(lines[i], 0, request);
+      wait_fault(i + 1);
+      read_watched(lines[i] + 16'd1, 0, request);
+      read_watched(lines[i], versions[int'(lines[i])][$].segment_count - 1, request);
+      read_watched(lines[i] + 16'd1, versions[int'(lines[i] + 16'd1)][$].segment_count - 1, request);
+      report(later);
+      check_errors_counted(earlier, later, 1, response_name(codes[i]));
+
+      // Filled again once evicted, both tiles whole
+      evict_clean_line(lines[i]);
+      read_watched(lines[i], 0, request);
+      fill = latest_fill(lines[i], request.done_cycle);
+      if (fill >= 0 && fills[fill].error)
+        fail($sformatf("line of tile %0h not filled again after eight other lines of its set", lines[i]));
+      read_watched_tile(lines[i]);
+      read_watched_tile(lines[i] + 16'd1);
+    end
+    report(word);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -808,6 +895,7 @@ module fix_fill_error_tb;
     case (test_name)
       "fill_error_read":    test_fill_error_read();
       "fill_error_install": test_fill_error_install();
+      "fill_error_codes":   test_fill_error_codes();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
 
