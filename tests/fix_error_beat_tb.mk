@@ -11,6 +11,7 @@ FIX_ERROR_BEAT_RTL ?= $(FIX_SRC)/rtl
 FIX_ERROR_BEAT       := $(BUILD)/fix_error_beat_tb
 FIX_ERROR_BEAT_TOP   := fix_error_beat_tb
 FIX_ERROR_BEAT_SEEDS := 1 2 3
+FIX_ERROR_BEAT_RUNS  := saturated two_errors
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -29,24 +30,26 @@ FIX_ERROR_BEAT_FILES   = $(addprefix $(FIX_SRC)/,$(filter-out %/hoiho_ctw_tb.sv,
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-# One run of the saturated load for each seed. Each prints its verdict line,
-# its figures and wall time, and any ERROR lines of its log.
+# Each run once for each seed, under the saturated load. Each prints its
+# verdict line, its figures and wall time, and any ERROR lines of its log.
 fix-error-beat-bench:
 	@mkdir -p $(FIX_ERROR_BEAT)
 	@printf '%s\n' $(FIX_ERROR_BEAT_FILES) > $(FIX_ERROR_BEAT)/files.f
 	@failed=0; \
+	for run in $(FIX_ERROR_BEAT_RUNS); do \
 	for seed in $(FIX_ERROR_BEAT_SEEDS); do \
-	    log=$(FIX_ERROR_BEAT)/saturated_$$seed.log; \
+	    log=$(FIX_ERROR_BEAT)/$${run}_$$seed.log; \
 	    start=$$(date +%s%N); \
 	    if $(call run_sim,$(FIX_ERROR_BEAT)/files.f,$(FIX_ERROR_BEAT_TOP),$$log,\
-	        +test=saturated +seed=$$seed +period_ns=$(FIX_ERROR_BEAT_PERIOD)); then status=0; else status=$$?; fi; \
+	        +test=$$run +seed=$$seed +period_ns=$(FIX_ERROR_BEAT_PERIOD)); then status=0; else status=$$?; fi; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    line=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1 || true); \
 	    line=$${line:-BENCH NONE}; \
-	    printf 'saturated seed %-4s %s, exit %d, %d.%d s\n' $$seed "$$line" $$status $$((milliseconds / 1000)) \
+	    printf '%-10s seed %-4s %s, exit %d, %d.%d s\n' $$run $$seed "$$line" $$status $$((milliseconds / 1000)) \
 	        $$((milliseconds % 1000 / 100)); \
 	    { grep -E 'ERROR|^FIGURE' $$log || true; } | head -8 | sed 's/^/    /'; \
 	    if [[ "$$line" != "BENCH PASS" || $$status -ne 0 ]] || grep -q 'ERROR' $$log; then failed=1; fi; \
+	done; \
 	done; \
 	if [ $$failed -ne 0 ]; then \
 	    echo "error beat bench failed on $(FIX_ERROR_BEAT_RTL), logs in $(FIX_ERROR_BEAT)"; exit 1; fi

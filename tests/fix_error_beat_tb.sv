@@ -466,12 +466,9 @@ module fix_error_beat_tb;
   localparam int AFTER_CYCLES     = 2_000;
   localparam int ERROR_SEGMENT    = 3;
 
-  task automatic test_saturated();
+  // Stored tiles, cached headers and a saturated R channel
+  task automatic saturate_reads(output tile_version short_tile);
     tile_version version;
-    tile_version short_tile;
-    longint      waited;
-    longint      wait_cycles;
-    real         total_share;
 
     read_latency_ns = latency_setting(SEGMENT_LATENCY);
     start_block(16'(random_below(60000)));
@@ -510,6 +507,15 @@ module fix_error_beat_tb;
     if (share(phase_beats[0], phase_cycles[0]) < 99.0)
       fail($sformatf("load does not saturate the R channel: %0d R beats in %0d cycles before the error request",
                      phase_beats[0], phase_cycles[0]));
+  endtask
+
+  task automatic test_saturated();
+    tile_version short_tile;
+    longint      waited;
+    longint      wait_cycles;
+    real         total_share;
+
+    saturate_reads(short_tile);
 
     // The request that ends in CHAIN_END, offered next
     error_request                 = make_read(short_tile.tile, ERROR_SEGMENT);
@@ -576,6 +582,126 @@ module fix_error_beat_tb;
   endtask
 
   // ==========================================================================
+  // two_errors: a second error walk ends while the first error beat is held
+  // ==========================================================================
+
+  // The second request must be taken this long before the first beat leaves.
+  // Its lookup hits, so its walk then ends while that beat is still held.
+  localparam int HELD_MARGIN = 100;
+
+  // Handshake, first beat and beat count of each error request. Beats are
+  // counted by tag until the compositor's next request with that tag is taken.
+  read_request pair_request [2];
+  longint      pair_accept_cycle [2] = '{-1, -1};
+  longint      pair_beat_cycle [2]   = '{-1, -1};
+  int          pair_beats [2];
+  bit          pair_tag_reused [2];
+  int          pair_fills;
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (pair_request[n] == null) continue;
+      if (disp_req_valid === 1'b1 && disp_req_ready === 1'b1) begin
+        if (pair_accept_cycle[n] < 0 && disp_req_tile == pair_request[n].tile &&
+            disp_req_segment == 3'(pair_request[n].segment))
+          pair_accept_cycle[n] = core_cycle;
+        else if (pair_accept_cycle[n] >= 0 && disp_req_tag == pair_request[n].tag)
+          pair_tag_reused[n] = 1;
+      end
+      if (pair_accept_cycle[n] >= 0 && !pair_tag_reused[n] && disp_rsp_valid === 1'b1 &&
+          disp_rsp_tag == pair_request[n].tag) begin
+        pair_beats[n]++;
+        if (pair_beat_cycle[n] < 0) pair_beat_cycle[n] = core_cycle;
+      end
+    end
+    if (pair_accept_cycle[0] >= 0 && pair_beat_cycle[1] < 0 && axi_arvalid === 1'b1 && axi_arready === 1'b1 &&
+        axi_arid == 5'd31)
+      pair_fills++;
+  end
+
+  task automatic test_two_errors();
+    tile_version short_tile;
+    bit [15:0]   absent_tile;
+    bit [2:0]    pair_status [2];
+    string       pair_name [2];
+    longint      waited;
+
+    saturate_reads(short_tile);
+
+    // The other header of a stored tile's line is cached as zero. The stored
+    // tiles are numbered in a row, so one end of the row has an absent partner.
+    absent_tile = short_tile.tile[0] ? load_tiles[0].tile ^ 16'd1 : short_tile.tile ^ 16'd1;
+
+    // CHAIN_END then NO_TILE, offered back to back
+    pair_request[0]                 = make_read(short_tile.tile, ERROR_SEGMENT);
+    pair_request[0].required_status = STATUS_CHAIN_END;
+    pair_request[1]                 = make_read(absent_tile, 0);
+    pair_request[1].required_status = STATUS_NO_TILE;
+    pair_status                     = '{STATUS_CHAIN_END, STATUS_NO_TILE};
+    pair_name[0] = $sformatf("segment %0d of tile %0h (1 segment)", ERROR_SEGMENT, short_tile.tile);
+    pair_name[1] = $sformatf("segment 0 of tile %0h (never written)", absent_tile);
+    request_queue.push_front(pair_request[1]);
+    request_queue.push_front(pair_request[0]);
+    waited = 0;
+    while ((pair_beat_cycle[0] < 0 || pair_beat_cycle[1] < 0) && waited < WAIT_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    if (pair_beat_cycle[0] >= 0 && pair_beat_cycle[1] >= 0) wait_core(AFTER_CYCLES);
+    loading = 0;
+    phase   = -1;
+    wait_reads();
+    wait_core(100);
+
+    // Each request has its own beat within the bound
+    for (int n = 0; n < 2; n++) begin
+      longint wait_cycles;
+      if (pair_accept_cycle[n] < 0) begin
+        fail($sformatf("request for %s never taken", pair_name[n]));
+        continue;
+      end
+      if (pair_beat_cycle[n] < 0) begin
+        fail($sformatf("no error beat for tag %0d, %s, within %0d cycles of the offer", pair_request[n].tag,
+                       pair_name[n], WAIT_LIMIT));
+        continue;
+      end
+      wait_cycles = pair_beat_cycle[n] - pair_accept_cycle[n];
+      note($sformatf("%s: tag %0d taken at cycle %0d, %0d beats, status %0d, first beat %0d cycles later",
+                     pair_name[n], pair_request[n].tag, pair_accept_cycle[n], pair_beats[n],
+                     pair_request[n].status, wait_cycles));
+      $display("FIGURE error_beat_cycles_%0d %0d", n + 1, wait_cycles);
+
+      // The second beat also waits for the first. No segment read is issued
+      // while either is held, so it waits for at most 22 contexts' reads and
+      // one error beat, which keeps it within the same bound of its handshake.
+      if (wait_cycles > ERROR_BOUND)
+        fail($sformatf("error beat for tag %0d left %0d cycles after its request, bound %0d", pair_request[n].tag,
+                       wait_cycles, ERROR_BOUND));
+      if (pair_beats[n] != 1)
+        fail($sformatf("%0d beats with tag %0d of %s, expected exactly 1", pair_beats[n], pair_request[n].tag,
+                       pair_name[n]));
+      if (!pair_request[n].done || pair_request[n].beats_seen != 1 || pair_request[n].status != pair_status[n])
+        fail($sformatf("request tag %0d for %s: %0d beats with status %0d, expected 1 with status %0d",
+                       pair_request[n].tag, pair_name[n], pair_request[n].beats_seen, pair_request[n].status,
+                       pair_status[n]));
+    end
+    if (pair_request[0].done && pair_request[0].head != short_tile.segments[0])
+      fail($sformatf("error beat head %0d, expected head %0d", pair_request[0].head, short_tile.segments[0]));
+
+    // The case must really arise, with the second walk ended while the first beat waits
+    if (pair_fills > 0)
+      fail($sformatf("%0d header fills issued for the error requests, whose lookups must hit", pair_fills));
+    if (pair_accept_cycle[1] >= 0 && pair_beat_cycle[0] >= 0 &&
+        pair_beat_cycle[0] - pair_accept_cycle[1] < HELD_MARGIN)
+      fail($sformatf("second error request taken %0d cycles before the first beat, at least %0d needed",
+                     pair_beat_cycle[0] - pair_accept_cycle[1], HELD_MARGIN));
+    if (pair_beat_cycle[0] >= 0 && pair_beat_cycle[1] >= 0)
+      note($sformatf("second error beat %0d cycles after the first, peak beats at the compositor %0d",
+                     pair_beat_cycle[1] - pair_beat_cycle[0], peak_unreturned));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -604,8 +730,9 @@ module fix_error_beat_tb;
     seed_random(test_seed);
     note($sformatf("test %s, seed %0d, core_clk %.3f ns", test_name, test_seed, core_period_ns));
     case (test_name)
-      "saturated": test_saturated();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "saturated":  test_saturated();
+      "two_errors": test_two_errors();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
