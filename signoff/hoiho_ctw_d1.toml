@@ -273,3 +273,50 @@ files    = ["build/d1/src/model/ctw_ref_pkg.sv", "build/d1/src/tb/ctw_tb_pkg.sv"
             "build/d1/src/tb/ctw_decoder_driver.sv", "build/d1/src/tb/ctw_compositor.sv",
             "tests/d0_release_wrap_tb.sv"]
 plusargs = ["+test=release_early", "+test=release_wrap"]
+
+# ----------------------------------------------------------------------------
+# Packet, header fill and error beat benches
+# ----------------------------------------------------------------------------
+
+# Packets met while quads are discarded count as outside a tile: REPORT_ADDR,
+# POOL_BASE and HEADER_BASE inside the decoder's first span after power-up,
+# NEXT_TILE 300 quads after a decoder reset, and configuration after both
+# resets inside a streamed tile.
+[[extra_bench]]
+top      = "fix_packet_discard_tb"
+files    = ["build/d1/src/model/ctw_ref_pkg.sv", "build/d1/src/tb/ctw_tb_pkg.sv",
+            "build/d1/src/tb/ctw_scoreboard_pkg.sv",
+            "build/d1/src/tb/ctw_axi_memory.sv", "build/d1/src/tb/ctw_compositor.sv",
+            "tests/fix_packet_discard_tb.sv"]
+plusargs = ["+test=power_up +period_ns=0.937", "+test=power_up_base +period_ns=0.937",
+            "+test=power_up_header +period_ns=0.937",
+            "+test=dec_reset +period_ns=0.937", "+test=both_resets +period_ns=0.937"]
+defines  = ["REPORT_STAMP"]
+
+# Header fills answered with SLVERR, EXOKAY and DECERR leave both headers of
+# the line invalid, after a lookup and inside an install whose beat names a
+# stored chain. Mutant 13 of A0's draw (beat_resp[0] stuck at 0) is caught by
+# the EXOKAY fill.
+[[extra_bench]]
+top      = "fix_fill_error_tb"
+files    = ["build/d1/src/model/ctw_ref_pkg.sv", "build/d1/src/tb/ctw_tb_pkg.sv",
+            "build/d1/src/tb/ctw_scoreboard_pkg.sv",
+            "build/d1/src/tb/ctw_axi_memory.sv",
+            "build/d1/src/tb/ctw_decoder_driver.sv",
+            "build/d1/src/tb/ctw_compositor.sv", "tests/fix_fill_error_tb.sv"]
+plusargs = ["+test=fill_error_read +period_ns=0.937", "+test=fill_error_install +period_ns=0.937",
+            "+test=fill_error_codes +period_ns=0.937"]
+defines  = ["REPORT_STAMP"]
+
+# Error beats under a full R channel, one alone and two back to back, each
+# within the bound of Interface section 8. Mutant 2 of A0's draw (error_ready
+# stuck at 1 in the set of error_held) is caught by two_errors.
+[[extra_bench]]
+top      = "fix_error_beat_tb"
+files    = ["build/d1/src/model/ctw_ref_pkg.sv", "build/d1/src/tb/ctw_tb_pkg.sv",
+            "build/d1/src/tb/ctw_scoreboard_pkg.sv",
+            "build/d1/src/tb/ctw_axi_memory.sv",
+            "build/d1/src/tb/ctw_decoder_driver.sv",
+            "build/d1/src/tb/ctw_compositor.sv", "tests/fix_error_beat_tb.sv"]
+plusargs = ["+test=saturated +period_ns=0.937", "+test=two_errors +period_ns=0.937"]
+defines  = ["REPORT_STAMP"]
