@@ -26,11 +26,11 @@ FUNC_SDC  ?= constraints/$(TOP)_func.sdc
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PIN_FILE         ?= flow/hoiho_ctw_pins.csv
 
-# A faster grade's settings file, read by every layout script after the
-# settings above
-ifdef GRADE_SETTINGS
+# A stepping's settings, read by every layout script after the settings
+# above. A0 reads its own repair settings, and every other stepping's make
+# call names its files.
+GRADE_SETTINGS ?= flow/settings_a0.tcl
 export GRADE_SETTINGS
-endif
 ifdef PLACE_SEED
 export PLACE_SEED
 endif

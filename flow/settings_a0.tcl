@@ -1,0 +1,12 @@
+# ============================================================================
+# settings_a0.tcl  A0's repair settings on top of settings.tcl
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Repair at the global route
+# ----------------------------------------------------------------------------
+# Setup repair strings inverters behind one small driver, and the slew of such
+# a net reached 0.38 ns at SS against the 0.32 ns limit, so slew and
+# capacitance are repaired once more after timing, 25% under the limit.
+set repair_slew_margin         25
+set repair_design_after_timing 1
