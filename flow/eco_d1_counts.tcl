@@ -248,6 +248,14 @@ while {[regexp {^BUF} [master_of [driver_inst $capture_net]]]} {
 }
 set capture_tree [tree_nets $capture_net 1]
 
+# New loads go on the tree's buffered nets, since the gate that makes the
+# capture is small.
+set buffered [lmap item $capture_tree {
+    if {![regexp {^BUF} [master_of [driver_inst [lindex $item 0]]]]} continue
+    set item
+}]
+if {[llength $buffered]} { set capture_tree $buffered }
+
 set drop_gate   [instance u_config.u_drop_gate.u_icg]
 set drop_enable [pin_net $drop_gate ENA]
 
@@ -274,42 +282,31 @@ set read_error_n [pin_net [register u_axi_read.read_error] QN]
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 
-# The capture's complement from its tree, or from one spare inverter for
-# each change where the tree holds buffers only
-set inverted_capture [dict create]
-proc capture_complement {change point} {
-    if {[llength [lsearch -all -index 1 $::capture_tree -1]]} {
-        return [nearest_in_tree $::capture_tree -1 $point]
-    }
-    if {![dict exists $::inverted_capture $change]} {
-        set capture [nearest_in_tree $::capture_tree 1 $point]
-        dict set ::inverted_capture $change [spare_gate $change inv [list A $capture] {}]
-    }
-    return [dict get $::inverted_capture $change]
+# The capture is late, and a spare inverter of it would drive many loads
+# over tens of um, so it enters each register's last gate directly from the
+# buffered tree. A register cleared at the capture takes a NOR2 of the capture
+# and the complement of its old next state, which comes early.
+proc cleared_next {change reg} {
+    set next    [pin_net $reg D]
+    set next_n  [spare_gate $change inv [list A $next] [list $reg]]
+    set capture [nearest_in_tree $::capture_tree 1 [centre $reg]]
+    spare_gate $change nor2 [list A $next_n B $capture] [list $reg]
 }
 
-# A register cleared at the capture takes its old next state ANDed with the
-# capture's complement.
-proc clear_at_capture {change reg} {
-    set next      [pin_net $reg D]
-    set capture_n [capture_complement $change [centre $reg]]
-    set kept_n    [spare_gate $change nand2 [list A $next B $capture_n] [list $reg]]
-    set kept      [spare_gate $change inv [list A $kept_n] [list $reg]]
-    move_pin [$reg findITerm D] $kept
-}
-
-# Drop count: cleared at the capture, with its gate opened by the capture
-foreach reg $drop_registers { clear_at_capture drop $reg }
-
-set enable_n    [spare_gate drop inv [list A $drop_enable] [list $drop_gate]]
-set capture_n   [capture_complement drop [centre $drop_gate]]
-set gate_enable [spare_gate drop nand2 [list A $enable_n B $capture_n] [list $drop_gate]]
+# The drop gate's enable has the least time, a clock gate's setup, so its
+# gates take the nearest spares first. The gate opens on the capture too.
+set capture     [nearest_in_tree $capture_tree 1 [centre $drop_gate]]
+set gate_closed [spare_gate drop nor2 [list A $drop_enable B $capture] [list $drop_gate]]
+set gate_enable [spare_gate drop inv [list A $gate_closed] [list $drop_gate]]
 move_pin [$drop_gate findITerm ENA] $gate_enable
 
-# Error count: bits 2 to 6 cleared, bits 0 and 1 loaded with the capture
-# cycle's errors. The events take the core reset in, since the reset wins
-# over the capture.
-foreach reg [lrange $error_registers 2 end] { clear_at_capture error $reg }
+# Error count bits 0 and 1 next, so that they take the nearest spares: each
+# adds the capture cycle's errors to its cleared next state through the
+# nearer of an AO22 and an AOI22 with an inverter. The events take the core
+# reset in, since the reset wins over the capture.
+set low_registers [lrange $error_registers 0 1]
+set low_kept {}
+foreach reg $low_registers { lappend low_kept [cleared_next error $reg] }
 
 set reset       [nearest_in_tree $reset_tree 1 $error_point]
 set reset_n     [nearest_in_tree $reset_tree -1 $error_point]
@@ -317,18 +314,14 @@ set b_valid     [spare_gate error inv [list A $b_valid_n] {}]
 set resp_error  [spare_gate error nand2 [list A $b_resp_n0 B $b_resp_n1] {}]
 set axi_error_n [spare_gate error nand2 [list A $b_valid B $resp_error] {}]
 set read_error  [spare_gate error inv [list A $read_error_n] {}]
-set low_registers [lrange $error_registers 0 1]
 set one_error_n [spare_gate error xor2 [list A $axi_error_n B $read_error] $low_registers]
 set one_error   [spare_gate error nor2 [list A $one_error_n B $reset] $low_registers]
 set read_kept_n [spare_gate error nand2 [list A $read_error B $reset_n] $low_registers]
 set two_errors  [spare_gate error nor2 [list A $axi_error_n B $read_kept_n] $low_registers]
 
-# Each low bit takes the nearer of an AO22 and an AOI22 with an inverter.
-foreach reg $low_registers event [list $one_error $two_errors] {
-    set next      [pin_net $reg D]
-    set capture   [nearest_in_tree $capture_tree 1 [centre $reg]]
-    set capture_n [capture_complement error [centre $reg]]
-    set pins      [list A1 $capture A2 $event B1 $next B2 $capture_n]
+foreach reg $low_registers kept $low_kept event [list $one_error $two_errors] {
+    set capture [nearest_in_tree $capture_tree 1 [centre $reg]]
+    set pins    [list A1 $capture A2 $event B1 $kept B2 $kept]
     if {[nearest_free ao22 [centre $reg]] <= [nearest_free aoi22 [centre $reg]]} {
         set loaded [spare_gate error ao22 $pins [list $reg]]
     } else {
@@ -337,6 +330,11 @@ foreach reg $low_registers event [list $one_error $two_errors] {
     }
     move_pin [$reg findITerm D] $loaded
 }
+
+# The drop count and then error count bits 2 to 6, cleared at the capture.
+# The drop count's old next state comes later, so it goes first.
+foreach reg $drop_registers { move_pin [$reg findITerm D] [cleared_next drop $reg] }
+foreach reg [lrange $error_registers 2 end] { move_pin [$reg findITerm D] [cleared_next error $reg] }
 
 # ----------------------------------------------------------------------------
 # Metal-only routing
