@@ -1444,12 +1444,13 @@ d1-scan-shift: $(D1_ROUTE)/$(TOP).odb
 	$(MAKE) scan-shift SCAN_DB=$< SCAN_REPORT=$(D0)/place/place.log CHECKS=$(D1_CHECKS)
 
 # A cell on a count's outputs that also drives a scan input is moved onto
-# the error count's clear in a copy of the netlist, which must not shift.
+# the error count's one-error event in a copy of the netlist, which must not
+# shift.
 d1-scan-shift-bad: d1-scan-shift
 	@rm -rf $(D1_CHECKS)/scan_shift_moved
 	@mkdir -p $(D1_CHECKS)/scan_shift_moved
 	@cell=$$(awk 'NR == 1 { print $$1 }' $(D1_REPORTS)/scan_shared.txt); \
-	net=$$(awk '$$1 == "error_clear_n" { print $$2 }' $(D1_REPORTS)/nets.txt); \
+	net=$$(awk '$$1 == "one_error" { print $$2 }' $(D1_REPORTS)/nets.txt); \
 	test -n "$$cell" -a -n "$$net" || { echo "no scan-shared cell or clear net in the change's reports"; exit 1; }; \
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    new, count = re.subn(r"(\s" + re.escape(sys.argv[3]) + r"\s*\(\s*\.A\()[^)]*\)", r"\g<1>" + sys.argv[4] + ")", text); \
@@ -1795,13 +1796,13 @@ d1-wire-diff-bad: scripts/def_wire_diff.py $(D1_WIRE_DIFF)/touched.txt
 # D1 change picture
 # ----------------------------------------------------------------------------
 # The same region of D0 and D1, with the used spares and the change's nets
-# highlighted. The region holds the nine spares of cluster 41 and the count
-# registers. Highlights are drawn only in the viewer's own mode, so the
-# picture runs with -gui under the offscreen platform.
+# highlighted. The region holds the change's spares and the count registers.
+# Highlights are drawn only in the viewer's own mode, so the picture runs
+# with -gui under the offscreen platform.
 .PHONY: d1-picture
 
 D1_PICTURE      := $(D1)/picture
-D1_PICTURE_AREA ?= 145 4 169 24
+D1_PICTURE_AREA ?= 120 8 210 64
 D1_PICTURE_DOC  := doc/hoiho_ctw_d1_change.png
 
 $(D1_PICTURE)/cells.txt: | d1-wire-inputs

@@ -270,6 +270,22 @@ foreach reg [concat $drop_registers $error_registers] {
     if {[llength $loads] != 1} { error "[$reg getName]/D shares its net with [expr {[llength $loads] - 1}] other pins" }
 }
 
+# Cells on the counts' outputs that also drive a scan input, which the scan
+# shift check's bad case uses
+set scan_shared {}
+foreach reg [concat $drop_registers $error_registers] {
+    foreach iterm [[pin_net $reg QN] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register [$inst getMaster]]} continue
+        foreach output [outputs $inst] {
+            foreach load [[$output getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "SI"} { lappend scan_shared [list [$inst getName] [$reg getName]] }
+            }
+        }
+    }
+}
+
 # The capture cycle's errors come from the B response registers and the read
 # error register, each from its QN.
 set b_valid_n  [pin_net [register u_axi_write.b_valid] QN]
@@ -379,6 +395,10 @@ set channel [open $d1_dir/reports/nets.txt w]
 foreach {label net} [list drop_gate_enable $gate_enable one_error $one_error two_errors $two_errors] {
     puts $channel "$label [$net getName]"
 }
+close $channel
+
+set channel [open $d1_dir/reports/scan_shared.txt w]
+foreach item $scan_shared { puts $channel [join $item] }
 close $channel
 
 set violation_count 0
