@@ -137,7 +137,9 @@ it.
        a parity error, so the context and its credits are never released.
      - High
      - One error beat with a status code, normal credit use, and the context is freed.
-     - +test=errors
+       While the error beat waits for a cycle with no read beat, no segment read is
+       issued.
+     - +test=errors, and make fix-error-beat-bench under a full R channel
    * - S3
      - Read data for a context without credit blocks the R channel, and with it a header
        fill that the stalled requests wait for.
@@ -198,7 +200,7 @@ it.
      - The line is taken as two invalid headers and the error is counted. A waiting
        request gets NO_TILE, and a chain that the lost headers held is leaked until the
        next core reset.
-     - +test=errors
+     - make fix-fill-bench
    * - D5
      - With the plan's figures the routed count is about 42,000 cells at 16 contexts and
        44,000 at 24. Five hold buffers on each of the about 1,520 macro inputs in use add
@@ -219,7 +221,7 @@ it.
      - Low
      - While the block discards quads every packet counts as outside a tile. The decoder
        sends configuration after the interrupted tile.
-     - +test=reset_core
+     - +test=reset_core, and make fix-packet-bench at power-up and after each reset
    * - D8
      - dec_clk is gated while the decoder idles and core_rst_n is pulsed. The FIFO
        handshake cannot complete, and the write path stays blocked until dec_clk runs.

@@ -634,8 +634,13 @@ of reset and initialized. In B0 the AW addresses are spaced by at least one idle
 A segment is read only for a tile whose header was installed after the B responses of all
 its bursts had returned. A header fill waits for the B response of any write-back of the
 same line. Responses other than OKAY are counted in the status word. An R error on a
-segment read sets status MEMORY on that beat. An R error on a header fill leaves both
-headers of the line invalid in the head cache.
+segment read sets status MEMORY on that beat. An R error on a header fill installs both
+headers of the line in the head cache as zero, which is invalid. Requests for either tile
+then get NO_TILE until the line is filled again, and an install into the line finds no old
+header and releases nothing. The chains that the lost headers named stay allocated until
+the next core reset, which the free count of later reports shows. If an install makes the
+line dirty, its write-back writes the other tile's header to DRAM as zero, so that tile
+reads as NO_TILE from then on.
 
 6 DRAM layout
 =============
@@ -750,6 +755,10 @@ resource.
      - They may be reordered and interleaved. The compositor matches beats by tag.
    * - An error beat and a read beat are due in one cycle
      - The read beat goes first. The error beat takes a later cycle with no read beat.
+       While it waits no segment read is issued, so it leaves after at most the
+       32 x (WALK_CONTEXTS - 1) = 736 beats of the reads already issued, within 740
+       core_clk cycles of the end of its walk. A walk whose read is due meanwhile waits,
+       and disp_req_ready with it.
    * - Quads and requests before configuration
      - Quads are discarded and disp_req_ready stays 0.
    * - A REPORT before any REPORT_ADDR since a core reset
