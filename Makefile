@@ -1103,7 +1103,8 @@ b0-seed-paths: $(B0_SRC)/applied
 C0 := $(BUILD)/c0
 
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0) DESIGN_JSON=c0/hoiho_ctw_c0.json \
-	GRADE_SETTINGS=flow/settings_c0.tcl FLOORPLAN_SCRIPT=flow/floorplan_c0.tcl PIN_FILE=flow/hoiho_ctw_c0_pins.csv \
+	GRADE_SETTINGS="flow/settings_c0.tcl flow/settings_c0_repair.tcl" FLOORPLAN_SCRIPT=flow/floorplan_c0.tcl \
+	PIN_FILE=flow/hoiho_ctw_c0_pins.csv \
 	DOC_PICTURE=doc/$(TOP)_c0_layout.png
 
 c0-%: $(B0_SRC)/applied
