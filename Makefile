@@ -120,7 +120,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb ;
 # ----------------------------------------------------------------------------
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/estimate_rc.tcl flow/scan_restitch.tcl flow/sram_gates_off.tcl flow/sram_gates_on.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/port_skew.tcl flow/estimate_rc.tcl flow/scan_restitch.tcl flow/sram_gates_off.tcl flow/sram_gates_on.tcl $(SETTINGS) $(GRADE_SETTINGS) $(LAYOUT_TIMER) $(SDC_FILES) $(FLOW_SDC) tools/tools.mk FORCE
 	$(call stamp,$(NUM_CORES) $(TOOL_VERSIONS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -1132,8 +1132,8 @@ D0_PATCHES := $(B0_PATCHES) $(sort $(wildcard d0/*.patch))
 D0_REFERENCE_DEF ?= $(C0)/place/$(TOP).def
 
 D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0) DESIGN_JSON=d0/hoiho_ctw_d0.json \
-	GRADE_SETTINGS="flow/settings_c0.tcl flow/settings_d0.tcl" FLOORPLAN_SCRIPT=flow/floorplan_c0.tcl PIN_FILE=flow/hoiho_ctw_c0_pins.csv \
-	FLOORPLAN_REFERENCE=$(D0_REFERENCE_DEF) DOC_PICTURE=doc/$(TOP)_d0_layout.png \
+	GRADE_SETTINGS="flow/settings_c0.tcl flow/settings_d0.tcl flow/settings_d0_tree.tcl" FLOORPLAN_SCRIPT=flow/floorplan_c0.tcl \
+	PIN_FILE=flow/hoiho_ctw_c0_pins.csv FLOORPLAN_REFERENCE=$(D0_REFERENCE_DEF) DOC_PICTURE=doc/$(TOP)_d0_layout.png \
 	MOVED_PIN="(330.820, 106.338), (330.820, 106.284)"
 
 d0-src: $(D0_SRC)/applied

@@ -209,6 +209,12 @@ define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 estimate_parasitics -placement
 
+# Port registers on late leaves, moved up before any repair
+if {$port_skew_bound > 0} {
+    source [file join [file dirname [info script]] port_skew.tcl]
+    estimate_parasitics -placement
+}
+
 # Chains stitched again by clock arrival, saved before any repair
 if {$scan_restitch} {
     set scan_restitch_report [file dirname $cts_db]/reports/restitch.rpt

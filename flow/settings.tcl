@@ -181,6 +181,12 @@ set clock_buffers        {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_7
 set clock_max_skew       25.0
 set clock_max_sink_slew  60.0
 
+# Above 0, a port register whose clock arrives more than this many ps after
+# its clock's port registers' mean moves up one level of the tree. The
+# resets carry no port budget.
+set port_skew_bound      0.0
+set port_skew_free       {core_rst_n dec_rst_n}
+
 # Each SRAM is tried on this many of the register tree's nearest leaves. The
 # eight link banks must end within the hop loop's skew allowance.
 set sram_leaf_trials     12
