@@ -75,7 +75,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Chains
 # ----------------------------------------------------------------------------
 proc is_flop {inst} { regexp {^SDF[HL]x} [[$inst getMaster] getName] }
-proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc is_repeater {inst} { regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName] }
 
 proc pin_point {object} {
     set box [$object getBBox]
