@@ -470,10 +470,23 @@ set reset     [core_reset [centre $pulse_reg]]
 set pulse_d   [spare_gate flag nor2 [list A $no_error B $reset] [centre $pulse_reg]]
 move_pin [$pulse_reg findITerm D] $pulse_d
 
+# The pulse crosses from the hop engine to the status word, farther than a
+# spare flop's output can drive within the slew limit (0.349 ns at SS on
+# L10), so two spare inverters repeat it, at about a third and two thirds of
+# the way.
+proc repeated {change net to} {
+    set from   [net_point $net]
+    set toward [list [expr {([lindex $from 0] + 2 * [lindex $to 0]) / 3}] \
+                     [expr {([lindex $from 1] + 2 * [lindex $to 1]) / 3}]]
+    set first  [spare_gate $change inv [list A $net] $toward]
+    return [spare_gate $change inv [list A $first] $to]
+}
+
 # Set wins over the clear at a capture, and the core reset over both.
 set flag_drop [spare_gate flag ao22 [list A1 $flag_n A2 $flag_n B1 $capture B2 $capture]]
 set reset     [core_reset [centre $flag_reg]]
-set flag_d    [spare_gate flag aoi22 [list A1 $pulse_n A2 $flag_drop B1 $reset B2 $reset] [centre $flag_reg]]
+set pulse_far [repeated flag $pulse_n [centre $flag_reg]]
+set flag_d    [spare_gate flag aoi22 [list A1 $pulse_far A2 $flag_drop B1 $reset B2 $reset] [centre $flag_reg]]
 move_pin [$flag_reg findITerm D] $flag_d
 
 # The capture loads the flag into bit 63.
