@@ -4,11 +4,13 @@ Hoiho-CTW Release History
 
 Hoiho-CTW is the compressed tile writer and chain-walking read engine of a 4K
 display-path decoder SoC. It is one flat block, ``hoiho_ctw``, on ASAP7 with 18 SRAM
-macros, and it has been released in seven steppings. A0 and its metal-only change A1 run
+macros, and it has been released in eight steppings. A0 and its metal-only change A1 run
 at 1.067 GHz on the specification's L-shaped outline. B0 is the 1.2 GHz speed grade on
 A0's floorplan. C0 is a full-mask derivative at 1.067 GHz on a rectangle at 65%
-utilization, D0 is the low-power stepping of C0, D1 is a metal-only change of D0, and E0
-is the area-recovery stepping of D1. Every figure below names the run that made it. The
+utilization, D0 is the low-power stepping of C0, D1 is a metal-only change of D0, E0 is
+the area-recovery stepping of D1, and F0 is the cost-down derivative of E0. After release
+1.6 every stepping was laid out again from RTL with three function mends (section 2).
+Every figure below names the run that made it. The
 runs stand in the Run table, and each run that decided something has a record of its own.
 The SRAM views are typical only, so every timing and power figure that rests on them is an
 estimate.
@@ -16,37 +18,39 @@ estimate.
 1 Steppings
 ===========
 
-The steppings are listed in the following table. The commit is that of the released
-layout, and the section is that of the Hoiho-CTW Specification.
+The steppings are listed in the following table. The layout is the current one, laid out
+again from the mended RTL, the commit is the one that builds it, and the section is that
+of the Hoiho-CTW Specification. The layouts of releases 1.0 to 1.6 are named in section 2.
 
 ========  ===================================  ========  =========  ============  =========
 Stepping  Kind                                 Layout    Commit     Build folder  Section
 ========  ===================================  ========  =========  ============  =========
-A0        First layout, L outline, 937 ps      L8        18d4d39    build         1 to 11
-A1        Metal-only change of A0              E2        ea7594e    build/a1      8
-B0        Speed grade, 833 ps, A0's outline    BL2       500c2b5    build/b0      12
-C0        Rectangle at 65%, 937 ps             CL2       afc99ec    build/c0      13
-D0        Low-power stepping of C0             DL8       6082fc3    build/d0      14
-D1        Metal-only change of D0              D1E4      5e24dab    build/d1      15
-E0        Area-recovery stepping of D1         EL4       5eaae1b    build/e0      16
-F0        Cost-down derivative of E0           FL14      c2a6236    build/f0      17
+A0        First layout, L outline, 937 ps      L10       83cbaf6    build         1 to 11
+A1        Metal-only change of A0              E4        a1add3f    build/a1      8
+B0        Speed grade, 833 ps, A0's outline    BL3       86e062d    build/b0      12
+C0        Rectangle at 65%, 937 ps             CL4       a5231a0    build/c0      13
+D0        Low-power stepping of C0             DL10      e5392f7    build/d0      14
+D1        Metal-only change of D0              D1E13     e5392f7    build/d1      15
+E0        Area-recovery stepping of D1         EL5       86e062d    build/e0      16
+F0        Cost-down derivative of E0           FL15      86e062d    build/f0      17
 ========  ===================================  ========  =========  ============  =========
 
 1.1 A0 and A1
 -------------
 
-The A0 layout of commit 18d4d39 (run L8) lies on the specification's 4:3 outline,
-371.142 x 278.370 um with a 148.446 x 111.510 um notch. The RTL of A0 is frozen at commit
-36bbd5e. The A1 stepping is a metal-only change on spare cells of that layout (run E2,
-``flow/eco.tcl``), proved equal to A0's RTL with ``eco/a1_rtl.patch``. Every layer up to
-V0 and the clock tree are unchanged.
+The A0 layout of commit 83cbaf6 (run L10) lies on the specification's 4:3 outline,
+371.142 x 278.370 um with a 148.446 x 111.510 um notch. A0 reads its repair settings from
+``flow/settings_a0.tcl``, which repairs slew again after timing repair. The A1 stepping is
+a metal-only change on spare cells of that layout (run E4, ``flow/eco.tcl``), proved equal
+to A0's RTL with ``eco/a1_rtl.patch``. Every layer up to V0 and the clock tree are
+unchanged.
 
 1.2 B0
 ------
 
 B0 is a full-mask layout of the A1 RTL with two changes at the AXI4 port
 (``b0/b0_rtl.patch``). It is built in ``build/b0`` by the same flow at 833 ps, on A0's
-outline, pins, macros and grid (run BL2), with its own layout settings in
+outline, pins, macros and grid (run BL3), with its own layout settings in
 ``flow/settings_b0.tcl``. Its layout picture (``make b0-doc-picture``)
 therefore shows A0's floorplan.
 
@@ -56,38 +60,36 @@ therefore shows A0's floorplan.
 C0 is a full-mask layout of B0's RTL, unchanged, at A0's 937 ps and constraints, built in
 ``build/c0``. Its macros lie in one band across the top of a 331.020 x 212.220 um
 rectangle, the logic in the strip below, and the compositor's pins on the right edge (run
-CL2). Its settings, floorplan script and pin order are ``flow/settings_c0.tcl``,
-``flow/floorplan_c0.tcl`` and its own pin-order file.
+CL4). Its settings, floorplan script and pin order are ``flow/settings_c0.tcl`` with
+``flow/settings_c0_repair.tcl``, ``flow/floorplan_c0.tcl`` and its own pin-order file.
 
 1.4 D0
 ------
 
 D0 is C0 with the clock of every SRAM and of most register banks stopped while idle. It
 adds the two patches of ``d0/`` to B0's RTL and is built in ``build/d0`` on C0's
-floorplan, pins and settings (layout DL8 of commit 6082fc3), with ``flow/settings_d0.tcl``
-and the SRAM clock step ``flow/sram_gates_on.tcl``. D0 behaves as C0 at every port, cycle
+floorplan, pins and settings (layout DL10 of commit e5392f7), with ``flow/settings_d0.tcl``,
+``flow/settings_d0_tree.tcl`` and the SRAM clock step ``flow/sram_gates_on.tcl``. D0 behaves as C0 at every port, cycle
 for cycle, and is a drop-in for C0.
 
-D0 meets its power goal with 69.5 mW on the workload at TT, against C0's 124.3 mW. The
-SRAM views' share falls from 54.1 to 6.0 mW, and the clock and sequential share from 12.8
-to 5.7 mW. D0's branch coverage needs 38 exclusions. Each is the final else of a block
+D0 meets its power goal with 69.1 mW on the workload at TT, against C0's 124.3 mW
+(section 3.6). D0's branch coverage needs 38 exclusions. Each is the final else of a block
 whose clock gate opens only when one of the block's conditions holds, so the else can
 never be taken.
 
 1.5 D1
 ------
 
-D1 is a metal-only change of DL8 on 13 spare cells (change D1E4 by ``flow/eco_d1.tcl``,
-RTL patch in ``d1/``), and ``flow/eco_d1_timing.tcl`` reports its paths. It is built in
-``build/d1`` from D0's routed database with D0's cells, placement, base layers, pins and
-clock tree unchanged. The base layers are D0's, so D0's picture stands for D1. The change
-rewires 28 nets of M1 and above near the status registers (Hoiho-CTW Specification,
-section 15.4). The sign-off command counts 29 nets with changed wiring, the 28 and
-net1633, whose pin access the router reworked beside one of them while it cleared its own
-first-pass spacing faults (D1 metal change on D0 DL8, section 5).
-``doc/hoiho_ctw_d1_change.png`` (``make d1-picture``) shows the change's region of D0 and
-D1 side by side, with cluster 41's used spares and the rerouted nets highlighted (the same
-record, sections 5 and 6).
+D1 is a metal-only change of DL10 on 43 spare cells (change D1E13 by
+``flow/eco_d1_counts.tcl``, RTL patch in ``d1/``), and ``flow/eco_d1_timing.tcl`` reports its
+paths. It is built in ``build/d1`` from D0's routed database with D0's cells, placement,
+base layers, pins and clock tree unchanged. The base layers are D0's, so D0's picture stands
+for D1. The change puts the capture on one gate at each count register's D pin and opens
+the drop gate with it, and it routes 74 nets of M1 and above again (Hoiho-CTW
+Specification, sections 15.3 to 15.5). ``doc/hoiho_ctw_d1_change.png`` (``make
+d1-picture``) shows the change's region of D0 and D1 side by side, with the used spares and
+the rerouted nets highlighted. ``flow/eco_d1.tcl``, the change on release 1.6's D0 (DL8),
+stays in the tree for that layout and runs at commit c9a46ea; no target calls it.
 
 D1 differs from D0 at the ports in one way only. The status word's drop count (bits
 [55:48]) and AXI4 error count (bits [62:56]) count since the previous report instead of
@@ -99,27 +101,26 @@ capture cycle's events are counted towards the next report (Hoiho-CTW Interface,
 ------
 
 E0 is a full-mask layout of D1's RTL, unchanged, on D0's rectangle, pins, macros, grid
-and SRAM gate table (``e0/``, layout EL4), built in ``build/e0``. It behaves as D1 at
-every port. It holds 6,246.5 um2 of standard cells against D1's 6,985.8 um2 (goal at most
-6,300 um2) at 68.8 mW (goal at most 70 mW). Its chains are stitched again after the clock
-tree by measured clock arrival, so that links run into equal or earlier clocks. Hold is
-repaired at C0's 20 ps, and at 30 ps at the SRAM inputs, with the constraints read after
-the parasitics, and the layout sessions time each input of a gate alone, as sign-off
-does. Its hold buffers fall from D0's 12,849 to 3,778, and 589 of them lie on the chains
-against D0's 7,828 (E0 area-recovery closure, sections 2 and 6).
+and SRAM gate table (``e0/``, layout EL5), built in ``build/e0``. It behaves as D1 at
+every port. It holds 6,219.5 um2 of standard cells against D1's 6,848.9 um2 (goal at
+most 6,300 um2) at 68.8 mW (goal at most 70 mW). Its chains are stitched again after
+the clock tree by measured clock arrival, so that links run into equal or earlier clocks.
+Hold is repaired at C0's 20 ps, and at 30 ps at the SRAM inputs, with the constraints read
+after the parasitics, and the layout sessions time each input of a gate alone, as sign-off
+does (E0 area-recovery closure, sections 2 and 6).
 
 1.7 F0
 ------
 
 F0 is a full-mask derivative of E0 with its 16,384 link entries in eight 256x128 macros,
-eight entries to a word, on a rectangle of its own (``f0/``, layout FL14), built in
+eight entries to a word, on a rectangle of its own (``f0/``, layout FL15), built in
 ``build/f0``. Its ports behave as E0's but for the cycles where a chain release or a link
 write waits for a word write, and its outline, pins and macro places are its own, so it
 is not a drop-in for E0 (Hoiho-CTW Interface, section 10). It holds die_area_um2 47,053
-(goal at most 47,500), 6,370.2 um2 of standard cells (goal at most 6,700) and
-51.6 mW (goal at most 55). The restitch groups its flops by their own clock arrivals
-and bounds each tour step at 1 ps into a later clock, so its chain order check passes on
-the stitched database (F0 derivative closure, section 9).
+(goal at most 47,500), 6,390.3 um2 of standard cells (goal at most 6,700) and
+51.1 mW (goal at most 55). The restitch groups its flops by their own clock arrivals
+and bounds each tour step at 1 ps into a later clock, so that its chain order check passes
+on the stitched database (F0 derivative closure, section 9).
 
 2 Releases
 ==========
@@ -135,9 +136,9 @@ SIGNOFF_FLAGS=--record`` writes.
 both, every own check and proof, and the sign-off command on A0 and on A1. It then builds
 B0, C0 and D0 to GDS and the D1 change on D0's routed database, with their views and own
 checks and the sign-off command on each, then E0 from D1's sources and F0 from E0's with
-its patch, each with its own checks. Every stepping is held to its released final DEF
-(runs/release_1_0_defs.sha256 to runs/release_1_6_defs.sha256). With ``make -j`` the
-steppings build side by side, and their sign-off runs go one at a time.
+its patch, each with its own checks. Every stepping is held to the final DEF of its
+current layout (runs/release_1_7_defs.sha256). With ``make -j`` the steppings build side
+by side, and their sign-off runs go one at a time.
 
 The following table lists the releases and the checks that each configuration passed.
 
@@ -185,6 +186,16 @@ Release 1.6 rebuilt A0 to E0 to the final DEFs of releases 1.0 to 1.5 and F0 to 
 layout FL14 (Release 1.6, section 2). The commits after it add F0's netlist bench and the
 gate table with sign-off's SPEF, which no layout step reads, and records and documents.
 
+Releases 1.0 to 1.6 took the layouts L8, E2, BL2, CL2, DL8, D1E4, EL4 and FL14, and each
+release's commit rebuilds them. After release 1.6 three faults were mended in the RTL that
+every stepping builds from: a packet met while quads are discarded was dropped as inside a
+tile, a header fill answered with an R error was installed as the line's headers, and an
+error beat could wait without bound under a full R channel (Hoiho-CTW Interface, sections
+2.2, 5.2 and 8). Every stepping was laid out again from the mended RTL, A1 and D1 again as
+metal-only changes, and every new layout ended in SIGNOFF PASS in a whole run with
+``--record`` (section 3.8, Function mends record). Release 1.7, which is to take these
+layouts and runs/release_1_7_defs.sha256, has not been run.
+
 3 Targets and measured results
 ==============================
 
@@ -195,20 +206,22 @@ each stepping. A figure from another run names that run where it is given.
 ========  ===============================================  ==================================
 Stepping  Whole sign-off run                               Record
 ========  ===============================================  ==================================
-A0        L8 of commit 18d4d39 (RTL frozen at 36bbd5e)     Closure on the 4:3 outline, L6 to
-                                                           L8, section 5
-A1        S2 of A1's configuration on E2, at 979b00b       Release 1.1, section 3
-B0        BL2 with ``--record`` (B0 RTL of 500c2b5)        B0 closure at 833 ps, section 4
-C0        CS2 with ``--record`` at commit 6444f11 on CL2   C0 closure on the rectangle,
-          (layout of afc99ec)                              sections 4 and 5
-D0        DS2 with ``--record`` on DL8 (commit 6082fc3)    D0 closure and power, section 6
-D1        D1S1 with ``--record`` at commit f7a1977 on      D1 metal change on D0 DL8,
-          D1E4 (change of 5e24dab)                         section 4
-E0        ES1 with ``--record`` on EL4 (commit 5eaae1b)    E0 area-recovery closure,
-                                                           sections 1 and 8
-F0        FS3 with ``--record`` at commit c2a6236 on       F0 derivative closure, sections
-          FL14 (layout of c2a6236)                         1, 8 and 9
+A0        L10 whole run with ``--record``                  Function mends, section 4
+A1        S4 of A1's configuration on E4, ``--record``     Function mends, section 4
+B0        BL3 whole run with ``--record``                  Function mends, section 4
+C0        CS4 with ``--record`` on CL4                     Function mends, section 4
+D0        DS4 with ``--record`` on DL10                    Function mends, section 4
+D1        D1S2 with ``--record`` on D1E13                  Function mends, section 4
+E0        ES2 with ``--record`` on EL5                     Function mends, section 4
+F0        FS4 with ``--record`` on FL15                    Function mends, section 4
 ========  ===============================================  ==================================
+
+Every run of the table ran on the layouts of section 1, at commits from 83cbaf6 to the
+record's, which change no input of a layout.
+
+The closure of each stepping's first layout is recorded in Closure on the 4:3 outline
+(A0), A1 metal-only change, B0 closure at 833 ps, C0 closure on the rectangle, D0 closure
+and power, D1 metal change on D0 DL8, E0 area-recovery closure and F0 derivative closure.
 
 3.1 Targets
 -----------
@@ -282,20 +295,23 @@ checks pass on every stepping, and dec_clk is timed in both modes on every stepp
 Stepping    Setup SS    Setup SS    Hold FF     Port skew   Latency     Skew        Slew
             func (ps)   shift (ps)  (ps)        (ps)        (ps)        (ps)        (ps)
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-A0, A1      +78.9       +382.5      +7.7        11.8        270         19.0        24.9
-B0          +39.6       +363.5      +7.1        13.0 (FF)   256         24.6        33.1
-C0          +67.1       +505.8      +14.2       14.9        262         38.0        27.2
-D0          +6.6        +359.2      +13.6       27.2        288         45.2        25.9
-D1          +5.9        +359.2      +13.6       27.2        288         45.2        25.9
-E0          +66.8       +519.7      +15.4       23.5        319         43.4        29.1
-F0          +33.6       +452.5      +13.4       21.5        268         34.5        31.5
+A0          +46.3       +442.6      +11.8       13.5        300         25.1        31.4
+A1          +10.5       +442.6      +11.8       13.5        300         25.1        31.4
+B0          +28.1       +307.0      +10.0       16.5        264         27.2        28.4
+C0          +59.4       +336.7      +12.0       16.0        288         37.3        31.9
+D0          +18.5       +456.4      +18.8       24.4        286         67.9        50.5
+D1          +18.9       +456.4      +19.7       24.3        286         67.9        50.5
+E0          +31.2       +457.7      +15.7       26.1        290         42.1        27.1
+F0          +38.6       +387.0      +17.4       37.0        241         53.4        27.8
 ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-B0's worst setup path runs from axi_wready to the W skid register, and D0's (+6.6 ps) and
-D1's (+5.9 ps, D1S1) from axi_wready to the W data register. E0's worst setup endpoint is
-u_tile_writer.b_count[5] (ES1), and its worst hold endpoint a scan input of the input
-FIFO. F0's worst setup path runs from axi_wready to the W data register and its worst hold
-path is a chain link into u_tile_writer.link_entry[5] (FS3). D1's clock tree is D0's, unchanged, as its frozen check shows.
+The worst setup path at SS runs from axi_wready into the AXI4 W registers on A0, B0, C0,
+D0, D1 and E0 (into the W skid register on D0 and D1). On A1 it runs from the link banks'
+read data into the parity pulse register, a spare flop of the A1 change, and on F0 from
+u_pack.r6_length[0] into u_pack.total_bits[11]. The worst hold path at FF is a decoder
+input on A0 and A1, a compositor input on B0, an AXI4 R input on C0 and F0, and a chain
+link from a scan input on D0, D1 and E0. D1's clock tree is D0's, unchanged, as its frozen
+check shows.
 
 3.3 Hop loop
 ------------
@@ -304,21 +320,22 @@ The following table gives the hop loop's setup slack at SS from the link read da
 the link banks' enables and addresses, from the hop limit register to the enables, and
 of the enables against the flow's 877 ps bound.
 
-========  ==========  ==========  ==========  ==========  =================================
+========  ==========  ==========  ==========  ==========  ===================================
 Stepping  Enables     Addresses   Hop limit   877 ps      Source
           (ps)        (ps)        (ps)        bound (ps)
-========  ==========  ==========  ==========  ==========  =================================
-A0        +161.9      +209.1      none        n/a         ``make paths``
-B0        +106.5      +67.2       +196.2      n/a         ``make b0-paths``
-C0        +130.1      +185.0      +411.6      +70.1       ``make c0-paths``, CL2
-D0        +108.3      +133.5      +430.3      +48.3       ``make d0-paths``, DL8
-D1        +108.3      +133.5      n/a         +48.3       ``make d1-paths``, D1E4
-E0        +134.9      +138.7      +364.2      +74.9       ``make e0-paths``, EL4
-F0        +87.7       +71.5       +411.6      +27.7       ``make f0-paths``, FL14
-========  ==========  ==========  ==========  ==========  =================================
+========  ==========  ==========  ==========  ==========  ===================================
+A0        +167.3      +189.7      none        n/a         ``make paths``, L10
+A1        +167.2      +189.8      +194.2      n/a         ``make a1-paths``, E4
+B0        +64.5       +140.6      +295.6      n/a         ``make b0-paths``, BL3
+C0        +138.4      +191.1      +410.6      +78.4       ``make c0-paths``, CL4
+D0        +177.0      +142.8      +392.5      +117.0      ``make d0-paths``, DL10
+D1        +177.0      +142.8      +392.5      +117.0      ``make d1-paths``, D1E13
+E0        +100.6      +81.7       +350.7      +40.6       ``make e0-paths``, EL5
+F0        +111.3      +93.1       +332.7      +51.3       ``make f0-paths``, FL15
+========  ==========  ==========  ==========  ==========  ===================================
 
-On A0 every path into the enables keeps +139.9 ps (``make a1-timing``). D1's hop loop is
-D0's, unchanged.
+On A0 every path into the enables keeps +167.3 ps (``make a1-timing`` on L10). D1's hop
+loop is D0's, unchanged.
 
 3.4 Floorplan and cells
 -----------------------
@@ -326,55 +343,55 @@ D0's, unchanged.
 The following table gives the outline and the floorplan figures. Utilization, outline
 equality and scan chains come from the floorplan check, the SLVT share from the Vt check
 and the spares from the spare check, each on the stepping's final DEF. Instances are the
-flow's count after detailed routing.
+cells that the spare and Vt checks count on the final DEF.
 
 ========  =======================  ===============  ==============  ==============  ==========
 Stepping  Outline (um), die area   Utilization      SLVT share      Scan            Instances
           (um2)                    placed, final
 ========  =======================  ===============  ==============  ==============  ==========
-A0, A1    371.142 x 278.370 L,     53.4%, 54.0%     5.40% (2,167    16 chains of    40,106
-          103,315                                   of 40,106)      8,377 flops
-B0        A0's                     53.6%, 54.3%     9.52% (3,940    16 chains of    41,395
-                                                    of 41,395)      8,654 flops
-C0        331.020 x 212.220,       66.03%, 66.73%   1.79% (719 of   16 chains of    40,213
-          aspect 1.560, 70,249                      40,213)         8,668 flops
-D0        C0's                     66.06%, 67.96%   1.70% (846 of   16 chains of    49,726
-                                                    49,726)         8,698 flops
-D1        D0's (frozen check)      D0's (frozen     D0's cells      16 chains       49,726,
+A0, A1    371.142 x 278.370 L,     53.46%, 54.03%   3.55% (1,443    16 chains       40,683
+          103,315                                   of 40,683)
+B0        A0's                     53.57%, 54.21%   8.90% (3,674    16 chains       41,259
+                                                    of 41,259)
+C0        331.020 x 212.220,       66.02%, 66.82%   1.90% (788      16 chains       41,465
+          aspect 1.560, 70,249                      of 41,465)
+D0        C0's                     66.09%, 67.76%   3.10% (1,508    16 chains       48,669
+                                                    of 48,669)
+D1        D0's (frozen check)      D0's (frozen     D0's cells      16 chains       48,669,
                                    check)                                           none added
-E0        D0's                     66.10%, 66.91%   3.80% (1,552    16 chains of    40,889
-                                                    of 40,889)      8,709 flops
-F0        217.836 x 216.000,       65.17%, 66.27%   7.27% (3,057    16 chains of    42,040
-          aspect 1.0085, 47,053                     of 42,040)      8,726 flops
+E0        D0's                     66.10%, 66.87%   2.02% (812      16 chains       40,297
+                                                    of 40,297)
+F0        217.836 x 216.000,       65.11%, 66.32%   5.53% (2,340    16 chains       42,328
+          aspect 1.0085, 47,053                     of 42,328)
 ========  =======================  ===============  ==============  ==============  ==========
 
 B0's outline, blockages, 1,073 pins and 18 macros equal A0's final DEF, D0's equal C0's
 and E0's equal D0's (floorplan check). F0's rectangle, pins and macro places are its
 own. Utilization of C0, D0, E0 and F0 is counted over the rectangle. From B0 on, all 16
 chains shift on the routed netlist, D1's by ``make d1-scan-shift``, and E0's and F0's
-chains are ordered by clock arrival. Of D0's instances 12,849 are hold buffers, of E0's
-3,778 and of F0's 3,627. Every stepping routes its signals on M2 to M7 with 0 router
-violations and passes DRC and LVS.
+chains are ordered by clock arrival. Of D0's instances 11,713 are hold buffers, of E0's
+3,431 and of F0's 3,727 (cells named by hold repair in each final DEF). Every stepping
+routes its signals on M2 to M7 with 0 router violations and passes DRC and LVS.
 
 The following table gives the static IR drop and the spare cells.
 
 ========  ==============  =========================================  ==========
 Stepping  IR drop         Spares (spare check)                       Worst site
 ========  ==============  =========================================  ==========
-A0, A1    VDD 0.75%,      2.16%, 865 in 115 clusters                 19.0 um
-          VSS 0.81%
-B0        VDD 0.90%,      2.11%, 874 in 115 clusters                 19.0 um
-          VSS 0.86%
-C0        VDD 0.91%,      2.17%, 874 in 66 clusters, clusters in     18.9 um
+A0, A1    VDD 0.81%,      2.14%, 872 in 115 clusters                 18.97 um
+          VSS 0.73%
+B0        VDD 0.81%,      2.12%, 876 in 115 clusters                 18.97 um
+          VSS 0.80%
+C0        VDD 0.91%,      2.14%, 886 in 66 clusters, clusters in     18.92 um
           VSS 0.90%       every pin channel
-D0        VDD 0.73%,      2.04%, 1,016 in 66 clusters, clusters in   19.0 um
-          VSS 0.73%       every pin channel
-D1        VDD 0.73%,      1,003 of D0's 1,016 free after the         n/a
-          VSS 0.73%       change, 13 used (``make d1-spares-left``)
-E0        0.66%           2.51%, 1,027 in 66 clusters, clusters in   19.0 um
-                          every pin channel
-F0        0.85%           2.54%, 1,069 in 50 clusters, clusters in   18.9 um
-                          every channel
+D0        VDD 0.55%,      2.09%, 1,019 in 66 clusters, clusters in   18.95 um
+          VSS 0.58%       every pin channel
+D1        VDD 0.55%,      976 of D0's 1,019 free after the           n/a
+          VSS 0.58%       change, 43 used (``make d1-spares-left``)
+E0        VDD 0.59%,      2.53%, 1,018 in 66 clusters, clusters in   18.95 um
+          VSS 0.77%       every pin channel
+F0        VDD 1.00%,      2.53%, 1,069 in 50 clusters, clusters in   18.93 um
+          VSS 0.78%       every channel
 ========  ==============  =========================================  ==========
 
 The 2% spare share is a target of base layouts, so the D1 row gives its free spares.
@@ -386,30 +403,24 @@ Every stepping gives tile_cycles 1,024, read_beats_pct 100 and eighth_segment_cy
 on the locked testbench. The following table gives the mutants caught, the coverage and
 the equivalence of the routed netlist.
 
-========  ========================  ==========  ====================  ======================
+========  ========================  ==========  ====================  ========================
 Stepping  Mutants, all              Control     Lines, branches       Equivalence (routed)
-========  ========================  ==========  ====================  ======================
-A0, A1    96.7%                     95%         98.3%, 95.7%          ``make a0-equiv-final``
-B0        93.3%                     95%         98.4%, 95.8%          ``make b0-equiv-final``
-C0        96.7%                     95%         98.4%, 95.8%          ``make c0-equiv-final``
-D0        100% (93.3% by the        95%         99.1%, 97.0%          ``make d0-equiv-final``
-          locked bench alone)
-D1        100% (93.3% by the        100% (90%)  99.1%, 97.2%          ``make d1-equiv``, to
-          locked bench alone)                                         D0's RTL with the D1
-                                                                      patch
-E0        100%                      100%        99.1%, 97.2%          ``make e0-equiv-final``,
-                                                                      to D1's RTL
-F0        100% (90% by the locked   95% (80%)   99.1%, 97.4%          ``make f0-equiv-final``,
-          bench alone)                                                to E0's RTL with the
-                                                                      F0 patch
-========  ========================  ==========  ====================  ======================
+========  ========================  ==========  ====================  ========================
+A0        96.7%                     95%         98.3%, 95.7%          ``make a0-equiv-final``
+A1        96.7%                     95%         98.4%, 95.8%          ``make a1-equiv``
+B0        96.7%                     95%         98.4%, 95.8%          ``make b0-equiv-final``
+C0        100.0%                    95%         99.2%, 97.2%          ``make c0-equiv-final``
+D0        100.0%                    100%        99.1%, 97.0%          ``make d0-equiv-final``
+D1        100.0%                    100%        99.1%, 97.2%          ``make d1-equiv``
+E0        100.0%                    100%        99.1%, 97.2%          ``make e0-equiv-final``
+F0        100.0%                    95%         99.1%, 97.4%          ``make f0-equiv-final``
+========  ========================  ==========  ====================  ========================
 
-Every proof ended EQUIVALENT. D0's coverage comes from a coverage run on D0's RTL after
-DS2, with the final else of 38 gated blocks excluded (section 1.4). By the locked
-testbench alone that run covers 98.2% and 95.2%, and DS2 read 99.2% and 91.3% without the
-exclusions (Hoiho-CTW Specification, section 14). D0's and D1's mutant figures count their
-extra benches, D1's with the release bench. E0's mutant figures include the extra benches,
-and the locked bench alone was not run on E0.
+Every proof ended EQUIVALENT. Every figure counts the configuration's extra benches, the
+packet, header fill and error beat benches among them, as a release does not. With the
+extra benches left out, F0's draw reads 86.7% of all and 80% of the control mutants, and
+the other steppings were not run that way. D0's, D1's, E0's and F0's coverage holds the
+exclusions of the final else of the gated blocks (section 1.4).
 
 3.6 Area and power
 ------------------
@@ -418,24 +429,24 @@ The following table gives the standard-cell area and the workload power at TT wi
 shares. The macro power table is the 4 and 2 mW a macro of the limits (4.5 and 2.25 mW on
 B0), which the sign-off command adds to each SRAM.
 
-========  ============  ============  ==========  ==========  ============================
+========  ============  ============  ==========  ==========  ==============================
 Stepping  Cell area     Power         Macro       SRAM        Logic (clock, sequential,
           (um2)         (mW)          table (mW)  views (mW)  combinational) (mW)
-========  ============  ============  ==========  ==========  ============================
-A0, A1    6,024.2       123.9 (R4)    56.0        54.0        13.9 (4.8, 7.6, 1.6)
-B0        6,258         139.3 (R4)    63.0        60.4        15.9 (5.4, 8.8, 1.7)
-C0        6,120.1       124.3 (CS2)   56.0        54.1        14.2 (4.7, 8.1, 1.5)
-D0        6,985.8       69.5 (DS2)    56.0        6.0         7.5 (3.0, 2.7, 1.8)
-D1        6,985.8       69.5 (D1S1)   56.0        6.0         7.5 (3.0, 2.7, 1.8)
-E0        6,246.5       68.8 (ES1)    56.0        6.0         6.8 (2.5, 2.8, 1.5)
-F0        6,370.2       51.6 (FS3)    40.0        4.5         7.1 (2.8, 2.8, 1.5)
-========  ============  ============  ==========  ==========  ============================
+========  ============  ============  ==========  ==========  ==============================
+A0        6,056.9       123.9         56.0        54.0        13.9 (4.7, 7.6, 1.6)
+A1        6,056.9       123.9         56.0        54.0        13.9 (4.7, 7.6, 1.6)
+B0        6,212.0       139.5         63.0        60.4        16.0 (5.5, 8.8, 1.7)
+C0        6,183.3       124.3         56.0        54.1        14.3 (4.7, 8.0, 1.5)
+D0        6,848.9       69.1          56.0        6.0         7.1 (2.7, 2.7, 1.7)
+D1        6,848.9       69.1          56.0        6.0         7.1 (2.7, 2.7, 1.7)
+E0        6,219.5       68.8          56.0        6.0         6.8 (2.6, 2.7, 1.5)
+F0        6,390.3       51.1          40.0        4.5         6.6 (2.4, 2.8, 1.5)
+========  ============  ============  ==========  ==========  ==============================
 
 E0's and F0's cell area by class (``make e0-cell-area``, ``make f0-cell-area``) equals
 sign-off's. F0's eight 256x128 link banks count 2 mW each in the macro power table
-against 4 mW for E0's 2048x39 banks, which gives 16 of the 17.2 mW that F0 saves. The power shares of A0,
-A1 and B0 are those of the sign-off runs of release run R4 (Review findings on release
-1.1, section 1).
+against 4 mW for E0's 2048x39 banks, which gives 16 of the 17.7 mW that F0 saves. Every
+figure comes from the stepping's whole run of section 3.8.
 
 3.7 Metal changes
 -----------------
@@ -448,11 +459,11 @@ them alone. B0 used no spare cells, because it was built by synthesis.
    :widths: 28 40 32
 
    * - Target
-     - A1 (run E2)
-     - D1 (D1E4)
+     - A1 (run E4)
+     - D1 (D1E13)
    * - Spare cells per change, at most 30
-     - 16 for the hop limit, 8 for the parity flag (ECO spare check)
-     - 3 for the drop count, 10 for the error count (``make d1-eco-check``)
+     - 18 for the hop limit, 11 for the parity flag (ECO spare check)
+     - 18 for the drop count, 25 for the error count (``make d1-eco-check``)
    * - Cells added, removed, moved, resized (none)
      - 0, 0, 0, 0 (ECO spare check, sign-off frozen check)
      - 0, 0, 0, 0 (the same)
@@ -460,47 +471,49 @@ them alone. B0 used no spare cells, because it was built by synthesis.
      - 15 layer purposes, 0 differences (XOR check)
      - 15 layer purposes, 0 differences (``make d1-xor-check``)
    * - Nets rewired (none set)
-     - 57 rerouted by the ECO script (its report), 62 with changed wiring (nets_rerouted of
+     - 64 rerouted by the ECO script (its report), 64 with changed wiring (nets_rerouted
+       of the sign-off frozen check)
+     - 74 rerouted by the change (its report), 76 with changed wiring (nets_rerouted of
        the sign-off frozen check)
-     - 28 rerouted by the change (its report), 29 with changed wiring (nets_rerouted of the
-       sign-off frozen check, D1S1)
    * - Equivalence to the changed RTL
      - EQUIVALENT (``make a1-equiv``)
      - EQUIVALENT (``make d1-equiv``)
    * - Hop loop after the change, enables keep their setup
-     - +122.7 ps from the link read data, 39.2 ps below A0 (``make a1-paths``)
-     - unchanged, +108.3 ps (``make d1-paths``)
+     - +167.2 ps from the link read data, 0.1 ps below A0 (``make a1-paths``)
+     - +177.0 ps, D0's unchanged (``make d1-paths``)
 
-On E2 the hop limit register, a spare flop, reaches the enables with +227.8 ps (``make
-a1-paths``), and every path into the enables keeps +114.9 ps, 25.0 ps below A0 (``make
-a1-timing``). The nets-rewired row is recorded, and every other row is met.
+On E4 the hop limit register, a spare flop, reaches the enables with +194.2 ps (``make
+a1-paths``), and every path into the enables keeps +167.2 ps against A0's +167.3 ps (``make
+a1-timing``). The parity pulse register, a spare flop, reads -11.1 ps at SS in the layout
+tool and +10.5 ps in sign-off (section 3.2). D1 frees 976 of D0's 1,019 spares (``make
+d1-spares-left``). The nets-rewired row is recorded, and every other row is met.
 
 3.8 Sign-off
 ------------
 
-The following table gives each stepping's whole sign-off run with ``--record`` and its
-release run with the release bars and the lock.
+The following table gives each stepping's whole sign-off run with ``--record`` on its
+current layout. Release 1.7, which is to run them with the release bars and the lock, has
+not been run.
 
-========  =============================================  =================================
-Stepping  Whole run with ``--record``                    Release bars and the lock
-========  =============================================  =================================
-A1        S2 on E2, SIGNOFF PASS, 29 checks, frozen      30 checks (R2, R7 to R10)
-          check 6 of 6 with clock_tree 0 changes,
-          setup +79.5 ps at SS, hold +7.7 ps at FF
-B0        BL2, SIGNOFF PASS, 28 checks                   29 checks (R4)
-C0        CS2 on CL2, SIGNOFF PASS, 28 checks            29 checks (R7)
-D0        DS2 on DL8, SIGNOFF PASS, 28 checks            29 checks (R8 and R9)
-D1        D1S1 on D1E4, SIGNOFF PASS, 29 checks          30 checks (R9)
-E0        ES1 on EL4, SIGNOFF PASS, 28 checks            29 checks (R10)
-========  =============================================  =================================
+========  =============================================  ===================================
+Stepping  Whole run with ``--record``                    Record
+========  =============================================  ===================================
+A0        L10, SIGNOFF PASS, 28 checks                   Function mends, section 4
+A1        S4 on E4, SIGNOFF PASS, 29 checks              Function mends, section 4
+B0        BL3, SIGNOFF PASS, 28 checks                   Function mends, section 4
+C0        CS4 on CL4, SIGNOFF PASS, 28 checks            Function mends, section 4
+D0        DS4 on DL10, SIGNOFF PASS, 28 checks           Function mends, section 4
+D1        D1S2 on D1E13, SIGNOFF PASS, 29 checks         Function mends, section 4
+E0        ES2 on EL5, SIGNOFF PASS, 28 checks            Function mends, section 4
+F0        FS4 on FL15, SIGNOFF PASS, 28 checks           Function mends, section 4
+========  =============================================  ===================================
 
 Every stepping is signed off in both modes at every corner. A1 is signed off with its
 placement, base layers, pins, pin order, outline and clock tree frozen. C0's target adds
 a die area of at most 71,000 um2, and D0's a power of at most 80 mW. D1 is signed off as
 D0, with the frozen check against D0's final DEF and 0 cells added, removed, moved or
-resized, and E0 as D0 with a cell area of at most 6,300 um2 and a power of at most
-70 mW. A0's own record
-run is described in Closure on the 4:3 outline, L6 to L8, section 5.
+resized, E0 as D0 with a cell area of at most 6,300 um2 and a power of at most 70 mW, and
+F0 with its own rectangle of at most 47,500 um2, 6,700 um2 of cells and 55 mW.
 
 4 Checks of the project
 =======================
@@ -514,7 +527,8 @@ channels and pin spans, the spares and the floorplan's equality with A0 (with C0
 d1-lockstep`` compares D1 with D0, where only the two event counts of a report may
 differ, derived from D0's.
 
-The RTL of each stepping follows from A0's, which is frozen at commit 36bbd5e. A1's is
+The RTL of each stepping follows from A0's, which was frozen at commit 36bbd5e and carries
+the function mends of 86e062d. A1's is
 that RTL with ``eco/a1_rtl.patch``, and B0's adds ``b0/b0_rtl.patch``. C0 builds B0's RTL
 unchanged, D0 adds the two patches of ``d0/``, and D1 the RTL patch of ``d1/``, which E0
 builds unchanged.
@@ -522,7 +536,7 @@ builds unchanged.
 5 Known weaknesses
 ==================
 
-The following weaknesses are known on the released steppings.
+The following weaknesses are known on the steppings' current layouts.
 
 * Mutant 29 of the sign-off draw (the free-list count without its reset) survives the
   locked bench's short runs of every stepping. C0 and D0 catch it with a one-run
@@ -538,14 +552,17 @@ The following weaknesses are known on the released steppings.
 * Mutant 108 is proved equivalent by the project's own proof (``make pack-proof``), which
   the sign-off command does not read. C0 shares B0's RTL and so its mutant survivors (29
   and 108), and 32 is caught by the same extra bench.
-* D0's worst setup path (+6.6 ps, +5.9 ps on D1) is the AXI4 W ready input, whose slack
-  varied by 49 ps between D0's layouts.
-* D0 holds 12,849 hold buffers against C0's 3,798, and 9,618 of them sit on the scan
-  chains. The flow and sign-off differ mainly by the input ports' reference clock pin
+* D0's worst setup path (+18.5 ps, +18.9 ps on D1) is the AXI4 W ready input, whose slack
+  varied by 49 ps between D0's first layouts and reads -21.2 ps in the layout tool on DL10.
+* A1's worst setup path (+10.5 ps) runs into the parity pulse register, a spare flop of
+  the A1 change, whose D comes from the link banks' read data through spares some tens of
+  um apart.
+* D0 holds 11,713 hold buffers against C0's 4,578, and on D0's first layout DL8 most of
+  them sat on the scan chains. The flow and sign-off differ mainly by the input ports' reference clock pin
   (D0 closure and power, section 9).
-* D0's link banks' clocks spread over 15.8 ps at FF against the plan's 15 ps. E0's link
-  banks' gated clocks also spread over the plan's 15 ps (22.0 ps at SS, E0 area-recovery
-  closure, section 8).
+* The link banks' gated clocks spread over the plan's 15 ps on D0 (32.0 ps at SS and
+  27.0 ps at FF), on E0 (22.7 ps at FF) and on F0 (21.2 and 20.1 ps), in the layout tool's
+  extraction. The hop loop keeps its setup on every stepping (section 3.3).
 * D1's bench cannot put a B error between a report's capture and its W beat, and its
   exact capture-cycle cases rest on the lockstep bench.
 * E0 was not downsized. At the bound of the flow's 20 ps margin plus the 21.9 ps SS gap
@@ -554,8 +571,8 @@ The following weaknesses are known on the released steppings.
   tool's own extraction still reads those cones up to 21.9 ps slower than sign-off at SS.
 * Setup repair after the tree rebuilt logic unequal to the RTL on D1's netlist, on E0's
   first layouts and on the reference layout EL0, so E0 rebuilds no cones after the tree.
-* Hold at FF keeps +7.7 ps on A0 and +7.1 ps on B0, and B0's worst setup path (+39.6 ps)
-  is the W channel's ready into its skid register, which the review's row B6 names.
+* Hold at FF keeps +11.8 ps on A0 and +10.0 ps on B0, and B0's worst setup path (+28.1 ps)
+  is the W channel's ready into its data register, which the review's row B6 names.
 * SRAM timing and power rest on typical-only views. The power total counts the SRAMs
   twice, once from their views and once from the macro power table of the limits, which
   the sign-off command adds to each SRAM.
@@ -573,39 +590,40 @@ The following weaknesses are known on the released steppings.
 =================
 
 The pictures are drawn from the final DEFs by ``flow/picture.tcl`` and reduced to the
-same width, so C0's, D0's and E0's are drawn at a larger scale than A0's. The following
+same width, so C0's, D0's, E0's and F0's are drawn at a larger scale than A0's. The following
 table lists them.
 
 ==================================  ========  ======  ==========================
 Picture                             Stepping  Run     Make target
 ==================================  ========  ======  ==========================
-``hoiho_ctw_layout.png``            A0        L8      ``make doc-picture``
-``hoiho_ctw_b0_layout.png``         B0        BL2     ``make b0-doc-picture``
-``hoiho_ctw_c0_layout.png``         C0        CL2     ``make c0-doc-picture``
-``hoiho_ctw_d0_layout.png``         D0, D1    DL8     ``make d0-doc-picture``
-``hoiho_ctw_d1_change.png``         D1        D1E4    ``make d1-picture``
-``hoiho_ctw_e0_layout.png``         E0        EL4     ``make e0-doc-picture``
+``hoiho_ctw_layout.png``            A0        L10     ``make doc-picture``
+``hoiho_ctw_b0_layout.png``         B0        BL3     ``make b0-doc-picture``
+``hoiho_ctw_c0_layout.png``         C0        CL4     ``make c0-doc-picture``
+``hoiho_ctw_d0_layout.png``         D0, D1    DL10    ``make d0-doc-picture``
+``hoiho_ctw_d1_change.png``         D1        D1E13   ``make d1-picture``
+``hoiho_ctw_e0_layout.png``         E0        EL5     ``make e0-doc-picture``
+``hoiho_ctw_f0_layout.png``         F0        FL15    ``make f0-doc-picture``
 ==================================  ========  ======  ==========================
 
 .. figure:: hoiho_ctw_layout.png
    :width: 45%
 
-   A0, run L8, L-shaped, 371.142 x 278.370 um
+   A0, run L10, L-shaped, 371.142 x 278.370 um
 
 .. figure:: hoiho_ctw_c0_layout.png
    :width: 45%
 
-   C0, run CL2, rectangle of 331.020 x 212.220 um
+   C0, run CL4, rectangle of 331.020 x 212.220 um
 
 .. figure:: hoiho_ctw_d0_layout.png
    :width: 45%
 
-   D0, run DL8, on C0's rectangle
+   D0, run DL10, on C0's rectangle
 
 .. figure:: hoiho_ctw_d1_change.png
    :width: 60%
 
-   D1's change region beside D0's, change D1E4
+   D1's change region beside D0's, change D1E13
 
 7 Make targets of the steppings
 ===============================
@@ -652,12 +670,12 @@ Command                             What it does
                                     counts D0's and C0's hold buffers by endpoint class
 ``make power-shares-d0``            D0's workload power by share, macro and phase, from a
                                     sign-off run and the activity counts
-``make stage-compare``              DL8's stage delays and endpoint slack at SS and FF with
+``make stage-compare``              D0's stage delays and endpoint slack at SS and FF with
                                     the flow's extraction or sign-off's SPEF, with and
                                     without each gate input timed alone
 ``make d1-eco``                     The D1 change on D0's routed database
-                                    (``flow/eco_d1.tcl``), then ``make d1-final``.
-                                    ``make d1-paths`` gives every class beside DL8's and
+                                    (``flow/eco_d1_counts.tcl``), then ``make d1-final``.
+                                    ``make d1-paths`` gives every class beside D0's and
                                     the paths of the two counts
 ``make d1-own-checks``              D1's spare use per change, XOR up to V0, free spares
                                     after the change, scan shift on the routed netlist and

@@ -58,9 +58,29 @@ FL8    7cdfe7a, gates near own   routed      +45.2   0         +12.1  0         
 FL9    F0, leaves split          routed      +30.8   0         +17.7  0          0      41,953    47,053        not recorded  flow timing, f0_closure
 FL10   F0, each flop alone       routed      +20.7   0         +15.4  0          0      n/a       47,053        not recorded  flow timing, f0_closure
 FL11   F0, flops alone, 1 ps     routed      +21.1   0         +17.7  0          n/a    43,263    47,053        6,433         flow timing, f0_closure
-FL12   F0, flops grouped, leaves routed      +23.1   0         +16.9  0          n/a    42,337    47,053        6,399         flow timing, f0_closure
+FL12   F0, flops by arrival      routed      +23.1   0         +16.9  0          n/a    42,337    47,053        6,399         flow timing, f0_closure
 FL13   F0, FL12 at 1 ps          routed      +32.0   0         +16.5  0          0      42,512    47,053        6,417         flow timing, f0_closure
 FL14   c2a6236, bounded tour     routed      +33.6   0         +13.4  0          0      42,168    47,053        6,370         sign-off whole run FS3 (record), f0_closure
+L9     86e062d, mended RTL       routed      +48.7   0         +10.1  0          0      n/a       103,315       6,054         sign-off whole run (failed), function_mends
+L10    83cbaf6, slew repair      routed      +46.3   0         +11.8  0          0      41,060    103,315       6,057         sign-off whole run (record), function_mends
+E3     83cbaf6, A1 on L10        ECO routed  +10.2   0         +11.8  n/a        0      n/a       103,315       6,057         sign-off whole run S3 (failed), function_mends
+E4     a1add3f, pulse repeated   ECO routed  +10.5   0         +11.8  0          0      41,060    103,315       6,057         sign-off whole run S4 (record), function_mends
+BL3    86e062d, B0 RTL           routed      +28.1   0         +10.0  0          0      41,636    103,315       6,212         sign-off whole run (record), function_mends
+CL3    86e062d, B0 RTL           routed      +69.9   0         +11.4  0          0      n/a       70,249        6,192         sign-off whole run CS3 (failed), function_mends
+CL4    a5231a0, slew repair      routed      +59.4   0         +12.0  0          0      41,793    70,249        6,183         sign-off whole run CS4 (record), function_mends
+DL9    86e062d, D0 RTL           routed      +35.9   0         +19.3  0          0      n/a       70,249        6,850         sign-off whole run DS3 (failed), function_mends
+DL10   e5392f7, port skew bound  routed      +18.5   0         +18.8  0          0      48,997    70,249        6,849         sign-off whole run DS4 (record), function_mends
+D1E5   D1 draft, one inverter    ECO routed  -5.1    n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E6   D1 draft, NOR2 per bit    ECO routed  -16.2   n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E7   D1 draft, group inverter  ECO routed  -51.7   n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E8   D1 draft, inverters near  ECO routed  -119.6  n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E9   D1 draft, low bits near   ECO routed  -72.7   n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E10  D1 draft, buffered nets   ECO routed  -7.1    n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E11  D1 draft, gate first      ECO routed  +1.4    n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E12  d136532, drops first      ECO routed  +36.1   n/a       n/a    n/a        0      n/a       70,249        not recorded  make d1-paths, function_mends
+D1E13  e5392f7, D1E12 on DL10    ECO routed  +18.9   0         +19.7  n/a        0      48,997    70,249        6,849         sign-off whole run D1S2 (record), function_mends
+EL5    86e062d, D1 RTL           routed      +31.2   0         +15.7  0          0      40,625    70,249        6,219         sign-off whole run ES2 (record), function_mends
+FL15   86e062d, F0 RTL           routed      +38.6   0         +17.4  0          0      42,456    47,053        6,390         sign-off whole run FS4 (record), function_mends
 =====  ========================  ==========  ======  ========  =====  =========  =====  ========  ============  ============  ===================================
 
 Die area is the bounding box of the L, as sign-off reads it, and cell area is the
@@ -117,4 +137,12 @@ restitch's grouping and tour after the clock tree (F0 closure record, section 9)
 FL14's figures are those of the whole run FS3, which ended in SIGNOFF PASS. Their
 cells and cell areas were counted by scripts/cell_area_classes.py on each final DEF as
 sign-off counts them, and FL10's DEF was not kept.
+
+Rows L9 to FL15 are the layouts of every stepping from the mended RTL of 86e062d
+(Function mends record). L9's and CL3's figures are those of whole runs that failed the
+electrical check on slew, which L10 and CL4 mend with slew repaired again after timing.
+D1E5 to D1E11 are forms of D1's change on DL9 judged by ``make d1-paths`` and not kept,
+whose WNS is the layout tool's worst count path at SS. Every other row gives the figures
+of its whole sign-off run with ``--record``, and its cells are the placed cells that
+sign-off counts.
 
