@@ -74,7 +74,10 @@ dec_rst_n   16 dec_clk cycles and 16 core_clk cycles    20 ns
 
 core_rst_n must also reset the far end of the AXI4 port and of the compositor link.
 Bursts, B responses and credits that are outstanding at a core reset are abandoned by the
-block and cannot be drained while it is in reset.
+block and cannot be drained while it is in reset. The far end's AXI4 reset must not be
+asserted before the third core_clk edge after core_rst_n falls (for example, by taking it
+from the same synchronized reset), so that AWVALID, WVALID and ARVALID are low while
+ARESETn is low, as the AMBA AXI Protocol Specification, section A3.1.2, requires.
 
 With test_mode at 1 the synchronizers are bypassed, and each domain's reset follows its
 pin directly. In shift mode the tester must hold core_rst_n and dec_rst_n high

@@ -310,8 +310,9 @@ a tile.
 2.3 Configuration packets
 -------------------------
 
-A packet carries its opcode in bits [63:60] and its operand in the low bits. The opcodes
-are given in the following table. A packet inside a tile, an unknown opcode and a second
+A packet carries its opcode in bits [63:60] and its operand in the low bits. Bits of
+[59:0] outside a packet's operand are ignored. The opcodes are given in the following
+table. A packet inside a tile, an unknown opcode and a second
 POOL_BASE or HEADER_BASE after a core reset are dropped and counted in the status word.
 
 .. list-table::
@@ -372,7 +373,8 @@ the last core reset. In D1 and E0 they count since the previous report (section 
 ==========  ====================================================================
 Bits        Field
 ==========  ====================================================================
-[15:0]      Tiles installed, wrapping
+[15:0]      Tiles stored with a valid header, wrapping. A lost tile counts only in bits
+            [47:32].
 [31:16]     Free segments, 0 to 16,384
 [47:32]     Tiles lost to pool exhaustion, saturating at 65,535
 [55:48]     Configuration packets dropped, saturating at 255
@@ -454,9 +456,13 @@ at least 255 or 127 events fell in one interval.
 ------------
 
 A request for segment k of a tile, with a tag, is taken at a core_clk edge at which
-disp_req_valid and disp_req_ready are both 1. disp_req_ready is 1 only when the block is
-initialized and configured, a walker context is free and 32 beats of credit are free. The
-request reserves those 32 beats.
+disp_req_valid and disp_req_ready are both 1. Requests are walked one at a time. After a
+handshake disp_req_ready stays 0 until the walk has issued its AR or passed on its error
+beat, which includes the header fill of a miss, the B response of a dirty victim's
+write-back that the fill waits for, and the wait of a segment read while an earlier error
+beat is held (section 8). Otherwise disp_req_ready is 1 whenever the block is initialized
+and configured, a walker context is free and 32 beats of credit are free. The request
+reserves those 32 beats.
 
 The request walks the header that the head cache holds for the tile when it is looked up.
 If the header is valid and k is less than the segment count, the response carries the
@@ -509,12 +515,13 @@ disp_rsp_status takes the values in the following table.
      - 0
    * - 2
      - CHAIN_END
-     - The walk met the end flag before segment k, so k is at least the segment count.
-       In A1 also when the walk has read the link entries of all the header's segments
-       with k at least the segment count, whatever the last entry's end flag (4.4).
+     - The walk met the end flag before segment k, which with intact links means that k
+       is at least the segment count. In A1 also when the walk has read the link entries
+       of all the header's segments with k at least the segment count, whatever the last
+       entry's end flag (4.4).
      - 1
      - Head ID
-     - 0
+     - k = count - 1 (0 unless a corrupt end flag ended the walk)
    * - 3
      - PARITY
      - A link entry on the walk failed parity
@@ -524,7 +531,8 @@ disp_rsp_status takes the values in the following table.
    * - 4
      - MEMORY
      - The beat came with RRESP not OKAY. The response keeps its 32 beats, and only the
-       beats that came with an error carry this code.
+       beats that came with an error carry this code. The beat's data is the R beat's
+       data, which AXI4 leaves undefined.
      - 32
      - Head ID
      - k = count - 1
@@ -677,8 +685,13 @@ the head cache.
 7 Resets at the ports
 =====================
 
-No port takes a transfer while the logic behind it is in reset. The following table gives
-each port group's behaviour during and after each reset.
+Each reset acts through its two-flop synchronizer (Hoiho-CTW Specification, section 4.2),
+so the outputs reach the values of the following table some clock edges after the pin
+falls, and a transfer in that window is taken. The AXI4 valids and readies and
+disp_req_ready change at the latest at the third core_clk edge after core_rst_n falls.
+vdec_ready falls within four dec_clk edges after dec_rst_n falls, and within four core_clk
+and six dec_clk edges after core_rst_n falls. The table gives each port group's behaviour
+during and after each reset.
 
 .. list-table::
    :header-rows: 1
@@ -725,9 +738,12 @@ resource.
    * - A tile is rewritten while it is read
      - Each request walks the header present at its lookup, and its head ID names that
        version. A replaced chain stays intact until every context that was busy at the
-       replacement has ended, so a walk in progress returns the old data.
+       replacement has ended, so a walk in progress returns the old data. Up to four
+       replaced chains wait for their walks. A further release waits until the oldest is
+       freed, and later installs, and then the decoder port, wait with it.
    * - A header fill meets a write-back of the same line
-     - The fill waits for the write-back's B response and reads the written data.
+     - A miss whose victim is dirty writes it back and waits for its B before the fill,
+       and later requests wait behind it. The fill reads the written data.
    * - The writer and the walker use one link bank
      - Both accesses complete, one after the other. The order is free and changes only
        latency, because the writer never writes a link entry of a chain that a walk can
@@ -747,8 +763,8 @@ resource.
      - The writer waits for the deferred free and no tile is lost.
    * - The pool runs out with no deferred free pending
      - The tile is dropped. A burst already started is completed with zero beats, the rest
-       of the tile is discarded, its partial chain is freed, an invalid header is installed
-       (which releases the tile's old chain) and the lost-tile count rises.
+       of the tile is discarded, its partial chain is freed, an all-zero (invalid) header
+       is installed (which releases the tile's old chain) and the lost-tile count rises.
    * - A walk ends before segment k, or meets an invalid header or a parity error
      - One error beat with the status of section 4.3. The context is freed.
    * - Responses of different requests
@@ -788,10 +804,12 @@ differs from A1 at the ports only in the ways of the following table.
      - 937 ps
      - 833 ps
    * - Accepted R beat to its use
-     - The beat is registered at its handshake edge and used in the next cycle.
+     - The beat is registered at its handshake edge and used in the next cycle. A segment
+       beat leaves on the compositor port 2 core_clk cycles after its R handshake.
      - The beat lands in an edge register at its handshake edge and is used one core_clk
-       cycle later than in A1. A segment beat leaves on the compositor port one cycle
-       later, and a header fill completes one cycle later.
+       cycle later than in A1. A segment beat leaves on the compositor port 3 core_clk
+       cycles after its R handshake, in B0 and every later stepping, and a header fill
+       completes one cycle later.
    * - AW handshakes
      - axi_awvalid can stay 1 from one address to the next, one address per cycle.
      - After each AW handshake axi_awvalid is 0 for at least one cycle, so at most one
